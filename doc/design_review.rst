@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, for faults in
+ordinary operation, at limits, on errors and mode changes, and against the
+budgets. Each row gives the failing case that the review worked through, its
+severity, the fix now in the plan, and the project's test or run that covers
+it. A run named as planned has not been carried out yet; the README's table of
+open items says which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Far exchange from tile (0,0) to (0,2): the old split used 870 of 909
+       ps, and 30 ps of pin skew plus about 92 ps of derate gave about -83 ps.
+       Its sender share was below SDFHx1's clock-to-output at SS.
+     - high
+     - The budget table has skew and derate terms, a tile insertion of 150 ps
+       and a 350 ps sender, and leaves 259 ps (plan, Budgets).
+     - The tile's boundary constraints (exchange output 559 ps, input
+       859 ps); placed tile timing at SS; flat timing of every exchange path
+       (planned).
+   * - 2
+     - A read of tile 5's modes needs at least 11 ns through the handshake
+       against a 4 ns ring slot, and a second write in the next slot
+       overwrote the holding registers while ``nclk`` sampled them.
+     - high
+     - Split transactions with one access outstanding, the response in the
+       first empty slot, busy for a second request, holding registers loaded
+       only when idle, a 64-cycle timeout.
+     - Testbench run ``ring`` (back-to-back accesses, read after write, busy,
+       unmapped address, timeout).
+   * - 3
+     - The request stays high through ``nrst_n``; after release the agent saw
+       request high and acknowledge low and applied the write late.
+     - high
+     - The agent re-arms only after seeing the request low; the ring side
+       answers with an error and drops the request; the write is lost.
+     - Testbench run ``nreset`` (reset during a write, error response,
+       modes after release).
+   * - 4
+     - Balanced to the tile pins, the bank port register captured at 300 ps
+       while lane 0's stage-3 register launched at 550 ps (-40 ps setup), and
+       hold on tile input bits was about -80 ps at FF.
+     - high
+     - The top balances its registers to the mean arrival at the tiles'
+       registers.
+     - Skew and insertion script over every ``nclk`` register of the flat
+       array; flat timing at SS and FF (planned).
+   * - 5
+     - A Liberty model with no derate on a 250 ps tile insertion was 12 to 40
+       ps optimistic against flat timing.
+     - high
+     - Tile insertion of 150 ps, boundary registers next to their pins,
+       boundary paths under 150 ps, views written one corner a session from
+       an SDC without ``set_driving_cell``, comparison with sign-off's
+       derates.
+     - Liberty-against-flat check on every tile-to-tile path at SS and FF
+       (planned).
+   * - 6
+     - A 330 um unbuffered wire has a slew of about 840 ps on M2 and 380 ps on
+       M4 against 320 ps, and pins on reserved tracks left about 72 clear
+       tracks for 268 long wires a row.
+     - high
+     - Layers by length, port-bus pins on the tile's own M6 tracks reached
+       from M7, a track table per row under 85%, tile repeaters as fallback.
+     - Track table in the plan; top global-route overflow and the slew check
+       (planned).
+   * - 7
+     - With SDFH synchronizers ``rrst_n`` acted two ``rclk`` edges late, and
+       with ``nclk`` stopped at power-up the 32 valid outputs held random
+       values.
+     - medium
+     - ``mrx_reset_sync`` on DFFASRHQNx1 as the stated scan exception, valid
+       outputs gated by the asynchronously asserted reset, the first accepted
+       cycle given as a bound.
+     - Testbench runs ``nreset`` and ``rreset`` (outputs with the clock
+       stopped, transfer in the first cycle of the bound); gate-level runs
+       from all ones and the four-state check after reset (planned).
+   * - 8
+     - Each outer side of an edge tile had 396 inputs with no driver, 6,336
+       in all, and column 0's feedthrough passed the floating values on.
+     - medium
+     - Tie-low cells in the regions and margin rows.
+     - Floorplan check (no undriven tile input); structure check at the top;
+       four-state check.
+   * - 9
+     - With the facing rule per group, ``s0_east_reduce_out[k]`` of column 0
+       faced ``s0_west_reduce_out[k]`` of column 1, about 6 um from its load.
+     - medium
+     - The rule is stated per pin.
+     - Floorplan check of the pin facing; the partner-pin check on the routed
+       top (planned).
+   * - 10
+     - With more than about 27,200 cells a tile at two adders, choosing the
+       size parameter by cell count would pick 1 and halve reduction
+       throughput.
+     - medium
+     - Both values are counted, and 1 comes back to the plan first.
+     - First synthesis record (runs).
+   * - 11
+     - Counting edges from the input register's sampling edge gave 18 and 6
+       where the register count gives 19 and 7.
+     - medium
+     - Latency is the cycles from the flit on the input pins to its result on
+       the output pins.
+     - Bench figures ``reduce_latency_cycles`` and ``mcast_latency_cycles``
+       from run ``workload``.
+   * - 12
+     - An 82 um tile step is 0.016 um off the 0.048 um grid, so columns 1 to 3
+       sat 16 to 48 nm off the top's tracks.
+     - medium
+     - Outline and step multiples of 0.192 um with equal track offsets.
+     - Floorplan check.
+   * - 13
+     - A wide M6 strap between reserved tracks breaks the 72 nm spacing, and a
+       tile fed over its whole M6 hides the drop along it.
+     - medium
+     - Pairs of single-track M6 supply wires, with supply pins only under the
+       top's M7 stubs.
+     - Floorplan check on reserved tracks; the tile's drop analysis (planned).

@@ -1,0 +1,559 @@
+================
+Mirfak-MRX plan
+================
+
+Mirfak-MRX is the multicast-reduction crossbar of the laptop NPU. It joins
+the 16 compute clusters on its west edge with the 16 shared-buffer banks on
+its east edge, and every port moves one 64-bit flit per cycle at 1,067 MHz
+(``nclk``, 937 ps). The block is a hard macro on ASAP7: a 4 x 4 array of
+identical lane tiles (``mrx_tile``) under a thin top level (``mrx_top``),
+about 398,000 placed instances and no memory macros.
+
+This is the specification of the block. What is seen at the ports and
+registers (flit formats, butterfly and binary32 rules, contexts, the register
+ring and map, collisions and reset bounds) is in the Mirfak-MRX interface
+document, and is not repeated here. This document adds how the block is built:
+pipeline, units, clocks, resets, test, floorplan, clock tree, power grid and
+the budgets that tie the levels together.
+
+Function
+========
+
+Lane i joins cluster i and bank i, and its tile sits at row i/4 (row 0 is the
+south row) and column i%4 (column 0 is the west column). The crossbar is a
+four-stage butterfly. At stage s the partner of lane i is lane i XOR
+2\ :sup:`s`, so stage 0 pairs neighbouring columns, stage 1 columns two
+apart, stage 2 neighbouring rows and stage 3 rows two apart. Each tile holds
+one half-switch per stage on the reduction path (keep, take or add) and one
+on the multicast path (keep or copy).
+
+Both partners in add mode add the same two operands, and binary32 addition
+with canonical NaNs and fixed zero signs is commutative, so after k add stages
+every lane of an aligned group of 2\ :sup:`k` lanes holds the same bit-exact
+sum. For example, an all-reduce over all 16 lanes adds at every stage and
+delivers the same sum of 16 partial sums to every bank, in the fixed order of
+the butterfly.
+
+Pipeline
+========
+
+Every stage's sender register drives its flit out of the tile, across one or
+two channels and, for stages 1 and 3, through the feedthrough of the tile
+between, into the partner's side select and mode select and the partner's next
+register, all in one cycle. Near partners (stages 0 and 2) sit one channel
+apart.
+
+.. list-table:: Registers on each path
+   :header-rows: 1
+
+   * - Path
+     - Register
+     - Cycles
+   * - Reduction
+     - cluster port register (top, west region)
+     - 1
+   * -
+     - tile input register, the stage-0 sender
+     - 1
+   * -
+     - per stage: exchange register, then the adder's three registers (align,
+       add, normalize and round); the third is the next stage's sender
+     - 4 x 4
+   * -
+     - bank port register (top, east region)
+     - 1
+   * -
+     - total
+     - 19
+   * - Multicast
+     - bank port register (top, east region)
+     - 1
+   * -
+     - tile input register, the stage-0 sender
+     - 1
+   * -
+     - per stage: one register, the next stage's sender
+     - 4 x 1
+   * -
+     - cluster port register (top, west region)
+     - 1
+   * -
+     - total
+     - 7
+
+Both paths meet their latency limits (19 and 7) exactly, so no register can be
+added on either one. In a reduction stage a bypass pipeline runs beside the
+two adders and carries valid, last, the context tag, the add decision and the
+kept or taken flit, so that the third register takes either the sums or the
+bypassed flit of the same input cycle.
+
+Every flit carries its two-bit context tag from the port register on. Each
+stage looks up its mode with the tag of the flit in its sender register, in
+the cycle of the exchange, so the mode follows the flit and a layer change
+never splits a flit's path between two contexts.
+
+Size parameter
+--------------
+
+``ADDERS_PER_STAGE`` sets the FP32 adders per reduction stage per tile. The
+planned value is 2 (one adder per element). With 1, the two elements share
+one adder in alternate cycles: element 0 enters in the cycle after the
+exchange register loads and element 1 one cycle later from a holding
+register, element 0's result waits one cycle, and each stage takes five
+cycles. The reduction latency is then 23 cycles and a lane takes a flit only
+every other cycle, which halves the reduction throughput to 68.3 GB/s and
+misses the throughput target. The first synthesis counts both values (see
+Size).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Content
+   * - ``mrx_fp32_add``
+     - tile, 8
+     - three-stage binary32 adder (align, add, normalize and round)
+   * - ``mrx_reduce_stage``
+     - tile, 4
+     - side select, mode select, exchange register, bypass pipeline, adders
+   * - ``mrx_mcast_stage``
+     - tile, 4
+     - side select, mode select, register
+   * - ``mrx_tile_config``
+     - tile
+     - four contexts of twelve mode bits, write decode by strap, read port
+   * - ``mrx_tile``
+     - tile
+     - input registers, stages, feedthroughs, reset pipeline end
+   * - ``mrx_cluster_ports``
+     - top
+     - 16 lanes of cluster input and output registers, context tag
+   * - ``mrx_bank_ports``
+     - top
+     - 16 lanes of bank input and output registers, multicast context
+   * - ``mrx_sequencer``
+     - top
+     - current context, next-context table, marker detection
+   * - ``mrx_ring_node``
+     - top
+     - ring node on ``rclk`` and its side of the handshake
+   * - ``mrx_config_agent``
+     - top
+     - ``nclk`` side of the handshake, configuration buses, status
+   * - ``mrx_top``
+     - top
+     - reset synchronizers and pipeline, tiles, scan ports
+   * - ``mrx_clock_gate``
+     - both
+     - wrapper of the ASAP7 integrated clock gate, test enable on ``scan_en``
+   * - ``mrx_sync``
+     - top
+     - two-flop synchronizer
+   * - ``mrx_reset_sync``
+     - top
+     - reset synchronizer of two asynchronous-clear flops
+
+There are no SRAMs. The 48 configuration bits of a tile are flip-flops.
+
+Configuration path
+==================
+
+A ring access crosses to ``nclk`` through a four-phase request and
+acknowledge handshake. The ring node loads its holding registers (write flag,
+address, write data) only while the handshake is idle and raises the request.
+The configuration agent synchronizes the request, carries out the access from
+the holding registers, which are stable while the request is high, loads its
+read-data holding register and raises the acknowledge. The ring node
+synchronizes the acknowledge, takes the read data, sends the response and
+drops the request, and the agent then drops the acknowledge. Neither side's
+holding registers have a reset, and they load only while their side is idle,
+so a reset of either side never delivers a half-changed write. After its own
+reset the agent ignores the request until it has seen it low, so a request
+left high across an ``nclk`` reset is never carried out late.
+
+The agent sends every ``MODE`` write to all 16 tiles through a registered bus
+of equal depth: its own register, one copy register per row in the west
+region, and the tile's boundary register. A write therefore lands in every
+tile in the same cycle, and each tile compares the target lane with its
+position strap. Reads use the same bus, and the agent selects the addressed
+tile's registered read data. Each tile reports a one-cycle partner-missing
+event that the agent turns into a sticky ``STATUS`` bit.
+
+Resets
+======
+
+There are two reset domains. ``nrst_n`` resets the ``nclk`` logic and
+``rrst_n`` the ring node. Each is asserted asynchronously and released
+through ``mrx_reset_sync``, two of ASAP7's asynchronous set and clear flops
+(DFFASRHQNx1). That flop has no scan input, so the four synchronizer flops are
+the one stated exception to full scan, and the tester holds both resets
+inactive during shift.
+
+All other logic resets synchronously. The synchronized ``nclk`` reset
+reaches every ``nclk`` unit through a reset pipeline of depth 2: a stage-1
+register in the west region for each tile and each top unit, and a stage-2
+register inside each unit (the tile's is its reset pipeline end). Every part
+of the datapath therefore enters and leaves reset in the same cycle. The
+valid outputs at the ports (the 32 ``nclk`` valid buses and
+``ring_out_valid``) are also ANDed with their domain's synchronizer output,
+which asserts asynchronously, so they are low from the moment a reset pin is
+low, even with the clock stopped.
+
+The release bound follows from the register count. After ``nrst_n`` rises,
+the synchronizer output rises at edge 2 (edge 3 if the first stage goes
+metastable), the stage-1 register at edge 3 and the stage-2 registers at edge
+4, so the port registers take the flit of the cycle that ends at edge 5, or 6
+in the metastable case. The interface document states this as its bound, and
+the ring node's bound likewise (edge 3, or 4).
+
+The ring node keeps running while ``nclk`` is in reset. It sees the ``nclk``
+reset through a synchronizer of the ``nclk`` reset synchronizer's output, and
+then answers an outstanding access with an error and new accesses with errors
+until the ``nclk`` side is out of reset again.
+
+Clocks, modes and test
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - ``nclk``
+     - 937 ps
+     - 10 ns
+     - tiles, port registers, sequencer, configuration agent
+   * - ``rclk``
+     - 4 ns
+     - 10 ns
+     - ring node
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps, with 5% on-chip variation on cells and nets, at SS
+(0.63 V, 100 C) for setup and FF for hold. In mode shift both clocks run at
+10 ns with ``scan_en`` held at 1.
+
+Every flip-flop but the four synchronizer flops is a scan flop. ASAP7's scan
+flop (SDFH) has no asynchronous reset, so all logic uses synchronous resets,
+and no chain ends on a synchronizer's first stage. A chain never mixes
+``nclk`` and ``rclk``. Each tile has 8 chains with their scan inputs on its
+west edge and scan outputs facing them on its east edge, so the four tiles of
+a row join into 8 chains from west to east. The top has 32 ``nclk`` chains,
+each from a scan input on the west edge through west-region flops, one row's
+tiles and east-region flops to a scan output on the east edge, and one
+``rclk`` chain through the ring node. Every register group with an enable is
+clock gated through ``mrx_clock_gate``, whose test enable is ``scan_en``.
+The datapath registers load every cycle and have no gate.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is square and starts at 52% utilization. Its outline and the tile
+step (tile plus channel) are multiples of 0.192 um, the common pitch of M4 to
+M7 (0.048 and 0.064 um), and the tile's track offsets equal the top's, so
+every tile's pins and reserved tracks lie on the top's grid. The first
+synthesis sets the side (see Size).
+
+The tile routes on M1 to M6. Every third M6 track is left to the top: the
+tile's router is blocked from it, and the tile's abstract leaves it and M7
+free of obstruction.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+
+   * - Edge
+     - Groups
+     - Pins
+     - Layers
+   * - west
+     - ``s0_west``, ``s1_west``, ``thru1_west``, ``scan_in``
+     - 800
+     - M4, M6 (own tracks)
+   * - east
+     - ``s0_east``, ``s1_east``, ``thru1_east``, ``scan_out``
+     - 800
+     - M4, M6 (own tracks)
+   * - north
+     - ``s2_north``, ``s3_north``, ``thru3_north``
+     - 792
+     - M5
+   * - south
+     - ``s2_south``, ``s3_south``, ``thru3_south``
+     - 792
+     - M5
+   * - top face
+     - port buses (268), ``nclk``, ``reset_n``, ``scan_en``, ``pos``,
+       ``tie_hi``, ``tie_lo``, configuration bus, ``partner_missing``
+     - 313
+     - M6 (own tracks)
+
+Each exchange group carries four flits (own and partner's, on both paths) of
+66 wires (data, valid, last). Every tile is the same macro in the same
+orientation (R0), so each pin faces the one pin it meets in the next tile.
+The rule is stated per pin: an east-edge pin takes the y of the west-edge pin
+of the opposite direction, the same path and the same bit, in the same group
+for the near exchange, while the east own-far group faces the west feedthrough
+group and the east feedthrough group faces the west own-far group. For
+example ``s0_east_reduce_out[k]`` faces ``s0_west_reduce_in[k]`` and
+``s1_east_mcast_out[k]`` faces ``thru1_west_mcast_in[k]``. North and south
+follow the same rule in x, and ``scan_out[k]`` faces ``scan_in[k]``. The pin
+script places every pin by query from this rule, so every tile-to-tile net is
+a straight wire across its channel with no top-level cell.
+
+The cluster-side port bus (``reduce_in_*``, ``mcast_out_*``) lies along the
+tile's west part and the bank-side bus (``reduce_out_*``, ``mcast_in_*``)
+along its east part, as M6 pins on the tile's own tracks. The tile's clock
+pin is at its centre. The tie-high and tie-low pins sit beside the strap pins,
+so the top ties the strap with short wires.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Content
+   * - west region
+     - 25 um
+     - cluster port registers at the height of their rows, ring node,
+       sequencer, configuration agent, reset logic, clock root at mid height
+   * - east region
+     - 20 um
+     - bank port registers at the height of their rows, multicast context
+   * - gap to the array
+     - 10 um each side
+     - top wires only
+   * - array
+     - 4 tile steps less one channel
+     - 16 tiles in R0, channels of at most 10 um with no cells
+   * - north and south margins
+     - 10 um each
+     - a row of tie cells and top-level wires
+
+The 6,336 tile inputs on the array's outer sides (396 on each outer side of an
+edge tile) are driven by tie-low cells of the top, placed in the west and east
+regions and in the margin rows. The floorplan check fails on any undriven tile
+input.
+
+The top routes on M1 to M7, with M8 and M9 for power. Port buses run east and
+west over the tiles on the reserved M6 tracks and in the horizontal channels,
+and step down to their pins on M7. The wires are unbuffered and the Liberty
+slew limit at SS is 320 ps, so the layer follows the wire's length: M2 carries
+wires up to about 170 um, M4 up to about 260 um and M6 beyond that, up to
+about 350 um.
+
+Port-bus tracks
+---------------
+
+Every vertical cut through a row crosses the same number of port-bus wires.
+Between columns 1 and 2, for example, the row's wires are the cluster-side
+buses of columns 2 and 3 and the bank-side buses of columns 0 and 1: 4 x 134
+= 536 wires, half of them over 260 um long (cluster side of column 3, bank
+side of column 0) and half between about 170 and 260 um. The configuration,
+reset and status wires of the row's four tiles add about 80 wires of up to
+330 um. A row has one channel's worth of track (three channels and two
+margins for four rows).
+
+.. list-table:: Track table for one row, worst cut
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - Wires
+     - Use
+   * - M6, reserved tracks over the tiles (one third of 1,148)
+     - 383
+     - \
+     - \
+   * - M6, channel (9.984 um)
+     - 156
+     - \
+     - \
+   * - M6 total
+     - 539
+     - 268 over 260 um, 92 of 170 to 260 um, 80 control
+     - 82%
+   * - M4, channel
+     - 208
+     - 176 of 170 to 260 um
+     - 85% at most; route 160 here (77%) and 16 more on M6 (85%)
+   * - M2, channel
+     - 256
+     - none at this cut (the short buses end before it)
+     - 0%
+
+Each layer stays at or under 85%. The M6 figure leaves little room, so the
+first floorplan of the top writes this table from the real pin positions. If
+it does not fit, the tile gains repeaters for the top's buses on its top face
+and the plan is reviewed again.
+
+Clock tree
+==========
+
+The top's tree starts at the ``nclk`` pin, at mid height on the west edge.
+The west region drives its own registers and the tiles of columns 0 and 1. A
+wide trunk along the middle horizontal channel feeds the east region, which
+drives its registers and columns 2 and 3. Each tile's clock pin gets its own
+driver. The top balances its own registers to the mean arrival at the tiles'
+registers (pin arrival plus the tile's insertion delay), not to the tile pins,
+because the port registers talk to tile registers across every bus.
+
+Inside the tile the tree starts at the clock pin in the centre. The
+registers on the tile's pins sit next to them on a short branch of the tile's
+tree, so that boundary paths stay short.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Item
+     - Total
+     - Top
+     - Tile
+   * - Skew, all ``nclk`` registers
+     - 100 ps
+     - 30 ps at the tile pins
+     - 40 ps
+   * - Insertion delay at SS, to any register
+     - 595 ps
+     - 300 ps to the tile pins
+     - 150 ps
+
+Power grid
+==========
+
+The tile has M1 and M2 rails and M5 straps. M6 allows a wide wire only with
+72 nm spacing, which would cover reserved tracks, so the tile's M6 supply
+wires are pairs of single-track wires on its own tracks. Its supply pins are
+the short pieces of those wires under the top's M7 stubs, at a fixed pitch,
+so that the tile's own drop analysis includes the drop along M6.
+
+The top has an M8 and M9 mesh that reaches those pins through M7 stubs and
+via stacks, and the regions have their own rails. The feed points are on M9
+at the bump pitch that the integration notes state.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+   * - Tile
+     - 1%
+   * - Top
+     - 2%
+   * - Total
+     - 3%
+
+The levels' drops add, so each level is held to its share.
+
+Budgets
+=======
+
+Far exchange
+------------
+
+The far exchange (stages 1 and 3) is the longest tile-to-tile path. Its
+budget at SS counts from the clock edge at the tile pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Period
+     - 937
+   * - Setup uncertainty
+     - -28
+   * - Skew between tile clock pins
+     - -30
+   * - Derates: 5% of about 450 ps of launch clock, 500 ps of data and
+       400 ps of capture clock beyond the common root
+     - -70
+   * - Sender, clock pin to output pin (insertion, clock to output, drive)
+     - -350
+   * - Two channels
+     - -30
+   * - Feedthrough, pin to pin, about 80 um with two repeaters
+     - -120
+   * - Receiver insertion, which delays the capture edge
+     - +150
+   * - Receiver, input pin to setup
+     - -200
+   * - Margin
+     - 259
+
+The tile's boundary constraints carry exactly these terms. With the clock
+defined at the tile's clock pin and the tile's own insertion propagated, an
+exchange output gets an output delay of 937 - 28 - 350 = 559 ps, so the
+sender has 350 ps from clock pin to output pin. An exchange input gets an
+input delay of 937 - 28 + 150 - 200 = 859 ps, so the receiver has 200 ps from
+pin to setup against a capture edge 150 ps late. A feedthrough gets an input
+delay of 350 + 15 = 365 ps (sender and one channel) and an output delay of
+937 - 28 - 365 - 120 = 424 ps, which leaves it 120 ps from pin to pin.
+
+Near-exchange hold
+------------------
+
+The near exchange has one channel and no feedthrough, so its risk is hold.
+Near partners always share a clock region, so only the per-tile branches are
+not common. At FF a near exchange needs about 80 ps of minimum delay (8 ps
+uncertainty, 20 ps of pin skew within a region, 15 ps between the sender's
+and receiver's boundary registers, 20 ps of derate and the flop's hold time),
+against about 35 ps that the wire and side select give. Two delay cells a bit
+on the 528 exchange inputs cost about 3% of the tile's cell area, which holds
+only while the skew stays at its budget.
+
+Port buses
+----------
+
+A top-driven port bus (region register to tile input register) gets 350 ps
+for the top's driver and wire and 150 ps from the tile pin to setup, so its
+tile input delay is 937 - 28 + 150 - 150 = 909 ps. A tile-driven bus (stage-3
+register to region register) gets 350 ps from the tile's clock pin to its
+output pin (output delay 559 ps) and 350 ps for the wire and the region's
+input. The cluster ports leave about 420 ps between pin and register after
+their 470 ps budget, and the bank ports about 510 ps after their 375 ps.
+
+Liberty models
+--------------
+
+The tile's Liberty models are written one corner a session, from an SDC
+without ``set_driving_cell``, and the flat comparison uses sign-off's
+derates. A model can miss the derate on the tile's own insertion and boundary
+logic, so these stay under about 150 ps on every boundary path, which keeps
+that error under 8 ps against the 10 ps limit.
+
+Other targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Top
+     - Tile
+   * - SLVT share of cells
+     - at most 35%
+     - at most 35%
+   * - Hold buffers, share of cell area
+     - under 8%
+     - under 8%
+   * - Routing layers
+     - M1 to M7, M8 and M9 for power
+     - M1 to M6, every third M6 track left to the top
+
+Size
+====
+
+The estimate is 24,000 cells a tile, about 1,700 for each of the eight
+adders, and 14,000 in the top.
