@@ -121,7 +121,8 @@ Top ports
 
 Lane i uses bit i of each valid and last bus and bits 64i+63 to 64i of each
 data bus. Every port is a valid-only stream without backpressure: a flit is
-transferred in every cycle in which its valid bit is high.
+transferred in every cycle in which its valid bit is high. The data and last
+bits of an input lane whose valid bit is low are ignored.
 
 Flits
 =====
@@ -464,19 +465,23 @@ Access rules and collisions
 ===========================
 
 The ring keeps one access outstanding, so two ring accesses never meet at a
-register. The cases in which a register write meets the datapath are these.
+register. A write *lands* in cycle W when the register first holds the written
+value in cycle W, which is to say the write acts on the clock edge that starts
+cycle W. A marker in cycle t acts on the edge that starts cycle t+1, and a
+partner-missing or marker-error event of cycle t shows in ``STATUS`` from
+cycle t+1. The cases in which a register write meets the datapath are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - A write of ``CTX`` and a marker land in the same cycle
-     - The written value is the context of the next cycle; the marker is
-       ignored (a marker error in that cycle is still recorded).
-   * - A write of ``NEXT`` and a marker in the same cycle
+   * - A write of ``CTX`` and a marker act on the same edge
+     - The written value is the context from that edge on; the marker is
+       ignored.
+   * - A write of ``NEXT`` and a marker act on the same edge
      - The marker uses the table as it was before the write.
-   * - A write to ``STATUS`` clears a bit that an event sets in the same cycle
+   * - A write to ``STATUS`` clears a bit that an event sets on the same edge
      - The bit stays set.
    * - A write to a ``MODE`` register of a context in use
      - Every stage uses the new modes from the cycle in which the write lands.
@@ -485,7 +490,8 @@ register. The cases in which a register write meets the datapath are these.
        Pipeline and latency. Software is expected to write only contexts that
        are not in use.
    * - A partner flit that is not valid
-     - As given in Butterfly.
+     - As given in Butterfly. In take and copy modes the lane's result is
+       then not valid, and its own flit is not delivered.
    * - A request while an access is outstanding
      - Response busy in its own slot.
 
