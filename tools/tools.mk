@@ -1,0 +1,15 @@
+# Tools behind each build step. The Makefile names only the steps.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+
+TILE_SYNTH_SCRIPT := tools/synth_tile.tcl
+
+# $(call synthesize,SCRIPT,LOG): a synthesis script, with its settings in the environment
+synthesize = $(SYNTHESIS) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
+# $(call lay_out,SCRIPT,LOG): one layout stage
+lay_out = $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
+# Layout stages source this file for the layout tool's own commands.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
