@@ -1,0 +1,105 @@
+# Lane tile, scan shift mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name nclk -period 10000 [get_ports nclk]
+set_clock_uncertainty -setup 28 [get_clocks nclk]
+set_clock_uncertainty -hold 8 [get_clocks nclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode
+# scan_en is held high while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port groups
+set near_in [get_ports {s0_*_in* s2_*_in*}]
+set far_in [get_ports {s1_*_in* s3_*_in*}]
+set exchange_out [get_ports {s0_*_out* s1_*_out* s2_*_out* s3_*_out*}]
+set thru_in [get_ports {thru1_*_in* thru3_*_in*}]
+set thru_out [get_ports {thru1_*_out* thru3_*_out*}]
+set bus_in [get_ports {reduce_in_* mcast_in_* cfg_write cfg_tile* cfg_ctx* cfg_data* reset_n scan_en}]
+set bus_out [get_ports {reduce_out_* mcast_out_* cfg_read_data* partner_missing}]
+
+# Loads
+# Tile-to-tile: one channel under 10 um at about 0.19 fF/um, and the port buffer of the pin across it.
+set_load 3 [concat $exchange_out $thru_out [get_ports {scan_out* tie_hi tie_lo}]]
+# Top-face outputs: up to 330 um of unbuffered M6 at 0.176 fF/um, and the region register.
+set_load 60 $bus_out
+
+# Drivers
+# Input transitions stand for the drivers, and no driving cell is named, so this file also serves the tile's timing
+# views.
+# Tile-to-tile: the partner's port buffer (BUFx4 at SS) into one channel and this pin.
+set_input_transition 25 [concat $near_in $far_in $thru_in [get_ports {scan_in* pos*}]]
+# Top-face inputs: the top's unbuffered bus wires, which its layer choice keeps under the 320 ps slew limit at SS.
+# 300 ps leaves the port buffer's input within that limit after derates.
+set_input_transition -max 300 $bus_in
+set_input_transition -min 25 $bus_in
+# Clock: the top's own driver for this pin.
+set_input_transition 30 [get_ports nclk]
+
+# Budgets
+# The figures are those of the functional mode. At this period only their hold side binds.
+# Every delay counts from the mean clock arrival at this tile's registers. Both ends of a tile-to-tile path are
+# registers of this same macro, and the top balances its port registers to that mean, so the figures hold at every
+# corner without a term for the tile's insertion (150 ps nominal at SS, which the budgets below take out).
+set outside [at_mean_arrival nclk]
+
+# Exchange, receiving side
+# 709 = 937 period - 28 setup uncertainty - 200 from pin to setup.
+# Far exchange: 709 = 200 sender (350 clock pin to output pin - 150 insertion) + 30 two channels + 120 feedthrough
+#   + 30 pin skew + 70 derates + 259 margin. The near exchange has one channel and no feedthrough, 135 ps more margin.
+set_input_delay {*}$outside -max 709 [concat $near_in $far_in]
+# Near exchange hold: -45 = -(20 pin skew within a region + 15 between boundary registers + 10 derate on the
+#   sender), which leaves the input path the 80 ps of minimum delay with this tile's hold time, uncertainty and derate.
+set_input_delay {*}$outside -min -45 $near_in
+# Far exchange hold: -25 = -(30 pin skew between regions + 15 + 10) + 30 that the feedthrough tile guarantees.
+set_input_delay {*}$outside -min -25 $far_in
+
+# Exchange, sending side
+# 709 = 937 - 28 - 200 sender (350 clock pin to output pin - 150 insertion).
+set_output_delay {*}$outside -max 709 $exchange_out
+# The receiver's input delays carry the skew, so the pins need only change after the mean clock arrival.
+set_output_delay {*}$outside -min 0 $exchange_out
+
+# Feedthroughs
+# In: 215 = 200 sender + 15 one channel.
+# Out: 574 = 15 one channel + 30 pin skew + 70 derates + 259 margin + 200 receiver.
+# Between them 937 - 28 - 215 - 574 = 120 from pin to pin.
+set_input_delay {*}$outside -max 215 $thru_in
+set_output_delay {*}$outside -max 574 $thru_out
+# Hold: pin to pin at least 30 ps, the figure the far exchange's hold budget counts on (0 in, 30 - 8 uncertainty out).
+set_input_delay {*}$outside -min 0 $thru_in
+set_output_delay {*}$outside -min -22 $thru_out
+
+# Scan chain links
+# scan_out faces the next tile's scan_in across one channel, between clock regions at the middle of a row.
+set_input_delay {*}$outside -max 709 [get_ports scan_in*]
+set_input_delay {*}$outside -min -55 [get_ports scan_in*]
+set_output_delay {*}$outside -max 709 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Top-driven buses, configuration, reset and scan enable
+# 759 = 350 top register, driver and wire + 409 skew, derates and margin; the tile keeps 150 from pin to setup.
+set_input_delay {*}$outside -max 759 $bus_in
+# Hold: -55 = -(30 top register skew to the mean + 15 between boundary registers + 10 derate on the top's side).
+set_input_delay {*}$outside -min -55 $bus_in
+
+# Tile-driven buses and status
+# 709 = 350 wire and region input + 209 skew, derates and margin + 150 tile insertion, after the mean arrival;
+#   the tile keeps 350 from clock pin to output pin.
+set_output_delay {*}$outside -max 709 $bus_out
+set_output_delay {*}$outside -min 0 $bus_out
+
+# Strap and ties
+# pos comes from the top's tie cells and never changes. It is timed as if it changed at the mean clock arrival.
+set_input_delay {*}$outside -max 0 [get_ports pos*]
+set_input_delay {*}$outside -min 0 [get_ports pos*]
+set_output_delay {*}$outside -max 0 [get_ports {tie_hi tie_lo}]
+set_output_delay {*}$outside -min 0 [get_ports {tie_hi tie_lo}]

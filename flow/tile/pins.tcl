@@ -1,0 +1,256 @@
+# Tile pins by the facing rule
+#
+# Each west pin has its east partner at the same y, and each south pin its north partner at the same x, so every
+# tile-to-tile net is a straight wire across its channel. Bits run in the same order up the west and east edges and
+# along the south and north edges, and the top-face buses follow that order, so each bit's logic has one place.
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set side [expr {[$die xMax] / double($dbu)}]
+set edge_margin 1.0
+set edge_pin_length 0.192
+
+# The pin that a west or south pin meets in the next tile: the other side, the other direction, and for the far
+# exchange the feedthrough group in place of the own group and back.
+proc facing {name} {
+    if {[regexp {^scan_in(\[\d+\])$} $name -> bit]} {
+        return scan_out$bit
+    }
+    set pattern {^(s\d|thru\d)_(west|south)_(reduce|mcast)_(in|out)(\[\d+\])$}
+    if {![regexp $pattern $name -> group edge path direction bit]} {
+        error "no facing rule for $name"
+    }
+    set across [dict get {west east south north} $edge]
+    set group [dict get {s0 s0 s2 s2 s1 thru1 thru1 s1 s3 thru3 thru3 s3} $group]
+    set direction [dict get {in out out in} $direction]
+    return ${group}_${across}_${path}_${direction}$bit
+}
+
+# A west or south pin and its partner across the tile: at the same y on a horizontal layer, the same x on a
+# vertical one.
+proc place_pair {name layer x y size} {
+    global side edge_pin_length
+    set half [expr {$edge_pin_length / 2}]
+    set partner [facing $name]
+    if {[lindex $size 0] > [lindex $size 1]} {
+        place_pin -pin_name $name -layer $layer -location [list $half $y] -pin_size $size
+        place_pin -pin_name $partner -layer $layer -location [list [expr {$side - $half}] $y] -pin_size $size
+    } else {
+        place_pin -pin_name $name -layer $layer -location [list $x $half] -pin_size $size
+        place_pin -pin_name $partner -layer $layer -location [list $x [expr {$side - $half}]] -pin_size $size
+    }
+}
+
+# Every n-th of a list, so that count items spread over all of it.
+proc spread {items count} {
+    set total [llength $items]
+    if {$count > $total} {
+        error "$count pins need more than the $total tracks"
+    }
+    set chosen {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend chosen [lindex $items [expr {int(($i + 0.5) * $total / $count)}]]
+    }
+    return $chosen
+}
+
+# Track coordinates of a layer's grid in its own direction, within the edge margins.
+proc track_list {layer} {
+    global block dbu side edge_margin
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set horizontal [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
+    set values [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+    set tracks {}
+    foreach value [lsort -integer $values] {
+        set track [expr {$value / double($dbu)}]
+        if {$track >= $edge_margin && $track <= $side - $edge_margin} {
+            lappend tracks [format %.3f $track]
+        }
+    }
+    return $tracks
+}
+
+# West and east: far exchange on M6
+# A feedthrough enters on one track of a step and leaves on the other, so it crosses the tile with one jog.
+set far_slots {}
+for {set bit 0} {$bit < 66} {incr bit} {
+    foreach path {reduce mcast} {
+        lappend far_slots [list thru1_west_${path}_in\[$bit\] s1_west_${path}_in\[$bit\]]
+        lappend far_slots [list s1_west_${path}_out\[$bit\] thru1_west_${path}_out\[$bit\]]
+    }
+}
+set pairs {}
+set free [free_m6_tracks $edge_margin [expr {$side - $edge_margin}]]
+foreach y $free {
+    set step [expr {int(floor($y / $grid_step))}]
+    dict lappend pairs $step $y
+}
+set steps {}
+dict for {step ys} $pairs {
+    if {[llength $ys] == 2} {
+        lappend steps $ys
+    }
+}
+foreach slot $far_slots ys [spread $steps [llength $far_slots]] {
+    foreach name $slot y $ys {
+        place_pair $name M6 0 $y [list $edge_pin_length 0.032]
+    }
+}
+
+# West and east: near exchange on M4
+set near_names {}
+for {set bit 0} {$bit < 66} {incr bit} {
+    foreach path {reduce mcast} {
+        lappend near_names s0_west_${path}_in\[$bit\] s0_west_${path}_out\[$bit\]
+    }
+}
+set m4_tracks [track_list M4]
+set near_ys [spread $m4_tracks [llength $near_names]]
+foreach name $near_names y $near_ys {
+    place_pair $name M4 0 $y [list $edge_pin_length 0.024]
+}
+
+# Scan links, one in the middle of each eighth of the height, where its chain runs
+for {set chain 0} {$chain < 8} {incr chain} {
+    set target [expr {($chain + 0.5) * $side / 8}]
+    set best ""
+    foreach y $m4_tracks {
+        if {$y in $near_ys} continue
+        if {$best eq "" || abs($y - $target) < abs($best - $target)} {
+            set best $y
+        }
+    }
+    lappend near_ys $best
+    place_pair scan_in\[$chain\] M4 0 $best [list $edge_pin_length 0.024]
+}
+
+# South and north: both exchanges on M5, clear of the supply straps
+set strap_keepout [expr {$m5_strap_width / 2 + 0.084}]
+set straps [concat [supply_columns $supply_x VDD $side] [supply_columns $supply_x VSS $side]]
+set m5_tracks {}
+foreach x [track_list M5] {
+    set clear 1
+    foreach strap $straps {
+        if {abs($x - $strap) < $strap_keepout} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend m5_tracks $x
+    }
+}
+set vertical_names {}
+for {set bit 0} {$bit < 66} {incr bit} {
+    foreach path {reduce mcast} {
+        lappend vertical_names s2_south_${path}_in\[$bit\] s2_south_${path}_out\[$bit\]
+        lappend vertical_names thru3_south_${path}_in\[$bit\] s3_south_${path}_in\[$bit\]
+        lappend vertical_names s3_south_${path}_out\[$bit\] thru3_south_${path}_out\[$bit\]
+    }
+}
+foreach name $vertical_names x [spread $m5_tracks [llength $vertical_names]] {
+    place_pair $name M5 $x 0 [list 0.024 $edge_pin_length]
+}
+
+# Top face
+# M6 pins on the tile's own tracks, each in a column of its own on the M7 grid so that the top drops onto it from
+# M7, and clear of the columns of the top's supply stubs.
+set face_size {0.128 0.032}
+set stubs [concat [supply_columns $stub_x VDD $side] [supply_columns $stub_x VSS $side]]
+set columns {}
+for {set x 0.016} {$x < $side - $edge_margin} {set x [expr {$x + 0.128}]} {
+    set clear [expr {$x > $edge_margin}]
+    foreach stub $stubs {
+        if {abs($x - $stub) < $supply_pin_length} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend columns [format %.3f $x]
+    }
+}
+set face_tracks [free_m6_tracks $edge_margin [expr {$side - $edge_margin}]]
+set taken {}
+
+# Columns from x onwards (or back, with a negative step) for a list of pins, each on the free track nearest its own
+# height. Pins in neighbouring columns take different tracks, so that their ends keep apart.
+proc place_face {names heights x step} {
+    global columns face_tracks taken face_size
+    set index 0
+    while {[lindex $columns $index] < $x} {
+        incr index
+    }
+    foreach name $names height $heights {
+        while {[dict exists $taken $index]} {
+            incr index $step
+        }
+        set best ""
+        foreach y $face_tracks {
+            if {[dict exists $taken [expr {$index - 1}]] && [dict get $taken [expr {$index - 1}]] == $y} continue
+            if {[dict exists $taken [expr {$index + 1}]] && [dict get $taken [expr {$index + 1}]] == $y} continue
+            if {$best eq "" || abs($y - $height) < abs($best - $height)} {
+                set best $y
+            }
+        }
+        dict set taken $index $best
+        place_pin -pin_name $name -layer M6 -location [list [lindex $columns $index] $best] -pin_size $face_size
+        incr index $step
+    }
+}
+
+# Height of a flit bit on the edges, where its exchange pins are
+proc bit_height {bit} {
+    global near_ys
+    return [lindex $near_ys [expr {4 * $bit}]]
+}
+
+# Cluster-side bus in the west part, bank-side bus in the east part
+foreach {side_names x step} [list \
+        {reduce_in mcast_out} [expr {0.08 * $side}] 1 \
+        {reduce_out mcast_in} [expr {0.92 * $side}] -1] {
+    set names {}
+    set heights {}
+    for {set bit 0} {$bit < 66} {incr bit} {
+        foreach bus $side_names {
+            lappend names [expr {$bit < 64 ? "${bus}_data\[$bit\]" : ($bit == 64 ? "${bus}_valid" : "${bus}_last")}]
+            lappend heights [bit_height $bit]
+        }
+    }
+    foreach bus $side_names {
+        if {[$block findBTerm ${bus}_tag\[0\]] ne "NULL"} {
+            lappend names ${bus}_tag\[0\] ${bus}_tag\[1\]
+            lappend heights [bit_height 64] [bit_height 65]
+        }
+    }
+    if {$step < 0} {
+        set x [lindex $columns [lsearch -real -sorted -bisect -increasing $columns $x]]
+    }
+    place_face $names $heights $x $step
+}
+
+# Clock at the centre
+set middle [expr {$side / 2}]
+place_face nclk $middle [expr {$middle - 0.064}] 1
+
+# Strap, ties, reset and scan enable in a row below the centre, configuration and status west of it
+set row {pos[3] pos[2] tie_hi tie_lo pos[1] pos[0] reset_n scan_en}
+place_face $row [lrepeat [llength $row] [expr {$middle - 1.5}]] [expr {$middle - 0.5}] 1
+set control {cfg_write}
+foreach {bus width} {cfg_tile 4 cfg_ctx 2 cfg_data 12 cfg_read_data 12} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend control ${bus}\[$bit\]
+    }
+}
+lappend control partner_missing
+set heights {}
+foreach name $control {
+    lappend heights [expr {$middle - 4.0 + 8.0 * [llength $heights] / [llength $control]}]
+}
+place_face $control $heights [expr {0.30 * $side}] 1
+
+# Every signal port has its pin
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} {
+        error "pin [$bterm getName] has no place"
+    }
+}
