@@ -81,3 +81,22 @@ $(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/tile/place.tcl $(TILE_FLOW)
 $(TILE)/reports/placed.png: $(TILE)/5_place.odb flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/5_place.def IMAGE=$@ \
 	    $(OPENROAD) -no_splash -gui -exit flow/tile/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+# Floorplan and scan checks
+# Each check reads the placed DEF that its level's flow left, and builds nothing, so a missing input fails it.
+.PHONY: check-floorplan-tile check-floorplan-top check-floorplan-bad
+
+tile_check_env = DEF=$(TILE)/5_place.def NETLIST=$(TILE_SYNTH)/mrx_tile.v SCAN_DIR=$(TILE)/scan \
+                 LIMITS=signoff/mrx_tile.limits.toml OPENROAD=$(OPENROAD)
+
+check-floorplan-tile:
+	$(tile_check_env) $(OPENROAD) -no_splash -exit checks/floorplan_tile.tcl
+
+check-floorplan-top:
+	$(if $(top_env),,$(error the top flow's settings (top_env) are not part of this Makefile))
+	$(top_env) DEF=$(TOP)/5_place.def SCAN_DIR=$(TOP)/scan LIMITS=signoff/mrx_top.limits.toml \
+	    $(OPENROAD) -no_splash -exit checks/floorplan_top.tcl
+
+# The tile check must fail on damaged copies of the placed tile.
+check-floorplan-bad:
+	$(tile_check_env) WORK=$(BUILD)/checks $(OPENROAD) -no_splash -exit checks/damaged_tile.tcl

@@ -25,9 +25,9 @@ open items says which.
      - high
      - The budget table has skew and derate terms, a tile insertion of 150 ps
        and a 350 ps sender, and leaves 259 ps (plan, Budgets).
-     - The tile's boundary constraints (exchange output 559 ps, input
-       859 ps); placed tile timing at SS; flat timing of every exchange path
-       (planned).
+     - The tile's boundary constraints (exchange inputs and outputs 709 ps
+       from the mean clock arrival); placed tile timing at SS (WNS +3.6 ps);
+       flat timing of every exchange path (planned).
    * - 2
      - A read of tile 5's modes needs at least 11 ns through the handshake
        against a 4 ns ring slot, and a second write in the next slot

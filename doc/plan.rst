@@ -293,7 +293,7 @@ free of obstruction.
    * - top face
      - port buses (268), ``nclk``, ``reset_n``, ``scan_en``, ``pos``,
        ``tie_hi``, ``tie_lo``, configuration bus, ``partner_missing``
-     - 313
+     - 309
      - M6 (own tracks)
 
 Each exchange group carries four flits (own and partner's, on both paths) of
@@ -492,14 +492,48 @@ budget at SS counts from the clock edge at the tile pins.
    * - Margin
      - 259
 
-The tile's boundary constraints carry exactly these terms. With the clock
-defined at the tile's clock pin and the tile's own insertion propagated, an
-exchange output gets an output delay of 937 - 28 - 350 = 559 ps, so the
-sender has 350 ps from clock pin to output pin. An exchange input gets an
-input delay of 937 - 28 + 150 - 200 = 859 ps, so the receiver has 200 ps from
-pin to setup against a capture edge 150 ps late. A feedthrough gets an input
-delay of 350 + 15 = 365 ps (sender and one channel) and an output delay of
-937 - 28 - 365 - 120 = 424 ps, which leaves it 120 ps from pin to pin.
+The tile's boundary constraints carry exactly these terms. They count from
+the mean clock arrival at the tile's registers, as the top's port budgets do,
+and both ends of a tile-to-tile path are registers of the same macro, so the
+150 ps of tile insertion drops out of every figure: the sender's 350 ps from
+clock pin to output pin is 200 ps after the mean arrival.
+
+.. list-table:: Tile boundary delays, from the mean clock arrival
+   :header-rows: 1
+
+   * - Pins
+     - Delay (ps)
+     - Derivation
+   * - exchange inputs, maximum
+     - 709
+     - 937 - 28 - 200 receiver from pin to setup
+   * - exchange outputs, maximum
+     - 709
+     - 937 - 28 - 200 sender after the mean arrival
+   * - feedthrough inputs, maximum
+     - 215
+     - 200 sender + 15 one channel
+   * - feedthrough outputs, maximum
+     - 574
+     - 15 one channel + 30 pin skew + 70 derates + 259 margin + 200 receiver,
+       which leaves 937 - 28 - 215 - 574 = 120 from pin to pin
+   * - near-exchange inputs, minimum
+     - -45
+     - 20 pin skew in a region + 15 between boundary registers + 10 derate on
+       the sender
+   * - far-exchange inputs, minimum
+     - -25
+     - 30 pin skew between regions + 15 + 10, less the 30 ps that the
+       feedthrough guarantees pin to pin
+   * - top-driven port buses, configuration, reset, maximum
+     - 759
+     - 937 - 28 - 150 tile pin to setup
+   * - top-driven inputs, minimum
+     - -55
+     - 30 top register skew to the mean + 15 + 10
+   * - tile-driven port buses and status, maximum
+     - 709
+     - 937 - 28 - 200 (350 clock pin to output pin, after the mean arrival)
 
 Near-exchange hold
 ------------------
@@ -517,11 +551,10 @@ Port buses
 ----------
 
 A top-driven port bus (region register to tile input register) gets 350 ps
-for the top's driver and wire and 150 ps from the tile pin to setup, so its
-tile input delay is 937 - 28 + 150 - 150 = 909 ps. A tile-driven bus (stage-3
-register to region register) gets 350 ps from the tile's clock pin to its
-output pin (output delay 559 ps) and 350 ps for the wire and the region's
-input. The cluster ports leave about 420 ps between pin and register after
+for the top's driver and wire and 150 ps from the tile pin to setup. A
+tile-driven bus (stage-3 register to region register) gets 350 ps from the
+tile's clock pin to its output pin and 350 ps for the wire and the region's
+input. The table above gives the tile's side of both. The cluster ports leave about 420 ps between pin and register after
 their 470 ps budget, and the bank ports about 510 ps after their 375 ps.
 
 Liberty models

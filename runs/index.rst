@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+One row per run that decided something, newest last. Slacks are in ps at SS
+(setup) and FF (hold) unless the row says otherwise; area is standard-cell
+area in um2. A dash means the stage does not give that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R1
+     - 8443540
+     - tile
+     - synthesis, both sizes
+     - +1 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 1,844.3
+     - `First synthesis <first_synthesis.rst>`_
+   * - R2
+     - 8443540
+     - tile
+     - placement
+     - +3.6
+     - 0
+     - -52 (ideal clock)
+     - \-
+     - \-
+     - 2,307.1
+     - `Tile placement <tile_placement.rst>`_
