@@ -29,8 +29,9 @@ Clocks and resets
      - Reset of the ring node, active low, asserted asynchronously.
 
 All times below are in cycles of the clock named. Edge *k* after a reset pin
-rises is the *k*-th rising edge of that clock that comes at least a setup time
-after the pin rises, so edge 1 is the first edge that samples the pin high.
+rises is the *k*-th rising edge of that clock after the pin rises. Edge 1 may
+or may not sample the pin high, since the pin is asynchronous, and the bounds
+below cover both cases.
 
 Top ports
 =========
@@ -468,8 +469,9 @@ The ring keeps one access outstanding, so two ring accesses never meet at a
 register. A write *lands* in cycle W when the register first holds the written
 value in cycle W, which is to say the write acts on the clock edge that starts
 cycle W. A marker in cycle t acts on the edge that starts cycle t+1, and a
-partner-missing or marker-error event of cycle t shows in ``STATUS`` from
-cycle t+1. The cases in which a register write meets the datapath are these.
+marker error of cycle t shows in ``STATUS`` from cycle t+1. A partner-missing
+event of a stage that reads its mode in cycle c shows in ``STATUS`` from cycle
+c+3, since the tile reports it through two registers. The cases in which a register write meets the datapath are these.
 
 .. list-table::
    :header-rows: 1

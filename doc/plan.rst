@@ -201,13 +201,17 @@ of the datapath therefore enters and leaves reset in the same cycle. The
 valid outputs at the ports (the 32 ``nclk`` valid buses and
 ``ring_out_valid``) are also ANDed with their domain's synchronizer output,
 which asserts asynchronously, so they are low from the moment a reset pin is
-low, even with the clock stopped.
+low, even with the clock stopped. The ``nclk`` valid outputs are ANDed with
+the port unit's stage-1 reset register as well, so that they stay low until
+the reset has cleared the output registers. Without that term, a reset pulse
+shorter than the pipeline, or one applied while ``nclk`` is stopped, would
+let the flits in the output registers out once the synchronizer released.
 
-The release bound follows from the register count. After ``nrst_n`` rises,
-the synchronizer output rises at edge 2 (edge 3 if the first stage goes
-metastable), the stage-1 register at edge 3 and the stage-2 registers at edge
-4, so the port registers take the flit of the cycle that ends at edge 5, or 6
-in the metastable case. The interface document states this as its bound, and
+The release bound follows from the register count. Counting edge 1 as the
+first rising edge after ``nrst_n`` rises, the synchronizer output rises at
+edge 2 (edge 3 if edge 1 misses the pin's rise), the stage-1 register at edge
+3 and the stage-2 registers at edge 4, so the port registers take the flit of
+the cycle that ends at edge 5, or 6 in the late case. The interface document states this as its bound, and
 the ring node's bound likewise (edge 3, or 4).
 
 The ring node keeps running while ``nclk`` is in reset. It sees the ``nclk``
