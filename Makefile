@@ -46,6 +46,9 @@ TILE_FUNC_SDC := constraints/mrx_tile.func.sdc
 
 tile_env = NETLIST=$(TILE_SYNTH)/mrx_tile.v SDC_FILE=$(TILE_FUNC_SDC) RESULTS=$(TILE) REPORTS=$(TILE)/reports
 
+# Crossbar top
+include flow/top/top.mk
+
 .PHONY: synth synth-counts floorplan pdn scan place picture
 
 synth: $(TILE_SYNTH)/mrx_tile.v
@@ -100,3 +103,121 @@ check-floorplan-top:
 # The tile check must fail on damaged copies of the placed tile.
 check-floorplan-bad:
 	$(tile_check_env) WORK=$(BUILD)/checks $(OPENROAD) -no_splash -exit checks/damaged_tile.tcl
+
+include flow/tile/backend.mk
+
+# CI checks of the placed tile
+# tile-equiv proves the placed netlist equal to the RTL, and tile-early runs sign-off's early checks on the placed DEF.
+# Each fails unless its tool passes; the early run must end in SIGNOFF PARTIAL with no failed item.
+.PHONY: tile-equiv tile-early
+
+CI_TILE := $(BUILD)/ci_tile
+
+$(TILE)/5_place.v $(TILE)/5_place.def: $(TILE)/5_place.odb
+
+tile-equiv: $(TILE)/5_place.v $(TILE_SYNTH)/mrx_tile.v tools/equiv_tile.tcl
+	NETLIST=$(TILE)/5_place.v HINTS=$(TILE_SYNTH)/stages RTL_FILES="$(TILE_RTL)" \
+	    ADDERS_PER_STAGE=$(ADDERS_PER_STAGE) WORK=$(TILE)/equiv tools/equiv_tile.tcl
+
+tile-early: $(TILE)/5_place.def
+	mkdir -p $(CI_TILE)
+	signoff run signoff/mrx_tile.toml --early $(TILE)/5_place.def --out $(CI_TILE)/early -j $(THREADS) \
+	    > $(CI_TILE)/early.log 2>&1 || (cat $(CI_TILE)/early.log; exit 1)
+	cat $(CI_TILE)/early.log
+	tail -1 $(CI_TILE)/early.log | grep -q '^SIGNOFF PARTIAL'
+	! grep -Eq '^(FAIL|ERROR) |^ +fail ' $(CI_TILE)/early.log
+
+# Scan shift and four-state simulations
+# Each check writes its netlists from the placed databases that the flows left, and builds nothing of the flows, so a
+# missing input fails it. SIM_TILE_NETLIST or SIM_TOP_NETLIST set to a netlist file, such as the routed one, is taken
+# as it is.
+include tools/sim.mk
+
+.PHONY: check-scan-tile check-scan-top check-four-state check-sim-bad
+
+SIM_WORK := $(BUILD)/simchecks
+SIM_TOP := $(BUILD)/top
+SIM_CELLS := $(SIM_WORK)/cells/cells.f
+SIM_TILE_DATABASE ?= $(TILE)/5_place.odb
+SIM_TOP_DATABASE ?= $(SIM_TOP)/5_place.odb
+SIM_TOP_SYNTH_NETLIST ?= $(SIM_TOP)/synth/mrx_top.v
+SIM_TILE_CHAINS ?= $(TILE)/scan
+SIM_TOP_CHAINS ?= $(SIM_TOP)/scan
+
+# $(call level_netlist,LEVEL,FOLDER): the netlist that a check of the level simulates
+level_netlist = $(or $(SIM_$(1)_NETLIST),$(2)/$(if $(filter TILE,$(1)),mrx_tile,mrx_top).v)
+
+# $(call prepare_netlist,LEVEL,FOLDER,WORD): writes the level's netlist into the check's folder, unless one is given
+prepare_netlist = $(if $(SIM_$(1)_NETLIST),test -f $(SIM_$(1)_NETLIST) || \
+                      { echo "FAIL setup: could not run: $(SIM_$(1)_NETLIST) does not exist"; echo "$(3) FAIL"; exit 1; }, \
+                      $(call write_netlist,$(SIM_$(1)_DATABASE),$(call level_netlist,$(1),$(2)),$(2)/netlist_$(1).log,$(3)))
+
+$(SIM_CELLS): checks/scan_shift/cell_models.py
+	python3 checks/scan_shift/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(@D)
+
+check-scan-tile: $(SIM_CELLS)
+	$(call prepare_netlist,TILE,$(SIM_WORK)/scan_tile,SCAN)
+	python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,TILE,$(SIM_WORK)/scan_tile) \
+	    --module mrx_tile --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_WORK)/scan_tile
+	$(call simulate,$(SIM_WORK)/scan_tile/files.f,$(SIM_WORK)/scan_tile/run.log,SCAN)
+
+# The top's chains run through the tiles, which are simulated as the tile's own netlist.
+check-scan-top: $(SIM_CELLS)
+	$(call prepare_netlist,TILE,$(SIM_WORK)/scan_top,SCAN)
+	$(call prepare_netlist,TOP,$(SIM_WORK)/scan_top,SCAN)
+	python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,TOP,$(SIM_WORK)/scan_top) \
+	    --module mrx_top --chains $(SIM_TOP_CHAINS) --block-netlist $(call level_netlist,TILE,$(SIM_WORK)/scan_top) \
+	    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_WORK)/scan_top
+	$(call simulate,$(SIM_WORK)/scan_top/files.f,$(SIM_WORK)/scan_top/run.log,SCAN)
+
+# The tile on its own, then the synthesized top with the tile's netlist in every lane
+check-four-state: $(SIM_CELLS)
+	$(call prepare_netlist,TILE,$(SIM_WORK)/four_state,FOURSTATE)
+	python3 checks/four_state/four_state_bench.py --netlist $(call level_netlist,TILE,$(SIM_WORK)/four_state) \
+	    --module mrx_tile --cells $(SIM_CELLS) --out $(SIM_WORK)/four_state/tile
+	$(call simulate,$(SIM_WORK)/four_state/tile/files.f,$(SIM_WORK)/four_state/tile/run.log,FOURSTATE)
+	python3 checks/four_state/four_state_bench.py --netlist $(SIM_TOP_SYNTH_NETLIST) --module mrx_top \
+	    --block-netlist $(call level_netlist,TILE,$(SIM_WORK)/four_state) --cells $(SIM_CELLS) \
+	    --out $(SIM_WORK)/four_state/top
+	$(call simulate,$(SIM_WORK)/four_state/top/files.f,$(SIM_WORK)/four_state/top/run.log,FOURSTATE)
+
+# Both checks must fail on damaged copies of the tile's netlist and chain files, and on a missing netlist.
+SIM_BAD := $(SIM_WORK)/bad
+bad_tile_netlist = $(call level_netlist,TILE,$(SIM_BAD))
+
+# $(call expect_failure,COMMANDS,LOG,LINE): passes when the commands fail and print the line
+expect_failure = if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "FAIL bad input: $(2) passed"; exit 1; fi; \
+                 cat $(2); grep -qF '$(3)' $(2) || { echo "FAIL bad input: no '$(3)' in $(2)"; exit 1; }
+
+check-sim-bad: $(SIM_CELLS)
+	rm -rf $(SIM_BAD)
+	$(call prepare_netlist,TILE,$(SIM_BAD),SCAN)
+	@echo "Bad input 1: SI pins of the 100th flop of chain 2 and the 200th of chain 5 swapped"
+	@$(call expect_failure, \
+	    python3 checks/scan_shift/damage.py --chains $(SIM_TILE_CHAINS) --netlist $(bad_tile_netlist) \
+	        --swap 2:100 5:200 --out $(SIM_BAD)/swapped/mrx_tile.v && \
+	    python3 checks/scan_shift/scan_bench.py --netlist $(SIM_BAD)/swapped/mrx_tile.v --module mrx_tile \
+	        --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_BAD)/swapped && \
+	    $(call simulate,$(SIM_BAD)/swapped/files.f,$(SIM_BAD)/swapped/run.log,SCAN), \
+	    $(SIM_BAD)/swapped.txt,FAIL chain 5: )
+	@echo "Bad input 2: chain file 3 without its 50th flop"
+	@$(call expect_failure, \
+	    python3 checks/scan_shift/damage.py --chains $(SIM_TILE_CHAINS) --drop 3:50 --out $(SIM_BAD)/short/chains && \
+	    python3 checks/scan_shift/scan_bench.py --netlist $(bad_tile_netlist) --module mrx_tile \
+	        --chains $(SIM_BAD)/short/chains --cells $(SIM_CELLS) --out $(SIM_BAD)/short && \
+	    $(call simulate,$(SIM_BAD)/short/files.f,$(SIM_BAD)/short/run.log,SCAN), \
+	    $(SIM_BAD)/short.txt,FAIL chain 3: )
+	@echo "Bad input 3: no netlist"
+	@$(call expect_failure, \
+	    python3 checks/scan_shift/scan_bench.py --netlist $(SIM_BAD)/missing/mrx_tile.v --module mrx_tile \
+	        --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_BAD)/missing, \
+	    $(SIM_BAD)/missing.txt,SCAN FAIL)
+	@echo "Bad input 4: the register behind mcast_out_valid fed from its own output, without reset"
+	@$(call expect_failure, \
+	    python3 checks/four_state/damage.py --netlist $(bad_tile_netlist) --register 'u_mcast3.result_valid$$_DFF_P_' \
+	        --out $(SIM_BAD)/unreset/mrx_tile.v && \
+	    python3 checks/four_state/four_state_bench.py --netlist $(SIM_BAD)/unreset/mrx_tile.v --module mrx_tile \
+	        --cells $(SIM_CELLS) --out $(SIM_BAD)/unreset && \
+	    $(call simulate,$(SIM_BAD)/unreset/files.f,$(SIM_BAD)/unreset/run.log,FOURSTATE), \
+	    $(SIM_BAD)/unreset.txt,FAIL mcast_out_valid: )
+	@echo "All four bad inputs failed as they should."
