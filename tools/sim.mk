@@ -1,0 +1,18 @@
+# Simulator behind the scan shift and four-state checks
+
+SIMULATOR := poppy
+SIM_THREADS := 4
+SIM_TIME_LIMIT := 300
+
+# Netlists run in four states from unknown registers, with the cells' functions and without their timing.
+SIM_OPTIONS := --top tb --seed 1 -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# $(call simulate,FILE_LIST,LOG,WORD): compiles and runs a generated testbench, which passes only on its own
+# "WORD PASS" line and a clean exit
+simulate = python3 checks/scan_shift/run_bench.py --word $(3) --log $(2) --time-limit $(SIM_TIME_LIMIT) -- \
+               $(SIMULATOR) sim -f $(1) $(SIM_OPTIONS)
+
+# $(call write_netlist,DATABASE,NETLIST,LOG,WORD): the netlist of a placed or routed database
+write_netlist = mkdir -p $(dir $(2)) && DATABASE=$(1) NETLIST=$(2) \
+                    $(LAYOUT) -threads $(SIM_THREADS) -exit checks/scan_shift/netlist.tcl > $(3) 2>&1 || \
+                { tail -3 $(3); echo "FAIL setup: could not run: no netlist from $(1)"; echo "$(4) FAIL"; exit 1; }
