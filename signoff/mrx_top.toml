@@ -16,6 +16,26 @@ sdc = ["constraints/mrx_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/mrx_top.shift.sdc"]
 
+# Drivers and loads at every port: a neighbouring block's BUFx4 output and 3 fF of its input and wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# Scan ports in functional mode, held to the port budgets of their edges
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.375]
+
+# Every port in scan shift at 10 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "mrx_tile"
 lef = "build/tile/views/mrx_tile.lef"
