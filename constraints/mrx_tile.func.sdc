@@ -34,16 +34,15 @@ set_load 3 [concat $exchange_out $thru_out [get_ports {scan_out* tie_hi tie_lo}]
 set_load 60 $bus_out
 
 # Drivers
-# Input transitions stand for the drivers, and no driving cell is named, so this file also serves the tile's timing
-# views.
-# Tile-to-tile: the partner's port buffer (BUFx4 at SS) into one channel and this pin.
-set_input_transition 25 [concat $near_in $far_in $thru_in [get_ports {scan_in* pos*}]]
-# Top-face inputs: the top's unbuffered bus wires, which its layer choice keeps under the 320 ps slew limit at SS.
-# 300 ps leaves the port buffer's input within that limit after derates.
-set_input_transition -max 300 $bus_in
-set_input_transition -min 25 $bus_in
+# A driving cell stands for each input's driver. The timing views are written without these lines, because a model
+# would count the driver into every arc.
+# Tile-to-tile: the partner's port buffer, one channel away. The strap is tied by the top with short wires.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $near_in $far_in $thru_in [get_ports {scan_in* pos*}]]
+# Top-face inputs: the top's bus drivers. The driving cell leaves out the slew of their unbuffered wires, up to the
+# 320 ps limit at SS, which only the flat timing of the array sees.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $bus_in
 # Clock: the top's own driver for this pin.
-set_input_transition 30 [get_ports nclk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports nclk]
 
 # Budgets
 # Every delay counts from the mean clock arrival at this tile's registers. Both ends of a tile-to-tile path are
@@ -98,8 +97,9 @@ set_output_delay {*}$outside -max 709 $bus_out
 set_output_delay {*}$outside -min 0 $bus_out
 
 # Strap and ties
-# pos comes from the top's tie cells and never changes. It is timed as if it changed at the mean clock arrival.
-set_input_delay {*}$outside -max 0 [get_ports pos*]
+# pos comes from the top's tie cells and never changes. It is timed as if it changed at the mean clock arrival, with
+# 15 ps, as for one channel, for the top's short wires to the pins.
+set_input_delay {*}$outside -max 15 [get_ports pos*]
 set_input_delay {*}$outside -min 0 [get_ports pos*]
 set_output_delay {*}$outside -max 0 [get_ports {tie_hi tie_lo}]
 set_output_delay {*}$outside -min 0 [get_ports {tie_hi tie_lo}]

@@ -66,5 +66,16 @@ foreach {flavor name} {L LVT R RVT SL SLVT} {
 }
 close $summary
 
+# Netlist for the equivalence check, without the cells that have no timing model (taps)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[get_lib_cells -quiet [$master getName]] eq ""} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(RESULTS)/5_place.v
+
 write_db $::env(RESULTS)/5_place.odb
 write_def $::env(RESULTS)/5_place.def
