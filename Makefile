@@ -221,3 +221,26 @@ check-sim-bad: $(SIM_CELLS)
 	    $(call simulate,$(SIM_BAD)/unreset/files.f,$(SIM_BAD)/unreset/run.log,FOURSTATE), \
 	    $(SIM_BAD)/unreset.txt,FAIL mcast_out_valid: )
 	@echo "All four bad inputs failed as they should."
+
+# Function checks of sign-off, and the top's early run
+# Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
+.PHONY: ci-top-function ci-tile-function top-early
+
+CI_OUT := $(BUILD)/ci
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+ci-top-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mrx_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(THREADS) \
+	    > $(CI_OUT)/top_function.log 2>&1; status=$$?; cat $(CI_OUT)/top_function.log; exit $$status
+
+ci-tile-function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mrx_tile.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/tile_function -j $(THREADS) \
+	    > $(CI_OUT)/tile_function.log 2>&1; status=$$?; cat $(CI_OUT)/tile_function.log; exit $$status
+
+top-early: $(TOP)/synth/mrx_top.v
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mrx_top.toml --early $(TOP)/synth/mrx_top.v --out $(CI_OUT)/top_early -j $(THREADS) \
+	    > $(CI_OUT)/top_early.log 2>&1; status=$$?; cat $(CI_OUT)/top_early.log; \
+	    test $$status -eq 0 && tail -1 $(CI_OUT)/top_early.log | grep -q '^SIGNOFF PARTIAL'

@@ -18,16 +18,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "nclk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "rclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "nclk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "rclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "nrst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "nrst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mrx_tb",
-    "files": ["tb/mrx_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mrx_tb_pkg.sv",
+      "tb/mrx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -40,14 +65,29 @@
       "+test=missing",
       "+test=active",
       "+test=random",
-      "+test=layers"
+      "+test=layers",
+      "+test=markers"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/butterfly.py",
-  "macros": ["mrx_tile"],
+  "macros": [
+    "mrx_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mrx_top.func.sdc", "constraints/mrx_top.shift.sdc"]},
-  "goal": {"figure": "bench_reduce_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mrx_top.func.sdc",
+      "constraints/mrx_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_reduce_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,9 +10,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "nclk", "period_ns": 0.937, "target_ns": 0.937}
+    {
+      "port": "nclk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    }
   ],
-  "reset": {"port": "reset_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "reset_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mrx_tb",
     "files": [
@@ -24,10 +32,15 @@
       "rtl/mrx_ring_node.v",
       "rtl/mrx_config_agent.v",
       "rtl/mrx_top.v",
+      "tb/mrx_tb_pkg.sv",
       "tb/mrx_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.lanes[5].u_tile",
     "seconds": 40,
     "plusargs": [
@@ -41,14 +54,27 @@
       "+test=missing",
       "+test=active",
       "+test=random",
-      "+test=layers"
+      "+test=layers",
+      "+test=markers"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/butterfly.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mrx_tile.func.sdc", "constraints/mrx_tile.shift.sdc"]},
-  "goal": {"figure": "bench_reduce_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mrx_tile.func.sdc",
+      "constraints/mrx_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_reduce_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

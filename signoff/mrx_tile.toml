@@ -15,6 +15,12 @@ sdc = ["constraints/mrx_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/mrx_tile.shift.sdc"]
 
+# Tie outputs
+[[allow]]
+what = "constant_output"
+names = ["tie_hi", "tie_lo"]
+reason = "tie-high and tie-low outputs beside the strap pins, from which the top ties each tile's position"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
