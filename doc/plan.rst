@@ -521,20 +521,16 @@ clock pin to output pin is 200 ps after the mean arrival.
      - 574
      - 15 one channel + 30 pin skew + 70 derates + 259 margin + 200 receiver,
        which leaves 937 - 28 - 215 - 574 = 120 from pin to pin
-   * - near-exchange inputs, minimum
-     - -45
-     - 20 pin skew in a region + 15 between boundary registers + 10 derate on
-       the sender
-   * - far-exchange inputs, minimum
-     - -25
-     - 30 pin skew between regions + 15 + 10, less the 30 ps that the
-       feedthrough guarantees pin to pin
+   * - exchange inputs and outputs, minimum
+     - see Near-exchange hold
+     - the sender and receiver share the 80 ps
    * - top-driven port buses, configuration, reset, maximum
      - 759
      - 937 - 28 - 150 tile pin to setup
    * - top-driven inputs, minimum
-     - -55
-     - 30 top register skew to the mean + 15 + 10
+     - -5
+     - 30 top register skew to the mean + 15 + 10, less the 50 ps that the
+       top holds its outputs
    * - tile-driven port buses and status, maximum
      - 709
      - 937 - 28 - 200 (350 clock pin to output pin, after the mean arrival)
@@ -550,6 +546,42 @@ and receiver's boundary registers, 20 ps of derate and the flop's hold time),
 against about 35 ps that the wire and side select give. Two delay cells a bit
 on the 528 exchange inputs cost about 3% of the tile's cell area, which holds
 only while the skew stays at its budget.
+
+The first routed tile (run R3) showed that the receiver alone cannot carry
+those delay cells. Its inputs get 200 ps from pin to setup at SS, and a delay
+cell is 1.7 to 2.2 times slower at SS than at FF, so 80 ps of minimum delay
+at FF leaves too little of the 200 ps for the side select and the setup time,
+and hold repair took its fixes back on 564 endpoints. The sender's side has
+room: its path from the mean clock arrival to the output pin takes about 110
+ps at SS against its 200 ps. The minimum delay is therefore split between the
+two tiles.
+
+.. list-table:: Hold split between sender and receiver
+   :header-rows: 1
+
+   * - Pins
+     - Minimum delay (ps, from the mean clock arrival)
+     - Derivation
+   * - exchange and scan outputs
+     - 40, the sender holds its output at least this long
+     - the sender's share of the 80 ps
+   * - near-exchange and scan inputs
+     - -5, the earliest change the receiver must take
+     - 40 - (20 pin skew + 15 between boundary registers + 10 derate)
+   * - far-exchange inputs
+     - 15
+     - 40 - (30 pin skew between regions + 15 + 10) + 30 through the
+       feedthrough
+   * - top-driven inputs
+     - -5
+     - the top holds its bus outputs 50 ps past the mean arrival, less 55
+   * - tile-driven outputs
+     - 0
+     - the top's region registers take their own hold repair
+
+The top-driven buses leave their hold repair to the top in the same way: the
+top's regions have room for delay cells, and the tile's Liberty models carry
+the hold times of its inputs to the top's timing.
 
 Port buses
 ----------
