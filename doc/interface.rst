@@ -391,8 +391,10 @@ Outstanding access
 
 Timeout
   An access that ``nclk`` has not acknowledged within 64 ``rclk`` cycles of
-  its start gets a response timeout. A write that timed out may or may not
-  have been carried out.
+  its start gets a response timeout, which on an otherwise empty ring is on
+  ``ring_out`` 64 to 66 cycles after the request was on ``ring_in``. A write
+  that timed out may or may not have been carried out. While ``nclk`` stays
+  stopped, the next request may be answered busy or time out again.
 
 ``nclk`` in reset
   If the node sees the ``nclk`` domain enter reset while an access is

@@ -42,3 +42,14 @@ area in um2. A dash means the stage does not give that figure.
      - \-
      - 2,307.1
      - `Tile placement <tile_placement.rst>`_
+   * - R3
+     - 9c86054
+     - tile
+     - GDS, views, whole sign-off (OPEN)
+     - -6.0
+     - -196
+     - -71.8
+     - 0
+     - 220 (V5 spacing)
+     - 2,366.6
+     - `Tile first sign-off <tile_first_signoff.rst>`_
