@@ -265,7 +265,9 @@ The tile is square and starts at 52% utilization. Its outline and the tile
 step (tile plus channel) are multiples of 0.192 um, the common pitch of M4 to
 M7 (0.048 and 0.064 um), and the tile's track offsets equal the top's, so
 every tile's pins and reserved tracks lie on the top's grid. The first
-synthesis sets the side (see Size).
+synthesis set the side at 65.088 um and the step at 75.072 um (see Size).
+The reserved M6 tracks are those at y = 0.016 + 0.192 m um, every third
+track of the 0.064 um grid.
 
 The tile routes on M1 to M6. Every third M6 track is left to the top: the
 tile's router is blocked from it, and the tile's abstract leaves it and M7
@@ -415,7 +417,11 @@ because the port registers talk to tile registers across every bus.
 
 Inside the tile the tree starts at the clock pin in the centre. The
 registers on the tile's pins sit next to them on a short branch of the tile's
-tree, so that boundary paths stay short.
+tree, so that boundary paths stay short. The tile's tree is built of SLVT
+buffers, which gave 101 ps of insertion at SS against about 160 ps in RVT
+(run R3). Every boundary path pays the derate on the tile's own tree twice,
+late at launch and early at capture, with no common path to credit, so the
+shorter tree is worth its SLVT share.
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -445,6 +451,25 @@ so that the tile's own drop analysis includes the drop along M6.
 The top has an M8 and M9 mesh that reaches those pins through M7 stubs and
 via stacks, and the regions have their own rails. The feed points are on M9
 at the bump pitch that the integration notes state.
+
+.. list-table:: Grid dimensions
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tile M5 straps
+     - 0.120 um wide, VDD at x = 1.356 and VSS at x = 4.044 um in every
+       5.376 um
+   * - Tile M6 supply pairs
+     - two single-track wires, VDD on step 7 and VSS on step 21 of every 28
+       tracks
+   * - Tile supply pins
+     - 0.192 um pieces of the M6 pairs under the top's M7 stubs (x = 1.360
+       and 4.048 um), at a pitch of 5.376 um in x and y, 288 a net
+   * - Top M8 and M9 mesh
+     - 1.6 um straps at a pitch of 10.752 um
+   * - Via cut pitch
+     - 0.078 um between M6 and M7, 0.114 um between M8 and M9
 
 .. list-table:: Static drop per rail
    :header-rows: 1
@@ -624,5 +649,37 @@ Other targets
 Size
 ====
 
-The estimate is 24,000 cells a tile, about 1,700 for each of the eight
-adders, and 14,000 in the top.
+The estimate was 24,000 cells a tile, about 1,700 for each of the eight
+adders, and 14,000 in the top. The first synthesis (run R1) counted both
+values of the size parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Registers
+     - Cell area (um2)
+   * - tile, ``ADDERS_PER_STAGE`` = 2
+     - 13,677
+     - 2,719
+     - 1,844.3
+   * - tile, ``ADDERS_PER_STAGE`` = 1
+     - 11,439
+     - 2,937
+     - 1,633.9
+   * - top, tile as a black box
+     - 9,653
+     - 4,559
+     - 1,593
+
+The value 2 is nearer the estimate and meets the throughput target, so it
+stays. The adders came out at about 1,000 cells each. With scan flops the
+tile's cells cover 2,042.5 um2, so at 52% the tile is 65.088 um square (339
+steps of 0.192 um), and with a channel of 9.984 um the tile step is 75.072
+um (391 steps). The array is then 290.304 um square, and the die, with the
+regions, gaps and margins above, is 355.2 by 310.272 um. After scan, port
+buffers, the clock tree and hold repair the tile holds about 17,700 placed
+cells (run R3), so the array holds about 283,000 and the whole block about
+305,000, under the 398,000 of the first estimate. No logic was added to reach
+a size.
