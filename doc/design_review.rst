@@ -6,8 +6,7 @@ The plan was reviewed from the requirements and the plan alone, for faults in
 ordinary operation, at limits, on errors and mode changes, and against the
 budgets. Each row gives the failing case that the review worked through, its
 severity, the fix now in the plan, and the project's test or run that covers
-it. A run named as planned has not been carried out yet; the README's table of
-open items says which.
+it. The README says which of these checks pass and which are still open.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +25,8 @@ open items says which.
      - The budget table has skew and derate terms, a tile insertion of 150 ps
        and a 350 ps sender, and leaves 259 ps (plan, Budgets).
      - The tile's boundary constraints (exchange inputs and outputs 709 ps
-       from the mean clock arrival); placed tile timing at SS (WNS +3.6 ps);
-       flat timing of every exchange path (planned).
+       from the mean clock arrival); the tile's sign-off timing at SS (runs R3
+       and R4); flat timing of every exchange path (``make check-flat``).
    * - 2
      - A read of tile 5's modes needs at least 11 ns through the handshake
        against a 4 ns ring slot, and a second write in the next slot
@@ -53,8 +52,9 @@ open items says which.
      - high
      - The top balances its registers to the mean arrival at the tiles'
        registers.
-     - Skew and insertion script over every ``nclk`` register of the flat
-       array; flat timing at SS and FF (planned).
+     - Skew and insertion over every ``nclk`` register of the flat array
+       (``make check-targets``); flat timing at SS and FF (``make
+       check-flat``).
    * - 5
      - A Liberty model with no derate on a 250 ps tile insertion was 12 to 40
        ps optimistic against flat timing.
@@ -64,7 +64,7 @@ open items says which.
        an SDC without ``set_driving_cell``, comparison with sign-off's
        derates.
      - Liberty-against-flat check on every tile-to-tile path at SS and FF
-       (planned).
+       (``make check-liberty``).
    * - 6
      - A 330 um unbuffered wire has a slew of about 840 ps on M2 and 380 ps on
        M4 against 320 ps, and pins on reserved tracks left about 72 clear
@@ -72,8 +72,8 @@ open items says which.
      - high
      - Layers by length, port-bus pins on the tile's own M6 tracks reached
        from M7, a track table per row under 85%, tile repeaters as fallback.
-     - Track table in the plan; top global-route overflow and the slew check
-       (planned).
+     - Track table in the plan and ``make top-tracks``; the top's global
+       route overflow and sign-off's electrical check on the routed top.
    * - 7
      - With SDFH synchronizers ``rrst_n`` acted two ``rclk`` edges late, and
        with ``nclk`` stopped at power-up the 32 valid outputs held random
@@ -83,47 +83,51 @@ open items says which.
        outputs gated by the asynchronously asserted reset, the first accepted
        cycle given as a bound.
      - Testbench runs ``nreset`` and ``rreset`` (outputs with the clock
-       stopped, transfer in the first cycle of the bound); gate-level runs
-       from all ones and the four-state check after reset (planned).
+       stopped, transfer in the first cycle of the bound); sign-off's
+       gate-level runs from all ones; ``make check-four-state``.
    * - 8
      - Each outer side of an edge tile had 396 inputs with no driver, 6,336
        in all, and column 0's feedthrough passed the floating values on.
      - medium
      - Tie-low cells in the regions and margin rows.
-     - Floorplan check (no undriven tile input); structure check at the top;
-       four-state check.
+     - ``make check-floorplan-top`` (all 6,336 outer-side inputs driven by
+       tie cells); sign-off's structure check at the top;
+       ``make check-four-state``.
    * - 9
      - With the facing rule per group, ``s0_east_reduce_out[k]`` of column 0
        faced ``s0_west_reduce_out[k]`` of column 1, about 6 um from its load.
      - medium
      - The rule is stated per pin.
-     - Floorplan check of the pin facing; the partner-pin check on the routed
-       top (planned).
+     - ``make check-floorplan-tile`` (all 1,592 facing pairs exact);
+       ``make check-partner-pins`` on the routed top.
    * - 10
      - With more than about 27,200 cells a tile at two adders, choosing the
        size parameter by cell count would pick 1 and halve reduction
        throughput.
      - medium
      - Both values are counted, and 1 comes back to the plan first.
-     - First synthesis record (runs).
+     - Run R1 (runs, First synthesis): 13,677 cells at 2 adders, 11,439 at
+       1; 2 kept.
    * - 11
      - Counting edges from the input register's sampling edge gave 18 and 6
        where the register count gives 19 and 7.
      - medium
      - Latency is the cycles from the flit on the input pins to its result on
        the output pins.
-     - Bench figures ``reduce_latency_cycles`` and ``mcast_latency_cycles``
-       from run ``workload``.
+     - Bench figures ``reduce_latency_cycles`` (19) and
+       ``mcast_latency_cycles`` (7) from run ``workload``.
    * - 12
      - An 82 um tile step is 0.016 um off the 0.048 um grid, so columns 1 to 3
        sat 16 to 48 nm off the top's tracks.
      - medium
      - Outline and step multiples of 0.192 um with equal track offsets.
-     - Floorplan check.
+     - ``make check-floorplan-tile`` and ``check-floorplan-top`` (outline,
+       origins and step on the 0.192 um grid).
    * - 13
      - A wide M6 strap between reserved tracks breaks the 72 nm spacing, and a
        tile fed over its whole M6 hides the drop along it.
      - medium
      - Pairs of single-track M6 supply wires, with supply pins only under the
        top's M7 stubs.
-     - Floorplan check on reserved tracks; the tile's drop analysis (planned).
+     - ``make check-floorplan-tile`` (339 reserved tracks blocked, none
+       covered by a pin or supply wire); the tile's sign-off drop check.
