@@ -55,17 +55,20 @@ set outside [at_mean_arrival nclk]
 # Far exchange: 709 = 200 sender (350 clock pin to output pin - 150 insertion) + 30 two channels + 120 feedthrough
 #   + 30 pin skew + 70 derates + 259 margin. The near exchange has one channel and no feedthrough, 135 ps more margin.
 set_input_delay {*}$outside -max 709 [concat $near_in $far_in]
-# Near exchange hold: -45 = -(20 pin skew within a region + 15 between boundary registers + 10 derate on the
-#   sender), which leaves the input path the 80 ps of minimum delay with this tile's hold time, uncertainty and derate.
-set_input_delay {*}$outside -min -45 $near_in
-# Far exchange hold: -25 = -(30 pin skew between regions + 15 + 10) + 30 that the feedthrough tile guarantees.
-set_input_delay {*}$outside -min -25 $far_in
+# Hold: the 80 ps of minimum delay that an exchange needs at FF are split between the two tiles. The sender holds
+#   its outputs 40 ps past the mean arrival, and the receiver takes the rest on its inputs.
+# Near exchange: -5 = 40 - (20 pin skew within a region + 15 between boundary registers + 10 derate on the sender).
+set_input_delay {*}$outside -min -5 $near_in
+# Far exchange: 15 = 40 - (30 pin skew between regions + 15 + 10) + 30 that the feedthrough tile guarantees.
+set_input_delay {*}$outside -min 15 $far_in
 
 # Exchange, sending side
 # 709 = 937 - 28 - 200 sender (350 clock pin to output pin - 150 insertion).
 set_output_delay {*}$outside -max 709 $exchange_out
-# The receiver's input delays carry the skew, so the pins need only change after the mean clock arrival.
-set_output_delay {*}$outside -min 0 $exchange_out
+# Hold: -40, the sender's share of the 80 ps. The pins keep their value 40 ps past the mean arrival, and the
+#   receiver's input delays carry the skew from there. Hold repair puts delay cells before the pins, where the
+#   sender's paths have about 90 ps of setup room at SS.
+set_output_delay {*}$outside -min -40 $exchange_out
 
 # Feedthroughs
 # In: 215 = 200 sender + 15 one channel.
@@ -80,20 +83,23 @@ set_output_delay {*}$outside -min -22 $thru_out
 # Scan chain links
 # scan_out faces the next tile's scan_in across one channel, between clock regions at the middle of a row.
 set_input_delay {*}$outside -max 709 [get_ports scan_in*]
-set_input_delay {*}$outside -min -55 [get_ports scan_in*]
+# Hold: the links split the minimum delay as the near exchange does, -40 out and -5 in.
+set_input_delay {*}$outside -min -5 [get_ports scan_in*]
 set_output_delay {*}$outside -max 709 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -40 [get_ports scan_out*]
 
 # Top-driven buses, configuration, reset and scan enable
 # 759 = 350 top register, driver and wire + 409 skew, derates and margin; the tile keeps 150 from pin to setup.
 set_input_delay {*}$outside -max 759 $bus_in
-# Hold: -55 = -(30 top register skew to the mean + 15 between boundary registers + 10 derate on the top's side).
-set_input_delay {*}$outside -min -55 $bus_in
+# Hold: -5 = 50 that the top holds its bus outputs past the mean arrival - (30 top register skew to the mean + 15
+#   between boundary registers + 10 derate on the top's side). The top's regions take the delay cells for that.
+set_input_delay {*}$outside -min -5 $bus_in
 
 # Tile-driven buses and status
 # 709 = 350 wire and region input + 209 skew, derates and margin + 150 tile insertion, after the mean arrival;
 #   the tile keeps 350 from clock pin to output pin.
 set_output_delay {*}$outside -max 709 $bus_out
+# Hold: 0, since the top's region registers take their own hold repair.
 set_output_delay {*}$outside -min 0 $bus_out
 
 # Strap and ties

@@ -53,3 +53,14 @@ area in um2. A dash means the stage does not give that figure.
      - 220 (V5 spacing)
      - 2,366.6
      - `Tile first sign-off <tile_first_signoff.rst>`_
+   * - R4
+     - after 10d1a1c
+     - tile
+     - GDS, views, whole sign-off (PASS)
+     - +0.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 2,388.3
+     - `Tile closure <tile_closure.rst>`_

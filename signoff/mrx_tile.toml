@@ -29,34 +29,35 @@ stage = "layout"
 reason = "the scan chains are stitched after the first placement; the RTL declares the ports and ties scan_out low"
 
 # Port budgets
-# The tile's share of the specification's budgets, from the mean clock arrival, as the plan's table of tile boundary
-# delays derives them. An input's -min may be no later and its -max no earlier than these.
+# The tile's share of the specification's budgets, from the mean clock arrival, as its sections Far exchange and
+# Near-exchange hold derive them. A port's -min may be no later and its -max no earlier than these.
 
 # Exchange inputs
 [[timing.port]]
 name = "s0_*_in*"
-input_ns = [-0.045, 0.709]
+input_ns = [-0.005, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "s2_*_in*"
-input_ns = [-0.045, 0.709]
+input_ns = [-0.005, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "s1_*_in*"
-input_ns = [-0.025, 0.709]
+input_ns = [0.015, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "s3_*_in*"
-input_ns = [-0.025, 0.709]
+input_ns = [0.015, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Exchange outputs
+# The sender holds its outputs 40 ps past the mean arrival, its share of the exchange's minimum delay.
 [[timing.port]]
 name = "s*_*_out*"
-output_ns = [0.0, 0.709]
+output_ns = [-0.040, 0.709]
 load_ff = 3
 
 # Feedthroughs
@@ -73,40 +74,40 @@ load_ff = 3
 # Scan chain links
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.055, 0.709]
+input_ns = [-0.005, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.709]
+output_ns = [-0.040, 0.709]
 load_ff = 3
 
 # Top-driven buses, configuration, reset and scan enable
 [[timing.port]]
 name = "reduce_in_*"
-input_ns = [-0.055, 0.759]
+input_ns = [-0.005, 0.759]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "mcast_in_*"
-input_ns = [-0.055, 0.759]
+input_ns = [-0.005, 0.759]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [-0.055, 0.759]
+input_ns = [-0.005, 0.759]
 output_ns = [0.0, 0.709]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 60
 
 [[timing.port]]
 name = "reset_n"
-input_ns = [-0.055, 0.759]
+input_ns = [-0.005, 0.759]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [-0.055, 0.759]
+input_ns = [-0.005, 0.759]
 driver = "BUFx4_ASAP7_75t_R"
 
 # Tile-driven buses and status

@@ -27,6 +27,25 @@ estimate_parasitics -placement
 constrain_to_tree
 report_stage $::env(REPORTS)/cts_before_repair.txt
 
+# Feedthrough buffers
+# A feedthrough crosses the tile on about 60 um of wire between its two port buffers, within a narrow window: at
+# least 41 ps at FF (30 ps pin to pin and 11 ps of derate on the reference register's clock) and at most 100 ps at
+# SS (120 ps less 20 ps of the same derate). Hold repair puts no delay cell between the two port buffers, and sized
+# for setup they leave about 7 ps of hold missing. The input's buffer therefore becomes a BUFx4f, which drives the
+# wire, and the output's a delay cell HB2xp67 in SLVT, whose delay changes least between the corners. Both keep
+# their cells through every repair.
+unset_dont_use $::env(HOLD_CELLS)
+foreach port [get_ports {thru1_*_in* thru3_*_in*}] {
+    set entry [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set input_buffer [get_cells -of_objects $entry]
+    set wire [get_nets -of_objects [get_pins -of_objects $input_buffer -filter "direction == output"]]
+    set output_buffer [get_cells -of_objects [get_pins -of_objects $wire -filter "direction == input"]]
+    replace_cell $input_buffer BUFx4f_ASAP7_75t_L
+    replace_cell $output_buffer HB2xp67_ASAP7_75t_SL
+    set_dont_touch [list $input_buffer $output_buffer]
+}
+set_dont_use $::env(HOLD_CELLS)
+
 # Setup at the slow corner
 repair_design
 repair_timing -setup -setup_margin 5

@@ -34,8 +34,12 @@ pdngen
 # Single-track wires in pairs, since a wider M6 wire needs 72 nm spacing and would cover the reserved tracks beside
 # them. They are drawn here with a plain M5-M6 via at each strap, because the grid generator makes no via where the
 # crossing is narrower than the via's enclosures.
+# The two wires of a pair lie 64 nm apart, so cuts one above the other would stand 32 nm apart against V5's 33 nm.
+# Each via therefore sits 24 nm off the strap's centre line, the lower wire's to the west and the upper wire's to
+# the east, which puts the cuts 40 nm apart corner to corner and leaves 24 nm of M5 beside each.
 set m6 [[ord::get_db_tech] findLayer M6]
 set via [[ord::get_db_tech] findVia VIA56]
+set via_shift [dict create [lindex $m6_own_offsets 0] -0.024 [lindex $m6_own_offsets 1] 0.024]
 set half_width [expr {round($m6_supply_width * $dbu / 2)}]
 set core_right [$core xMax]
 foreach net {VDD VSS} {
@@ -45,8 +49,9 @@ foreach net {VDD VSS} {
         if {$center < [$core yMin]} continue
         odb::dbSBox_create $wiring $m6 [$core xMin] [expr {$center - $half_width}] \
             $core_right [expr {$center + $half_width}] STRIPE
+        set shift [dict get $via_shift [format %.3f [expr {$y - floor($y / $grid_step) * $grid_step}]]]
         foreach x [supply_columns $supply_x $net [expr {$core_right / double($dbu)}]] {
-            odb::dbSBox_create $wiring $via [expr {round($x * $dbu)}] $center STRIPE
+            odb::dbSBox_create $wiring $via [expr {round(($x + $shift) * $dbu)}] $center STRIPE
         }
     }
 }

@@ -172,9 +172,12 @@ set face_tracks [free_m6_tracks $edge_margin [expr {$side - $edge_margin}]]
 set taken {}
 
 # Columns from x onwards (or back, with a negative step) for a list of pins, each on the free track nearest its own
-# height. Pins in neighbouring columns take different tracks, so that their ends keep apart.
+# height. A pin ends where the pin of the next column begins, so neighbouring columns take tracks at least 0.128 um
+# apart, with a reserved track between them. On adjacent own tracks, 32 nm apart, their ends would break M6's corner
+# and end-of-line spacing, and neither router could reach them cleanly.
+set face_track_distance 0.128
 proc place_face {names heights x step} {
-    global columns face_tracks taken face_size
+    global columns face_tracks taken face_size face_track_distance
     set index 0
     while {[lindex $columns $index] < $x} {
         incr index
@@ -185,8 +188,14 @@ proc place_face {names heights x step} {
         }
         set best ""
         foreach y $face_tracks {
-            if {[dict exists $taken [expr {$index - 1}]] && [dict get $taken [expr {$index - 1}]] == $y} continue
-            if {[dict exists $taken [expr {$index + 1}]] && [dict get $taken [expr {$index + 1}]] == $y} continue
+            set crowded 0
+            foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+                if {![dict exists $taken $neighbour]} continue
+                if {abs([dict get $taken $neighbour] - $y) < $face_track_distance - 0.001} {
+                    set crowded 1
+                }
+            }
+            if {$crowded} continue
             if {$best eq "" || abs($y - $height) < abs($best - $height)} {
                 set best $y
             }

@@ -7,6 +7,9 @@ source flow/common/timing.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+if {[info commands layout_keep_port_buffers] ne ""} {
+    layout_keep_port_buffers
+}
 
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -1,12 +1,9 @@
 # Hold repair of the tile
 
-# Repair goes by port group, the other groups hidden for the while, from the widest window between the minimum and
-# maximum input delays to the narrowest. The repair takes back the fixes of a round in which setup does not
-# recover, so a group that can't close would otherwise cost the others theirs.
-# The top-driven and near-exchange inputs are left out. The top-driven budgets (-55 and 759 ps) ask for about
-# 78 ps of minimum delay at FF within 150 ps at SS, and no cell of the kit is less than 1.7 times slower at SS than
-# at FF. On the near exchange (-45 and 709 ps) the side select and its wire already take most of the window, and
-# the rounds were taken back while their cells stayed and cost setup.
+# Repair goes by port group, the other groups hidden for the while. The repair takes back the fixes of a round in
+# which setup does not recover, so a group that can't close would otherwise cost the others theirs. Paths to the
+# outputs are repaired in every round, and the exchange and scan outputs take their delay cells there, since each
+# sender holds its pins 40 ps past the mean clock arrival.
 # The delay cells HB1xp67 to HB4xp67 fall under the rule that bars fractional-drive cells. Hold repair alone may
 # use them, since they give about two and a half times the delay of BUFx2 for the same area, and each sits on a
 # two-pin net.
@@ -18,7 +15,7 @@ proc repair_hold_by_group {margin} {
         near_exchange [get_ports {s0_*_in* s2_*_in*}] \
         top_driven [get_ports {reduce_in_* mcast_in_* cfg_write cfg_tile* cfg_ctx* cfg_data* reset_n}]]
     unset_dont_use $::env(HOLD_CELLS)
-    foreach group {feedthrough chain_and_strap far_exchange} {
+    foreach group [dict keys $port_groups] {
         dict for {other hidden} $port_groups {
             if {$other ne $group} {
                 set_false_path -hold -from $hidden

@@ -1,6 +1,7 @@
 # Figures of a tile stage after the clock tree, in ps and um
 
 # Slack at both corners, cell area with the hold buffers' share, threshold voltages and the tree's arrivals
+# Hold buffers are the cells that hold repair added and every delay cell, such as those at the feedthrough outputs.
 proc report_stage {file} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -18,7 +19,7 @@ proc report_stage {file} {
         if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
             dict incr flavors $flavor
         }
-        if {[string match hold* [$inst getName]]} {
+        if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
             set hold_area [expr {$hold_area + $size}]
             incr holds
         }
