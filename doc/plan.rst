@@ -683,3 +683,12 @@ buffers, the clock tree and hold repair the tile holds about 17,700 placed
 cells (run R3), so the array holds about 283,000 and the whole block about
 305,000, under the 398,000 of the first estimate. No logic was added to reach
 a size.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 673cff6, the last change to ``rtl/``, after the
+tile passed its whole sign-off (run R4) and the top was routed without a call
+for an RTL change. From then on an RTL change needs a reason from a report, a
+review or a failing test, and its commit says which. Coverage runs in CI from
+the freeze on (100% of lines and branches at the tile, 99.4% at the top).
