@@ -4,3 +4,8 @@
 proc layout_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Extraction that keeps its result despite shorts and opens, for a layout that the router could not close
+proc layout_extract_keeping_faults {rules} {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+}

@@ -13,3 +13,10 @@ lay_out = $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2)
 
 # Layout stages source this file for the layout tool's own commands.
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# The four tools must be on the machine; no package manager brings them.
+STEP_TOOLS := $(SYNTHESIS) $(LAYOUT) poppy eqcheck
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(STEP_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
