@@ -54,7 +54,7 @@ area in um2. A dash means the stage does not give that figure.
      - 2,366.6
      - `Tile first sign-off <tile_first_signoff.rst>`_
    * - R4
-     - after 10d1a1c
+     - ac90633
      - tile
      - GDS, views, whole sign-off (PASS)
      - +0.5
@@ -64,3 +64,14 @@ area in um2. A dash means the stage does not give that figure.
      - 0
      - 2,388.3
      - `Tile closure <tile_closure.rst>`_
+   * - R5
+     - e4bcf07
+     - top
+     - GDS, whole sign-off (FAIL)
+     - -8.8
+     - -14
+     - -72.5
+     - 0
+     - 377
+     - 3,238.0
+     - `Top first sign-off <top_first_signoff.rst>`_

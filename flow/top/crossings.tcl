@@ -70,8 +70,10 @@ proc crossing_buffer {cell pins name side y} {
 
 set crossing_rows {}
 set crossing_nets {}
-set launch_cell BUFx12f_ASAP7_75t_R
-set receive_cell BUFx4f_ASAP7_75t_R
+# SLVT at both ends: the wire between them takes some 200 ps at SS, and the reset synchronizer's path to the
+# bank-side valid outputs crosses it within the 562 ps that the port budget leaves.
+set launch_cell BUFx16f_ASAP7_75t_SL
+set receive_cell BUFx12f_ASAP7_75t_SL
 set row_height {}
 dict for {row box} [tile_rows] {
     dict set row_height $row [expr {([lindex $box 1] + [lindex $box 3]) / 2}]

@@ -58,7 +58,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # M8 and M9 carry power alone, at twice the tiles' supply period. The V8 cuts need a pitch the deck accepts.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$period - 1.6}] -pitch [expr {2 * $period}] -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$period - 1.6}] -pitch [expr {2 * $period}] -offset 2.0
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from the M5 straps to M8 pass V6, which wants 45 nm between cuts, and their M6 and M7 pads may be no
+# taller than 0.64 um, so each stack gets a wider cut pitch and at most four rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles

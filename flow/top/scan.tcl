@@ -144,7 +144,8 @@ proc drive_port {name from} {
             }
         }
     }
-    set link [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+    # A bracket inside a name, as in scan_out[3]_buffer, is read differently from the parasitics and the netlist.
+    set link [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] [regsub {\[(\d+)\]} $name {_\1}]_buffer]
     [$link findITerm A] connect $from
     [$link findITerm Y] connect $port
 }

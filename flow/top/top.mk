@@ -57,3 +57,57 @@ $(TOP)/reports/placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
 
 $(TOP)/reports/tracks.txt: $(TOP)/5_place.odb flow/top/tracks.tcl
 	$(top_env) $(call lay_out,flow/top/tracks.tcl,$(TOP)/logs/tracks.log)
+
+# Crossbar top from placement to GDS
+# The tile's views are taken as they stand when a stage runs: its abstract and its slow and fast timing views, and
+# its GDS for the merge.
+TILE_FAST_LIB ?= $(TILE)/views/mrx_tile_ff.lib
+TILE_GDS ?= $(TILE)/final.gds
+TOP_HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+TOP_BACKEND_FLOW := $(TOP_FLOW) flow/common/checks.tcl flow/top/corners.tcl flow/top/reports.tcl
+# TOP_KEEP_ROUTE_FAULTS=1 carries a layout whose routes short or open on to its GDS and sign-off.
+TOP_KEEP_ROUTE_FAULTS ?= 0
+top_backend_env = $(top_env) TILE_FAST_LIB=$(TILE_FAST_LIB) HOLD_CELLS="$(TOP_HOLD_CELLS)" \
+                  CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" TOP_KEEP_ROUTE_FAULTS=$(TOP_KEEP_ROUTE_FAULTS)
+
+.PHONY: top-cts top-global-route top-route top-eco top-fill top-final top-gds top-routed-picture
+
+top-cts: $(TOP)/6_cts.odb
+top-global-route: $(TOP)/7_global_route.odb
+top-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/9_eco.odb
+top-fill: $(TOP)/10_fill.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-routed-picture: $(TOP)/reports/routed.png
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl \
+                  $(TOP_BACKEND_FLOW) $(TOP_LAYOUT_HOOKS)
+	$(top_backend_env) $(call lay_out,flow/top/cts.tcl,$(TOP)/logs/cts.log)
+
+$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/top/global_route.tcl $(TOP_BACKEND_FLOW)
+	$(top_backend_env) $(call lay_out,flow/top/global_route.tcl,$(TOP)/logs/global_route.log)
+
+$(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_global_route.odb flow/top/route.tcl $(TOP_BACKEND_FLOW)
+	$(top_backend_env) $(call lay_out,flow/top/route.tcl,$(TOP)/logs/route.log)
+
+$(TOP)/9_eco.odb: $(TOP)/8_route.odb $(TOP)/8_route.spef flow/top/eco.tcl $(TOP_BACKEND_FLOW)
+	$(top_backend_env) $(call lay_out,flow/top/eco.tcl,$(TOP)/logs/eco.log)
+
+$(TOP)/10_fill.odb: $(TOP)/9_eco.odb flow/top/fill.tcl
+	$(top_backend_env) FILL_CELLS="$(FILL_CELLS)" $(call lay_out,flow/top/fill.tcl,$(TOP)/logs/fill.log)
+
+# The final stage writes the hand-off netlist, DEF and parasitics beside its database.
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/10_fill.odb flow/top/final.tcl \
+        $(TOP_BACKEND_FLOW)
+	$(top_backend_env) $(call lay_out,flow/top/final.tcl,$(TOP)/logs/final.log)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py
+	DEF=$(TOP)/final.def GDS=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SC_GDS="$(SC_GDS)" TILE_LEF=$(TILE_LEF) \
+	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    klayout -zz -r flow/top/stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
+
+$(TOP)/reports/routed.png: $(TOP)/final.def flow/top/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$@ TILE_LEF=$(TILE_LEF) \
+	    $(OPENROAD) -no_splash -gui -exit flow/top/routed_picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
