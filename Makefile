@@ -227,7 +227,7 @@ check-sim-bad: $(SIM_CELLS)
 .PHONY: ci-top-function ci-tile-function top-early
 
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-top-function:
 	mkdir -p $(CI_OUT)
@@ -244,3 +244,232 @@ top-early: $(TOP)/synth/mrx_top.v
 	signoff run signoff/mrx_top.toml --early $(TOP)/synth/mrx_top.v --out $(CI_OUT)/top_early -j $(THREADS) \
 	    > $(CI_OUT)/top_early.log 2>&1; status=$$?; cat $(CI_OUT)/top_early.log; \
 	    test $$status -eq 0 && tail -1 $(CI_OUT)/top_early.log | grep -q '^SIGNOFF PARTIAL'
+
+# Checks across the hierarchy
+# Flat timing of the array, the tile's timing views against it, the tile-to-tile nets and the other targets that
+# sign-off does not measure. Each check reads what the flows and sign-off left and builds none of it, so a missing
+# input fails it. Figures go to build/checks/NAME.txt.
+.PHONY: check-flat check-liberty check-partner-pins check-targets check-hier-bad
+
+HIER := $(BUILD)/checks/hier
+HIER_THREADS := 4
+HIER_TIME_LIMIT := 3600
+STA ?= sta
+
+# Tile: sign-off's own netlist and extraction where sign-off has run since the tile's final layout was written,
+# else the flow's.
+TILE_SIGNOFF := $(BUILD)/signoff/mrx_tile
+HIER_TILE_SOURCE := $(if $(shell test $(TILE_SIGNOFF)/layout/final.def -nt $(TILE)/final.def && echo yes),sign-off,flow)
+ifeq ($(HIER_TILE_SOURCE),sign-off)
+HIER_TILE_NETLIST := $(TILE_SIGNOFF)/layout/final.v
+hier_tile_spef = $(TILE_SIGNOFF)/parasitics/$(1).spef
+else
+HIER_TILE_NETLIST := $(TILE)/final.v
+hier_tile_spef = $(TILE)/final.spef
+endif
+
+# Top: likewise once it is routed. Until then its netlist and parasitics come from its placement, and the timing
+# checks fail on that.
+TOP_SIGNOFF := $(BUILD)/signoff/mrx_top
+HIER_PLACED_TOP := $(HIER)/placed_top
+ifneq ($(wildcard $(TOP)/final.def),)
+HIER_TOP_STAGE := routed
+HIER_TOP_DEF := $(TOP)/final.def
+ifeq ($(shell test $(TOP_SIGNOFF)/layout/final.def -nt $(TOP)/final.def && echo yes),yes)
+HIER_TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
+hier_top_spef = $(TOP_SIGNOFF)/parasitics/$(1).spef
+else
+HIER_TOP_NETLIST := $(TOP)/final.v
+hier_top_spef = $(TOP)/final.spef
+endif
+else
+HIER_TOP_STAGE := placed
+HIER_TOP_DEF := $(TOP)/5_place.def
+HIER_TOP_NETLIST := $(HIER_PLACED_TOP)/mrx_top.v
+hier_top_spef = $(HIER_PLACED_TOP)/estimated.spef
+endif
+
+hier_tile_lib = $(TILE_VIEWS)/mrx_tile_$(if $(filter SS,$(1)),ss,ff).lib
+
+$(HIER_PLACED_TOP)/mrx_top.v $(HIER_PLACED_TOP)/estimated.spef &: $(TOP)/5_place.def $(TILE_LEF) \
+        $(call hier_tile_lib,SS) checks/hier/top_parasitics.tcl
+	mkdir -p $(@D)
+	DEF=$(TOP)/5_place.def TILE_LEF=$(TILE_LEF) TILE_LIB=$(call hier_tile_lib,SS) NETLIST=$(@D)/mrx_top.v \
+	    SPEF=$(@D)/estimated.spef $(OPENROAD) -no_splash -exit checks/hier/top_parasitics.tcl > $(@D)/run.log 2>&1 || \
+	    { tail -3 $(@D)/run.log; rm -f $(@D)/mrx_top.v $(@D)/estimated.spef; exit 1; }
+
+# Libraries of a corner. The scan flops' library is read from a copy without the clock gate's conditions on its
+# clock arc: with them the timer passes no edge through a gate whose enable is held at 1, as in shift, and leaves
+# the registers behind it untimed. Sign-off times them likewise.
+hier_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(HIER)/liberty/$(notdir $(lib)),$(lib)))
+HIER_SS_LIBS = $(call hier_libs,$(LIB_FILES))
+HIER_FF_LIBS = $(call hier_libs,$(FAST_LIB_FILES))
+
+$(HIER)/liberty/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@
+
+# $(call hier_session,VIEW,MODE,CORNER,FOLDER,SETTINGS): one timing session of the whole array, with the tiles as
+# netlists (flat) or as their timing views (model); its log lies beside its folder.
+hier_session = rm -rf $(4) && mkdir -p $(4) && \
+    VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=constraints/mrx_top.$(2).sdc \
+    TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(call hier_top_spef,$(3)) TILE_NETLIST=$(HIER_TILE_NETLIST) \
+    TILE_SPEF=$(call hier_tile_spef,$(3)) TILE_LIB=$(call hier_tile_lib,$(3)) $(5) \
+    timeout $(HIER_TIME_LIMIT) $(STA) -no_splash -threads $(HIER_THREADS) -exit checks/hier/timing.tcl \
+    > $(4).log 2>&1 || { rm -f $(4)/summary.txt; tail -3 $(4).log; false; }
+
+# The files that the sessions read, by name. A session runs again when a name changes, as when the routed top
+# replaces the placed one, and not only when a file is newer.
+hier_input_list = $(HIER_TOP_NETLIST) $(call hier_top_spef,SS) $(call hier_top_spef,FF) $(HIER_TILE_NETLIST) \
+    $(call hier_tile_spef,SS) $(call hier_tile_spef,FF) $(call hier_tile_lib,SS) $(call hier_tile_lib,FF)
+
+.PHONY: hier-input-list
+$(HIER)/inputs.txt: hier-input-list
+	@mkdir -p $(@D)
+	@echo $(hier_input_list) | tr ' ' '\n' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+hier_mode = $(word 1,$(subst _, ,$(1)))
+hier_corner = $(word 2,$(subst _, ,$(1)))
+HIER_SESSION_INPUTS = $(HIER)/inputs.txt checks/hier/timing.tcl constraints/mrx_top.func.sdc \
+    constraints/mrx_top.shift.sdc $(HIER_TOP_NETLIST) $(call hier_top_spef,SS) $(call hier_top_spef,FF) \
+    $(HIER_SS_LIBS) $(HIER_FF_LIBS)
+
+$(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS) $(HIER_TILE_NETLIST) $(call hier_tile_spef,SS) \
+        $(call hier_tile_spef,FF)
+	$(call hier_session,flat,$(call hier_mode,$*),$(call hier_corner,$*),$(@D))
+
+$(HIER)/model_%/summary.txt: $(HIER_SESSION_INPUTS) $(call hier_tile_lib,SS) $(call hier_tile_lib,FF)
+	$(call hier_session,model,$(call hier_mode,$*),$(call hier_corner,$*),$(@D))
+
+# $(call run_check,COMMAND,LOG,NAME): a check and its output. Without its verdict line, after a crash or a
+# time-out, it fails.
+run_check = timeout $(HIER_TIME_LIMIT) env $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+    if ! tail -1 $(2) | grep -Eqx '$(3) (PASS|FAIL)'; then \
+        echo "FAIL setup: could not run: exit status $$status without a verdict"; echo "$(3) FAIL"; exit 1; fi; \
+    test $$status -eq 0 && tail -1 $(2) | grep -qx '$(3) PASS'
+
+hier_judge = RUNS=$(HIER) TOP_STAGE=$(HIER_TOP_STAGE) TILE_SOURCE=$(HIER_TILE_SOURCE) TILE_DEF=$(TILE)/final.def
+
+# The sessions run two at a time. One that fails leaves no summary, and the check then fails on it.
+HIER_FLAT := $(foreach mode,func shift,$(foreach corner,SS FF,$(HIER)/flat_$(mode)_$(corner)/summary.txt))
+HIER_MODEL := $(HIER)/model_func_SS/summary.txt $(HIER)/model_func_FF/summary.txt
+
+check-flat:
+	-$(MAKE) --no-print-directory -j2 $(HIER_FLAT)
+	@$(call run_check,$(hier_judge) REPORT=$(BUILD)/checks/flat.txt tclsh checks/hier/flat.tcl,$(HIER)/flat.log,FLAT)
+
+check-liberty:
+	-$(MAKE) --no-print-directory -j2 $(filter %func_SS/summary.txt %func_FF/summary.txt,$(HIER_FLAT)) $(HIER_MODEL)
+	@$(call run_check,$(hier_judge) REPORT=$(BUILD)/checks/liberty.txt tclsh checks/hier/liberty.tcl, \
+	    $(HIER)/liberty.log,LIBERTY)
+
+check-partner-pins:
+	@mkdir -p $(HIER)
+	@$(call run_check,DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) REPORT=$(BUILD)/checks/partner_pins.txt \
+	    $(OPENROAD) -no_splash -exit checks/hier/partner_pins.tcl,$(HIER)/partner_pins.log,PARTNER-PINS)
+
+# Cells and routing layers of each level's layout
+$(HIER)/level_tile.txt: $(TILE)/final.def checks/hier/level.tcl
+	mkdir -p $(@D)
+	LEVEL=tile DEF=$< OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl > $(HIER)/level_tile.log 2>&1 || \
+	    { rm -f $@; tail -3 $(HIER)/level_tile.log; exit 1; }
+
+$(HIER)/level_top.txt: $(HIER_TOP_DEF) $(TILE_LEF) checks/hier/level.tcl
+	mkdir -p $(@D)
+	LEVEL=top DEF=$< TILE_LEF=$(TILE_LEF) OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
+	    > $(HIER)/level_top.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_top.log; exit 1; }
+
+hier_targets = $(hier_judge) TILE_LEVEL=$(HIER)/level_tile.txt TOP_LEVEL=$(HIER)/level_top.txt \
+    TILE_LIMITS=signoff/mrx_tile.limits.toml TOP_LIMITS=signoff/mrx_top.limits.toml \
+    FLOORPLAN_TILE_LOG=$(HIER)/floorplan_tile.log FLOORPLAN_TOP_LOG=$(HIER)/floorplan_top.log
+
+check-targets:
+	-$(MAKE) --no-print-directory -j2 $(filter %func_SS/summary.txt %func_FF/summary.txt,$(HIER_FLAT)) \
+	    $(HIER)/level_tile.txt $(HIER)/level_top.txt
+	-$(MAKE) --no-print-directory check-floorplan-tile > $(HIER)/floorplan_tile.log 2>&1
+	-$(MAKE) --no-print-directory check-floorplan-top > $(HIER)/floorplan_top.log 2>&1
+	@$(call run_check,$(hier_targets) REPORT=$(BUILD)/checks/targets.txt tclsh checks/hier/targets.tcl, \
+	    $(HIER)/targets.log,TARGETS)
+
+# Each check must fail on a damaged input: a tile netlist with nets that its parasitics lack (flat timing at func
+# and SS), one net of the tile's parasitics three times as heavy (at func and SS, against the undamaged flat timing in
+# place of the views, so that no other difference hides it), a top layout with lane 5 moved by two M4 tracks, and a
+# copy of the tile's limits whose top layer is M5.
+HIER_BAD := $(HIER)/bad
+
+check-hier-bad:
+	rm -rf $(HIER_BAD) && mkdir -p $(HIER_BAD)
+	python3 checks/hier/damage.py extra-load --netlist $(HIER_TILE_NETLIST) --out $(HIER_BAD)/mrx_tile.v
+	python3 checks/hier/damage.py scale-net --spef $(call hier_tile_spef,SS) --netlist $(HIER_TILE_NETLIST) --factor 3 \
+	    --out $(HIER_BAD)/mrx_tile_SS.spef
+	python3 checks/hier/damage.py move-tile --def $(HIER_TOP_DEF) --lane 5 --dy 96 --out $(HIER_BAD)/moved.def
+	sed 's/^top_layer = "M6"/top_layer = "M5"/' signoff/mrx_tile.limits.toml > $(HIER_BAD)/mrx_tile.limits.toml
+	grep -q '^top_layer = "M5"' $(HIER_BAD)/mrx_tile.limits.toml
+	-$(MAKE) --no-print-directory -j2 $(HIER)/flat_func_SS/summary.txt $(HIER)/level_tile.txt $(HIER)/level_top.txt
+	-$(call hier_session,flat,func,SS,$(HIER_BAD)/unannotated/flat_func_SS,TILE_NETLIST=$(HIER_BAD)/mrx_tile.v) & \
+	    $(call hier_session,flat,func,SS,$(HIER_BAD)/heavy/flat_func_SS,TILE_SPEF=$(HIER_BAD)/mrx_tile_SS.spef); \
+	    wait
+	cp -r $(HIER)/flat_func_SS $(HIER_BAD)/heavy/reference_func_SS
+	@echo "Bad input 1: a tile netlist with two buffers that its parasitics lack"
+	@$(call expect_failure,$(hier_judge) RUNS=$(HIER_BAD)/unannotated SESSIONS=flat_func_SS \
+	    REPORT=$(HIER_BAD)/flat.txt tclsh checks/hier/flat.tcl,$(HIER_BAD)/flat.log,nets without parasitics and)
+	@echo "Bad input 2: one feedthrough net of the tile's parasitics three times as heavy, against undamaged flat timing"
+	@$(call expect_failure,$(hier_judge) RUNS=$(HIER_BAD)/heavy CORNERS=SS VIEWS=reference \
+	    REPORT=$(HIER_BAD)/liberty.txt tclsh checks/hier/liberty.tcl,$(HIER_BAD)/liberty.log,ps apart)
+	@echo "Bad input 3: lane 5 moved north by two M4 tracks"
+	@$(call expect_failure,DEF=$(HIER_BAD)/moved.def TILE_LEF=$(TILE_LEF) REPORT=$(HIER_BAD)/partner_pins.txt \
+	    $(OPENROAD) -no_splash -exit checks/hier/partner_pins.tcl,$(HIER_BAD)/partner_pins.log,more than one M4 track)
+	@echo "Bad input 4: the tile's limits with M5 as its top layer"
+	@$(call expect_failure,$(hier_targets) TILE_LIMITS=$(HIER_BAD)/mrx_tile.limits.toml \
+	    REPORT=$(HIER_BAD)/targets.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets.log,signal wires on M6)
+	@echo "All four bad inputs failed as they should."
+
+# Sign-off of both levels and the hand-off views
+# make signoff rebuilds every level to GDS, runs the sign-off command on the tile and then on the top, and then every
+# check of the project's own. It goes on past a failed step, so that one run shows every miss, and fails at the end
+# if any step failed.
+.PHONY: signoff signoff-tile signoff-top own-checks handoff
+
+OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-four-state \
+              check-flat check-liberty check-partner-pins check-targets
+
+signoff-tile: gds views
+	signoff run signoff/mrx_tile.toml -j $(THREADS)
+
+signoff-top: top-gds
+	signoff run signoff/mrx_top.toml -j $(THREADS)
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+signoff:
+	failed=""; \
+	for step in signoff-tile signoff-top own-checks; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
+
+# Hand-off views of both levels, copied from the flows' results into one folder
+HANDOFF := $(BUILD)/handoff
+
+handoff: gds views top-gds top-views
+	mkdir -p $(HANDOFF)/mrx_tile $(HANDOFF)/mrx_top
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_VIEWS)/mrx_tile.lef $(HANDOFF)/mrx_tile/
+	cp $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_tt.lib $(TILE_VIEWS)/mrx_tile_ff.lib $(HANDOFF)/mrx_tile/
+	cp constraints/mrx_tile.func.sdc constraints/mrx_tile.shift.sdc $(HANDOFF)/mrx_tile/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/mrx_top.lef $(HANDOFF)/mrx_top/
+	cp constraints/mrx_top.func.sdc constraints/mrx_top.shift.sdc $(HANDOFF)/mrx_top/
+
+# Top abstract
+.PHONY: top-views
+
+top-views: $(TOP)/views/mrx_top.lef
+
+$(TOP)/views/mrx_top.lef: $(TOP)/final.odb flow/top/abstract.tcl
+	mkdir -p $(@D)
+	$(top_env) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
