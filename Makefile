@@ -267,32 +267,38 @@ else
 HIER_TILE_NETLIST := $(TILE)/final.v
 hier_tile_spef = $(TILE)/final.spef
 endif
+hier_tile_lib = $(TILE_VIEWS)/mrx_tile_$(if $(filter SS,$(1)),ss,ff).lib
 
-# Top: likewise once it is routed. Until then its netlist and parasitics come from its placement, and the timing
-# checks fail on that.
-TOP_SIGNOFF := $(BUILD)/signoff/mrx_top
+# Top: its flow's final netlist and parasitics once it is routed. Until then its netlist and parasitics come from its
+# placement, and the timing checks fail on that.
 HIER_PLACED_TOP := $(HIER)/placed_top
 ifneq ($(wildcard $(TOP)/final.def),)
 HIER_TOP_STAGE := routed
 HIER_TOP_DEF := $(TOP)/final.def
-ifeq ($(shell test $(TOP_SIGNOFF)/layout/final.def -nt $(TOP)/final.def && echo yes),yes)
-HIER_TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
-hier_top_spef = $(TOP_SIGNOFF)/parasitics/$(1).spef
-else
 HIER_TOP_NETLIST := $(TOP)/final.v
-hier_top_spef = $(TOP)/final.spef
-endif
+HIER_TOP_SPEF := $(TOP)/final.spef
 else
 HIER_TOP_STAGE := placed
 HIER_TOP_DEF := $(TOP)/5_place.def
 HIER_TOP_NETLIST := $(HIER_PLACED_TOP)/mrx_top.v
-hier_top_spef = $(HIER_PLACED_TOP)/estimated.spef
+HIER_TOP_SPEF := $(HIER_PLACED_TOP)/estimated.spef
 endif
 
-hier_tile_lib = $(TILE_VIEWS)/mrx_tile_$(if $(filter SS,$(1)),ss,ff).lib
+# Inputs
+# No rule here has a file of the flows or of sign-off as a prerequisite, since make would then run a flow stage to
+# bring it up to date. Instead this list holds the name, time and size of every such file that the checks read, and
+# is written afresh only when one of them changes, which then runs the sessions again.
+HIER_INPUT_FILES = $(TILE)/final.def $(HIER_TILE_NETLIST) $(call hier_tile_spef,SS) $(call hier_tile_spef,FF) \
+    $(TILE_LEF) $(call hier_tile_lib,SS) $(call hier_tile_lib,FF) $(HIER_TOP_DEF) \
+    $(if $(filter routed,$(HIER_TOP_STAGE)),$(HIER_TOP_NETLIST) $(HIER_TOP_SPEF))
 
-$(HIER_PLACED_TOP)/mrx_top.v $(HIER_PLACED_TOP)/estimated.spef &: $(TOP)/5_place.def $(TILE_LEF) \
-        $(call hier_tile_lib,SS) checks/hier/top_parasitics.tcl
+.PHONY: hier-inputs
+$(HIER)/inputs.txt: hier-inputs
+	@mkdir -p $(@D)
+	@for file in $(HIER_INPUT_FILES); do stat -c '%n %Y %s' $$file 2>/dev/null || echo "$$file missing"; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HIER_PLACED_TOP)/mrx_top.v $(HIER_PLACED_TOP)/estimated.spef &: $(HIER)/inputs.txt checks/hier/top_parasitics.tcl
 	mkdir -p $(@D)
 	DEF=$(TOP)/5_place.def TILE_LEF=$(TILE_LEF) TILE_LIB=$(call hier_tile_lib,SS) NETLIST=$(@D)/mrx_top.v \
 	    SPEF=$(@D)/estimated.spef $(OPENROAD) -no_splash -exit checks/hier/top_parasitics.tcl > $(@D)/run.log 2>&1 || \
@@ -313,33 +319,21 @@ $(HIER)/liberty/%.lib: $(LIB_DIR)/%.lib
 # netlists (flat) or as their timing views (model); its log lies beside its folder.
 hier_session = rm -rf $(4) && mkdir -p $(4) && \
     VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=constraints/mrx_top.$(2).sdc \
-    TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(call hier_top_spef,$(3)) TILE_NETLIST=$(HIER_TILE_NETLIST) \
+    TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(HIER_TOP_SPEF) TILE_NETLIST=$(HIER_TILE_NETLIST) \
     TILE_SPEF=$(call hier_tile_spef,$(3)) TILE_LIB=$(call hier_tile_lib,$(3)) $(5) \
     timeout $(HIER_TIME_LIMIT) $(STA) -no_splash -threads $(HIER_THREADS) -exit checks/hier/timing.tcl \
     > $(4).log 2>&1 || { rm -f $(4)/summary.txt; tail -3 $(4).log; false; }
 
-# The files that the sessions read, by name. A session runs again when a name changes, as when the routed top
-# replaces the placed one, and not only when a file is newer.
-hier_input_list = $(HIER_TOP_NETLIST) $(call hier_top_spef,SS) $(call hier_top_spef,FF) $(HIER_TILE_NETLIST) \
-    $(call hier_tile_spef,SS) $(call hier_tile_spef,FF) $(call hier_tile_lib,SS) $(call hier_tile_lib,FF)
-
-.PHONY: hier-input-list
-$(HIER)/inputs.txt: hier-input-list
-	@mkdir -p $(@D)
-	@echo $(hier_input_list) | tr ' ' '\n' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 hier_mode = $(word 1,$(subst _, ,$(1)))
 hier_corner = $(word 2,$(subst _, ,$(1)))
 HIER_SESSION_INPUTS = $(HIER)/inputs.txt checks/hier/timing.tcl constraints/mrx_top.func.sdc \
-    constraints/mrx_top.shift.sdc $(HIER_TOP_NETLIST) $(call hier_top_spef,SS) $(call hier_top_spef,FF) \
-    $(HIER_SS_LIBS) $(HIER_FF_LIBS)
+    constraints/mrx_top.shift.sdc $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
+    $(if $(filter placed,$(HIER_TOP_STAGE)),$(HIER_TOP_NETLIST) $(HIER_TOP_SPEF))
 
-$(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS) $(HIER_TILE_NETLIST) $(call hier_tile_spef,SS) \
-        $(call hier_tile_spef,FF)
+$(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS)
 	$(call hier_session,flat,$(call hier_mode,$*),$(call hier_corner,$*),$(@D))
 
-$(HIER)/model_%/summary.txt: $(HIER_SESSION_INPUTS) $(call hier_tile_lib,SS) $(call hier_tile_lib,FF)
+$(HIER)/model_%/summary.txt: $(HIER_SESSION_INPUTS)
 	$(call hier_session,model,$(call hier_mode,$*),$(call hier_corner,$*),$(@D))
 
 # $(call run_check,COMMAND,LOG,NAME): a check and its output. Without its verdict line, after a crash or a
@@ -370,14 +364,12 @@ check-partner-pins:
 	    $(OPENROAD) -no_splash -exit checks/hier/partner_pins.tcl,$(HIER)/partner_pins.log,PARTNER-PINS)
 
 # Cells and routing layers of each level's layout
-$(HIER)/level_tile.txt: $(TILE)/final.def checks/hier/level.tcl
-	mkdir -p $(@D)
-	LEVEL=tile DEF=$< OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl > $(HIER)/level_tile.log 2>&1 || \
-	    { rm -f $@; tail -3 $(HIER)/level_tile.log; exit 1; }
+$(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+	LEVEL=tile DEF=$(TILE)/final.def OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
+	    > $(HIER)/level_tile.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_tile.log; exit 1; }
 
-$(HIER)/level_top.txt: $(HIER_TOP_DEF) $(TILE_LEF) checks/hier/level.tcl
-	mkdir -p $(@D)
-	LEVEL=top DEF=$< TILE_LEF=$(TILE_LEF) OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
+$(HIER)/level_top.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+	LEVEL=top DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
 	    > $(HIER)/level_top.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_top.log; exit 1; }
 
 hier_targets = $(hier_judge) TILE_LEVEL=$(HIER)/level_tile.txt TOP_LEVEL=$(HIER)/level_top.txt \
@@ -401,8 +393,8 @@ HIER_BAD := $(HIER)/bad
 check-hier-bad:
 	rm -rf $(HIER_BAD) && mkdir -p $(HIER_BAD)
 	python3 checks/hier/damage.py extra-load --netlist $(HIER_TILE_NETLIST) --out $(HIER_BAD)/mrx_tile.v
-	python3 checks/hier/damage.py scale-net --spef $(call hier_tile_spef,SS) --netlist $(HIER_TILE_NETLIST) --factor 3 \
-	    --out $(HIER_BAD)/mrx_tile_SS.spef
+	python3 checks/hier/damage.py scale-net --spef $(call hier_tile_spef,SS) --netlist $(HIER_TILE_NETLIST) \
+	    --factor 3 --out $(HIER_BAD)/mrx_tile_SS.spef
 	python3 checks/hier/damage.py move-tile --def $(HIER_TOP_DEF) --lane 5 --dy 96 --out $(HIER_BAD)/moved.def
 	sed 's/^top_layer = "M6"/top_layer = "M5"/' signoff/mrx_tile.limits.toml > $(HIER_BAD)/mrx_tile.limits.toml
 	grep -q '^top_layer = "M5"' $(HIER_BAD)/mrx_tile.limits.toml

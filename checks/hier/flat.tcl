@@ -84,6 +84,7 @@ foreach name $sessions {
             figure ${name}_${side}_crossing_path "$from to $to"
             lappend crossing "$side [expr {$slack eq "INF" ? $slack : "$slack ps"}] from $from to $to"
         }
+
         # Tile-to-tile paths, measured at the receiving pins
         set worst [dict create setup {} hold {}]
         foreach row [read_table [file join $runs $name boundary.tsv] {receiver driver setup_ps hold_ps}] {

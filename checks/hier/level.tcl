@@ -4,7 +4,9 @@ source checks/hier/verdict.tcl
 source flow/tile/grid.tcl
 
 set level $::env(LEVEL)
-set summary [open $::env(OUT) w]
+
+# The figures become the summary only at the end, so that a stopped run leaves none.
+set summary [open $::env(OUT).partial w]
 
 proc record {key value} {
     puts $::summary "$key $value"
@@ -151,3 +153,4 @@ if {$level eq "tile"} {
 }
 record complete yes
 close $summary
+file rename -force $::env(OUT).partial $::env(OUT)

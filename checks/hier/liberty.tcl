@@ -33,6 +33,7 @@ proc boundary {name} {
     return $slacks
 }
 
+# Inputs
 guard inputs {
     if {$::env(TOP_STAGE) ne "routed"} {
         fail inputs "could not run on a routed top: its netlist and parasitics come from $::env(TOP_STAGE)"
@@ -46,8 +47,8 @@ figure limit_ps $limit
 # Each tile input on a tile-to-tile net is compared, which covers the exchanges (at the receiver), the feedthroughs
 # (at the feedthrough's input, on the whole path to the receiver) and the scan links. Both sessions read the same
 # top netlist, top parasitics and constraints, so only the tile's view differs. Flat timing sees the strap hold the
-# outputs toward a side without a partner constant, which a view cannot: such a pin is no path, and it is counted
-# but not compared. A pin timed flat and not with the views is a fault.
+# outputs toward a side without a partner constant, which a view cannot: such a pin carries no path, and it is
+# counted but not compared. A pin timed flat and not with the views is a fault.
 foreach corner $corners {
     guard $corner {
         set flat_summary [session $runs flat_func_$corner]
@@ -120,14 +121,15 @@ foreach corner $corners {
             figure ${corner}_${side}_largest_difference_at $where
         }
         figure ${corner}_compared_slacks $compared
+        figure ${corner}_slacks_over_limit [llength $misses]
         figure ${corner}_untimed_slacks $untimed
         figure ${corner}_constant_flat_slacks $constant
         if {!$compared} {
             fail $corner "no slack timed in both views"
         }
-        pass $corner [format "%d slacks compared on %d inputs, largest difference %+.1f ps in setup and %+.1f ps in\
-            hold (limit %.0f ps), %d constant flat" $compared [dict size $flat] [lindex [dict get $worst setup] 0] \
-            [lindex [dict get $worst hold] 0] $limit $constant]
+        pass $corner [format "%d slacks compared on %d inputs, %d over %.0f ps, largest difference %+.1f ps in setup\
+            and %+.1f ps in hold, %d constant flat" $compared [dict size $flat] [llength $misses] $limit \
+            [lindex [dict get $worst setup] 0] [lindex [dict get $worst hold] 0] $constant]
     }
 }
 

@@ -234,9 +234,18 @@ guard channels {
 }
 
 # Routed wires
-# Each tile-to-tile net runs straight across its channel: every wire and via lies within the two pins' boxes,
-# widened by one track of the pins' layer on every side, which leaves room for a via's enclosure at a pin's end. A
-# net may change layer within that strip, and those that do are counted.
+# Each tile-to-tile net runs straight across its channel. Along the edge, the centre line of every wire and via
+# stays within one track of the pins' centres, so a wire may move to the next track but no further. Across the edge,
+# every shape stays between the pins' outer ends, widened by one track for a via's enclosure there. A net may change
+# layer on the way, and those that do are counted.
+proc centre_line {low high width} {
+    if {$high - $low > $width} {
+        return [list [expr {$low + $width / 2}] [expr {$high - $width / 2}]]
+    }
+    set centre [expr {($low + $high) / 2}]
+    return [list $centre $centre]
+}
+
 guard routing {
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -250,14 +259,16 @@ guard routing {
         set pitch [$layer getPitch]
         lassign $box left bottom right top
         lassign $load_box load_left load_bottom load_right load_top
-        set left [expr {min($left, $load_left)}]
-        set bottom [expr {min($bottom, $load_bottom)}]
-        set right [expr {max($right, $load_right)}]
-        set top [expr {max($top, $load_top)}]
-        set left [expr {$left - $pitch}]
-        set right [expr {$right + $pitch}]
-        set bottom [expr {$bottom - $pitch}]
-        set top [expr {$top + $pitch}]
+        set horizontal [expr {$left == $load_left ? 0 : 1}]
+        if {$horizontal} {
+            set centres [list [expr {($bottom + $top) / 2}] [expr {($load_bottom + $load_top) / 2}]]
+            set outer [list [expr {min($left, $load_left) - $pitch}] [expr {max($right, $load_right) + $pitch}]]
+        } else {
+            set centres [list [expr {($left + $right) / 2}] [expr {($load_left + $load_right) / 2}]]
+            set outer [list [expr {min($bottom, $load_bottom) - $pitch}] [expr {max($top, $load_top) + $pitch}]]
+        }
+        set lowest [expr {[tcl::mathfunc::min {*}$centres] - $pitch}]
+        set highest [expr {[tcl::mathfunc::max {*}$centres] + $pitch}]
         set faults {}
         set vias 0
         set shapes [odb::dbWirePathItr]
@@ -271,8 +282,15 @@ guard routing {
                 } else {
                     set what "[[$shape getTechLayer] getName] wire"
                 }
-                if {[$shape xMin] < $left || [$shape xMax] > $right ||
-                        [$shape yMin] < $bottom || [$shape yMax] > $top} {
+                if {$horizontal} {
+                    set along [centre_line [$shape yMin] [$shape yMax] [expr {[$shape xMax] - [$shape xMin]}]]
+                    set across [list [$shape xMin] [$shape xMax]]
+                } else {
+                    set along [centre_line [$shape xMin] [$shape xMax] [expr {[$shape yMax] - [$shape yMin]}]]
+                    set across [list [$shape yMin] [$shape yMax]]
+                }
+                if {[lindex $along 0] < $lowest || [lindex $along 1] > $highest ||
+                        [lindex $across 0] < [lindex $outer 0] || [lindex $across 1] > [lindex $outer 1]} {
                     lappend faults "$what from ([um [$shape xMin]], [um [$shape yMin]]) to ([um [$shape xMax]],\
                         [um [$shape yMax]])"
                 }
