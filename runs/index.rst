@@ -65,13 +65,13 @@ area in um2. A dash means the stage does not give that figure.
      - 2,388.3
      - `Tile closure <tile_closure.rst>`_
    * - R5
-     - e4bcf07
+     - after d37e4cb
      - top
      - GDS, whole sign-off (FAIL)
-     - -8.8
-     - -14
-     - -72.5
-     - 0
-     - 377
-     - 3,238.0
+     - -4.5
+     - -4.5
+     - -53.2
+     - 0 (276 edges within free tracks)
+     - 1,096 (29,485 router markers)
+     - 3,446.6
      - `Top first sign-off <top_first_signoff.rst>`_
