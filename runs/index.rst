@@ -67,7 +67,7 @@ area in um2. A dash means the stage does not give that figure.
    * - R5
      - after d37e4cb
      - top
-     - GDS, whole sign-off (FAIL)
+     - GDS, whole sign-off (OPEN)
      - -4.5
      - -4.5
      - -53.2

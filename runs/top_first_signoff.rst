@@ -13,10 +13,12 @@ once with ``--record`` after the fixes below, and once more with
 ``signoff/pending``.
 
 The first two verdicts are **SIGNOFF FAIL**, with 17 and then 20 checks
-passing. Two causes carry most of what fails. The router leaves about 29,000
-markers, nearly all where the top's wires meet the tiles' edge pins, and the
-clock trunk is much slower in sign-off's timing than in the layout tool's,
-which costs hold at the bank-side inputs and the skew at the port registers.
+passing, and the third is **SIGNOFF OPEN**: 20 checks pass and the 9 that
+fail stand in ``signoff/pending``. Two causes carry most of what fails. The
+router leaves about 29,000 markers, nearly all where the top's wires meet the
+tiles' edge pins, and the clock trunk is much slower in sign-off's timing than
+in the layout tool's, which costs hold at the bank-side inputs and the skew at
+the port registers.
 
 .. image:: top_routed.png
    :width: 400
@@ -179,7 +181,9 @@ Sign-off
 ========
 
 The second run, with ``--record``, ended **SIGNOFF FAIL** (20 passed), since
-the misses were not yet listed; each now has its row in ``signoff/pending``.
+the misses were not yet listed. The third, on the same layout with each miss
+in ``signoff/pending``, ended **SIGNOFF OPEN** with the same figures (55
+minutes, most of it in the DRC deck):
 
 .. list-table::
    :header-rows: 1
