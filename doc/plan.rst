@@ -408,12 +408,27 @@ Clock tree
 ==========
 
 The top's tree starts at the ``nclk`` pin, at mid height on the west edge.
-The west region drives its own registers and the tiles of columns 0 and 1. A
-wide trunk along the middle horizontal channel feeds the east region, which
-drives its registers and columns 2 and 3. Each tile's clock pin gets its own
-driver. The top balances its own registers to the mean arrival at the tiles'
-registers (pin arrival plus the tile's insertion delay), not to the tile pins,
-because the port registers talk to tile registers across every bus.
+The west region drives its own registers and the tiles of columns 0 and 1,
+and the east region drives its registers and columns 2 and 3. Each tile's
+clock pin gets its own driver. The top balances its own registers to the mean
+arrival at the tiles' registers (pin arrival plus the tile's insertion delay),
+not to the tile pins, because the port registers talk to tile registers across
+every bus.
+
+The two region drivers are fed round the array, not across it. A spine of
+repeaters runs from the root down the west region and along the south margin
+to its middle, where a centre buffer drives two mirrored branches: one along
+the margin to the east region and up to its driver, and one back along the
+margin to the west region and up to its driver. The repeaters stand about
+150 um apart, the spacing at which a repeated M6 wire is fastest. The first
+layout fed the east region through a single 315 um wire in the middle channel,
+since no cell may stand there, with a wire of the same length as its twin in
+the west region. The layout tool timed that wire at 142 ps at FF and sign-off
+at 260 ps (run R5), because the two calculate the delay of a long resistive
+wire differently. The east registers then came about 100 ps after the west
+ones in sign-off, which broke hold at the bank inputs and the port registers'
+skew. With repeated wires of at most 150 um both timers agree closely, and the
+mirrored branches keep the two regions together in either of them.
 
 Inside the tile the tree starts at the clock pin in the centre. The
 registers on the tile's pins sit next to them on a short branch of the tile's

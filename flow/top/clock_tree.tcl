@@ -1,12 +1,11 @@
-# nclk distribution: root, trunk, region drivers and one driver per tile clock pin
+# nclk distribution: root, spine, region drivers and one driver per tile clock pin
 #
 # The root takes nclk at its pin, at mid height on the west edge. The west region drives its own registers and the
-# tiles of columns 0 and 1. A trunk along the middle horizontal channel carries the clock to the east region, which
-# drives its registers and columns 2 and 3. No cell may stand over the array or in its channels, so every tile's
-# driver sits at the inner edge of its region at the height of the tile's clock pin, and the wire runs over the
-# row on M6 and M7. The west side gets a twin of the trunk, so that both sides reach their region drivers
-# through the same cells. The register trees below each region's register root are left to the tree builder, and
-# the delay buffers that balance the whole to the balancing procedures.
+# tiles of columns 0 and 1, the east region its registers and columns 2 and 3. Both region drivers hang on mirrored
+# branches of a repeated spine that runs round the array through the south margin. No cell may stand over the array
+# or in its channels, so every tile's driver sits at the inner edge of its region at the height of the tile's clock
+# pin, and the wire runs over the row on M6 and M7. The register trees below each region's register root are left
+# to the tree builder, and the delay buffers that balance the whole to the balancing procedures.
 
 proc pin_path {iterm} {
     return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
@@ -88,7 +87,6 @@ foreach iterm [$clock_net getITerms] {
 
 # Cells
 set root_cell BUFx16f_ASAP7_75t_SL
-set trunk_cell BUFx16f_ASAP7_75t_SL
 set region_cell BUFx16f_ASAP7_75t_SL
 set tile_cell BUFx12f_ASAP7_75t_SL
 set register_cell BUFx16f_ASAP7_75t_SL
@@ -128,45 +126,103 @@ foreach side {west east} {
     dict set region_drivers $side [clock_buffer $region_cell clock_$side $loads [um $x] [um $channel_y]]
 }
 
-# Trunk to the east region, and its twin in the west region
-# The trunk is a plain M6 wire of some 315 um in one piece. The west side gets a wire of the same kind and length,
-# so that both sides follow each other across the corners and under any model of a long wire's delay, where delay
-# buffers would follow the trunk at one corner and in one model only. The twin runs down the west region to its
-# south end, up its whole height and back to the middle, through the same cells as the east side: a launch buffer,
-# a receiving buffer at the end of the long wire, and the region driver. With the twin in two pieces of 150 um
-# instead, the extracted layout had the east registers 100 ps after the west ones at FF in sign-off's timing,
-# against 40 ps in the layout tool's. A trunk 0.16 um wide was tried too: the router, short of room for it on M6 in
-# the middle of the channel, took it down to M2 and M4, which made it three times slower.
-set receive_x [dict create west [expr {$west_inner - 2 * $edge_gap}] east [expr {$east_inner + 2 * $edge_gap}]]
-set receivers {}
-dict set receivers east [clock_buffer $trunk_cell clock_east_receive \
-    [list "[[dict get $region_drivers east] getName]/A"] [um [dict get $receive_x east]] [um $channel_y]]
-dict set receivers west [clock_buffer $trunk_cell clock_west_receive \
-    [list "[[dict get $region_drivers west] getName]/A"] [um [dict get $receive_x west]] \
-    [um [expr {[$die yMax] - $edge_gap}]]]
-set trunk [clock_buffer $trunk_cell clock_trunk [list "[[dict get $receivers east] getName]/A"] \
-    [um [expr {$west_inner - 3 * $edge_gap}]] [um $channel_y]]
-set trunk_net [output_net $trunk]
-set twin [clock_buffer $trunk_cell clock_west_twin [list "[[dict get $receivers west] getName]/A"] \
-    [um [expr {$west_inner - 3 * $edge_gap}]] [um [expr {[$die yMin] + $edge_gap}]]]
+# Spine through the south margin, and its two branches
+# No cell may stand over the array or in its channels, so a feed straight across the middle channel is one wire of
+# some 315 um. The layout tool and sign-off timed such a wire 118 ps apart at FF (run R5), which no balance in the
+# flow can follow. The clock therefore goes round the array through the rows of the west region and the south
+# margin, with a repeater every 150 um or less, about the spacing at which a repeated M6 wire is fastest. A spine runs down the west region and along the margin to its middle,
+# where a centre buffer feeds two mirrored branches: one along the margin to the east region and up to its driver,
+# the other back along the margin to the west region and up to its driver. Both region drivers are then reached
+# through the same cells and the same lengths of wire, and no wire is long enough for the two timers to part.
+set margin_y [expr {[[[dict get $tiles 0] getBBox] yMin] / 2}]
+set centre_x [expr {[$die xMax] / 2}]
+set west_x [expr {$west_inner / 2}]
+set east_x [expr {[$die xMax] - $west_x}]
+set segment [expr {round(150.0 * $dbu)}]
+set spine_cell BUFx16f_ASAP7_75t_SL
+set margins [$block findGroup margins]
+set margin_boxes [[$block findRegion margins] getBoundaries]
+
+# Points at equal steps of at most one segment along a path of corners, its end included
+proc waypoints {corners} {
+    global segment
+    set legs {}
+    set length 0
+    foreach {x1 y1} [lrange $corners 0 end-2] {x2 y2} [lrange $corners 2 end] {
+        if {$x2 eq ""} break
+        set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        lappend legs [list $x1 $y1 $x2 $y2 $leg]
+        incr length $leg
+    }
+    set count [expr {max(1, int(ceil(double($length) / $segment)))}]
+    set points {}
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {double($length) * $step / $count}]
+        foreach leg $legs {
+            lassign $leg x1 y1 x2 y2 size
+            if {$along <= $size || $leg eq [lindex $legs end]} {
+                set share [expr {$size ? min(1.0, $along / $size) : 1.0}]
+                lappend points [list [expr {round($x1 + ($x2 - $x1) * $share)}] [expr {round($y1 + ($y2 - $y1) * $share)}]]
+                break
+            }
+            set along [expr {$along - $size}]
+        }
+    }
+    return $points
+}
+
+# A chain of spine buffers through the points, the last driving the loads; returns the first buffer.
+proc spine_chain {name points loads} {
+    global spine_cell margins margin_boxes
+    set index [llength $points]
+    foreach point [lreverse $points] {
+        lassign $point x y
+        set buffer [clock_buffer $spine_cell ${name}_$index $loads [um $x] [um $y]]
+        foreach box $margin_boxes {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $margins addInst $buffer
+            }
+        }
+        set loads [list "[$buffer getName]/A"]
+        incr index -1
+    }
+    return $buffer
+}
+
+set branch_heads {}
+foreach side {west east} {
+    set x [expr {$side eq "west" ? $west_x : $east_x}]
+    set points [waypoints [list $centre_x $margin_y $x $margin_y $x $channel_y]]
+    dict set branch_heads $side [spine_chain clock_branch_$side $points \
+        [list "[[dict get $region_drivers $side] getName]/A"]]
+}
+set centre [clock_buffer $spine_cell clock_centre \
+    [list "[[dict get $branch_heads west] getName]/A" "[[dict get $branch_heads east] getName]/A"] \
+    [um $centre_x] [um $margin_y]]
+$margins addInst $centre
+set root_x [expr {[$clock_port xMax] + $edge_gap}]
+set spine_points [waypoints [list $root_x $root_y $west_x $root_y $west_x $margin_y $centre_x $margin_y]]
+set spine_head [spine_chain clock_spine [lrange $spine_points 0 end-1] [list "[$centre getName]/A"]]
 
 # Root at the clock pin
-set root_loads [list "[$trunk getName]/A" "[$twin getName]/A"]
-set root [clock_buffer $root_cell clock_root $root_loads [um [expr {[$clock_port xMax] + $edge_gap}]] [um $root_y]]
+set root [clock_buffer $root_cell clock_root [list "[$spine_head getName]/A"] [um $root_x] [um $root_y]]
 
-# Wires over the array, and the twin's
-# The tile clocks keep to M6 and M7 like the port buses, the trunk to M6 in its channel and the twin to M7 above
-# the west region.
-set over_array [list [$trunk_net getName]]
+# Wires over the array and round it
+# The tile clocks keep to M6 and M7 like the port buses, and so do the spine and its branches.
+set over_array {}
 foreach driver [concat [dict get $tile_drivers west] [dict get $tile_drivers east]] {
     lappend over_array [[output_net $driver] getName]
 }
-set twin_nets [list [[output_net $root] getName] [[output_net $twin] getName] \
-    [[output_net [dict get $receivers west]] getName]]
+set spine_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|spine|centre|branch)} [$inst getName]]} {
+        lappend spine_nets [[output_net $inst] getName]
+    }
+}
 if {[info commands layout_net_layers] ne ""} {
     layout_net_layers M6-M7 $over_array
-    layout_net_layers M6-M7 $twin_nets
+    layout_net_layers M6-M7 $spine_nets
 }
-foreach net [concat $over_array $twin_nets] {
+foreach net [concat $over_array $spine_nets] {
     set_dont_touch $net
 }

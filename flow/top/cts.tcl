@@ -51,8 +51,8 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # Balance
-# The long wires over the array and along the trunk are judged on a global route, since estimates from the
-# placement took the tile clocks round the tiles and the trunk as shorter than it is. Each round of delay buffers
+# The long wires over the array and round it are judged on a global route, since estimates from the placement
+# took the tile clocks round the tiles as shorter than they are. Each round of delay buffers
 # is placed and routed before the next is judged. The tile pins come first, then the top's registers against the
 # tiles' registers behind those pins.
 proc refresh_routes {} {
