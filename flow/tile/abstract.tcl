@@ -82,6 +82,9 @@ proc layer_obstructions {name} {
     }
 
     # Lower layers: the die, less a clearing around each pin, in bands along the edges that hold pins
+    # Every piece of these obstructions is wider than the layer's minimum, so a wire beside it takes the spacing of a
+    # wide shape (72 nm on M4 and M5 against 24), and the clearings around the pins are cut to that spacing.
+    set spacing [$layer getSpacing [expr {100 * [$layer getWidth]}] 0]
     set margin 0
     foreach pin $pins {
         lassign $pin x1 y1 x2 y2
