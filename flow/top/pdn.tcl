@@ -79,6 +79,31 @@ add_pdn_connect -grid tile -layers {M7 M8}
 pdngen
 odb::dbObstruction_destroy $band_obstruction
 
+# One V6 via for each pin pair
+# The tile's M6 supply pins come in pairs of single-track wires one M6 pitch apart, and a via on each would leave
+# their cuts 32 nm apart, where the deck wants 45. The tile joins the two wires below M6, so each stub keeps the
+# via on the lower wire of a pair and drops the one above it.
+set pin_pitch [[[ord::get_db_tech] findLayer M6] getPitch]
+set dropped 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7* [[$box getBlockVia] getName]]} {
+                dict set vias "[$box xCenter] [$box yCenter]" $box
+            }
+        }
+        dict for {place box} $vias {
+            lassign $place x y
+            if {[dict exists $vias "$x [expr {$y - $pin_pitch}]"]} {
+                odb::dbSBox_destroy $box
+                incr dropped
+            }
+        }
+    }
+}
+puts "V6 vias dropped over the upper wire of a pin pair: $dropped"
+
 # Checks
 # M8 and M9 have no resistance in the platform's parasitics; the extraction rules' figures stand in for the analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
