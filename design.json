@@ -58,15 +58,14 @@
       "+test=workload",
       "+test=modes",
       "+test=fp32",
-      "+test=contexts",
-      "+test=ring",
-      "+test=nreset",
+      "+test=contexts,emptyslot",
+      "+test=ring,timeout",
+      "+test=nreset,shortreset",
       "+test=rreset",
       "+test=missing",
       "+test=active",
       "+test=random",
-      "+test=layers",
-      "+test=markers"
+      "+test=layers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -87,3 +87,6 @@ set_max_delay 937 -ignore_clock_latency -from [get_cells {u_config_agent.read_da
 set_false_path -hold -from [get_cells {u_config_agent.read_data*}] -to [get_clocks rclk] ;# stable while sampled, no hold relation
 set_max_delay 937 -ignore_clock_latency -from [get_cells {u_nclk_reset_sync.u_second}] -to [get_clocks rclk]
 set_false_path -hold -from [get_cells {u_nclk_reset_sync.u_second}] -to [get_clocks rclk] ;# synchronized, no hold relation
+# The agent's armed and active levels enter a two-flop synchronizer each on rclk.
+set_max_delay 937 -ignore_clock_latency -from [get_cells {u_config_agent.armed* u_config_agent.active*}] -to [get_clocks rclk]
+set_false_path -hold -from [get_cells {u_config_agent.armed* u_config_agent.active*}] -to [get_clocks rclk] ;# synchronized, no hold relation

@@ -149,6 +149,12 @@ stage and *partner* the flit that its partner brings in the same cycle.
 All lanes move in lockstep, so own and partner always belong to the same
 input cycle.
 
+An empty slot (valid low) is a flit too: it carries the context of its input
+cycle like any other, and that context selects the mode of its lane. A lane
+with no flit of its own therefore still copies or takes its partner's. For
+example, with every cluster's multicast stages in copy mode from bank 0, a
+flit from bank 0 reaches all 16 clusters while banks 1 to 15 are idle.
+
 .. list-table:: Reduction half-switch
    :header-rows: 1
 
@@ -375,7 +381,9 @@ Own requests
   2. The ``nclk`` domain is in reset (as seen through the node's
      synchronizer): response error.
   3. The address is not in the register map: response error.
-  4. Otherwise the node takes the request off the ring, leaving its slot
+  4. The ``nclk`` side is still finishing an access that a reset of
+     ``rrst_n`` abandoned: response busy.
+  5. Otherwise the node takes the request off the ring, leaving its slot
      empty, and starts the access.
 
 Responses
@@ -392,24 +400,35 @@ Outstanding access
 Timeout
   An access that ``nclk`` has not acknowledged within 64 ``rclk`` cycles of
   its start gets a response timeout, which on an otherwise empty ring is on
-  ``ring_out`` 64 to 66 cycles after the request was on ``ring_in``. A write
-  that timed out may or may not have been carried out. While ``nclk`` stays
-  stopped, the next request may be answered busy or time out again.
+  ``ring_out`` 64 to 66 cycles after the request was on ``ring_in``. The
+  access stays outstanding after its timeout response. The node keeps it
+  until ``nclk`` acknowledges it or the node sees ``nclk`` in reset, and
+  answers every request for it busy until then. A write that timed out is
+  therefore carried out once ``nclk`` runs, unless a reset of ``nclk`` comes
+  first, and its late completion sends no second response. While ``nclk``
+  stays stopped, every later request is answered busy.
 
 ``nclk`` in reset
-  If the node sees the ``nclk`` domain enter reset while an access is
-  outstanding and unacknowledged, it answers that access with a response
-  error and abandons it. A write so abandoned is lost: the reset returns every
-  register to its reset value. An ``nrst_n`` pulse shorter than two ``rclk``
-  cycles may go unseen by the node, and an outstanding access then ends in a
-  timeout.
+  The node reads ``nclk`` as in reset from the moment ``nrst_n`` is low until
+  the ``nclk`` side has seen the transfer idle after its reset. An ``nrst_n``
+  pulse of any length that meets an outstanding, unacknowledged access is
+  therefore seen by the node, which answers that access with a response error
+  (or, after its timeout response, sends nothing more) and abandons it. A
+  write so abandoned is lost: the reset returns every register to its reset
+  value. An access that ``nclk`` acknowledged before the reset is answered OK,
+  and the reset then clears what it wrote.
+
+``rrst_n`` during an access
+  A reset of the node abandons its access without a response (see Resets).
+  The ``nclk`` side finishes that access if it has started it, and the node
+  answers requests busy until it has.
 
 Access latency
-  With ``nclk`` running and an otherwise empty ring, the response to a
-  started access is on ``ring_out`` 4 to 8 ``rclk`` cycles after its request
-  was on ``ring_in``. A request for this node that is on ``ring_in`` 6 or
-  more cycles after the previous response was on ``ring_out`` never gets a
-  busy response.
+  With ``nclk`` running at its 937 ps period and an otherwise empty ring, the
+  response to a started access is on ``ring_out`` 4 to 8 ``rclk`` cycles
+  after its request was on ``ring_in``. A request for this node that is on
+  ``ring_in`` 6 or more cycles after the previous response was on
+  ``ring_out`` never gets a busy response.
 
 Register map
 ============

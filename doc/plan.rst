@@ -175,6 +175,26 @@ so a reset of either side never delivers a half-changed write. After its own
 reset the agent ignores the request until it has seen it low, so a request
 left high across an ``nclk`` reset is never carried out late.
 
+The agent reports two levels to the node, each through a two-flop
+synchronizer. ``armed`` is low from the agent's reset until it has seen the
+request low, and the node reads ``nclk`` as in reset while it is low, as well
+as while the ``nclk`` reset synchronizer's output is low. A reset too short
+for the node's synchronizer therefore still shows: the agent stays unarmed
+while the request is high, so the node sees it, drops the request and
+answers the access with an error. ``active`` is high from the start of an
+access until a cycle after the acknowledge has fallen, and the node takes no
+new request while it is high. Without it, a ring reset in mid-access with
+``nclk`` stopped would let the agent acknowledge the next request with the
+old access's acknowledge.
+
+A timeout does not withdraw the request. Once the node has sent the timeout
+response it keeps the request and its holding registers until the
+acknowledge arrives or it sees ``nclk`` in reset, and answers other requests
+busy. Withdrawing it would race with ``nclk`` restarting. The agent could
+then start the withdrawn access just as the node raised the request for the
+next one, and the next access would take the first one's acknowledge and be
+reported done without being carried out.
+
 The agent sends every ``MODE`` write to all 16 tiles through a registered bus
 of equal depth: its own register, one copy register per row in the west
 region, and the tile's boundary register. A write therefore lands in every
@@ -253,7 +273,10 @@ each from a scan input on the west edge through west-region flops, one row's
 tiles and east-region flops to a scan output on the east edge, and one
 ``rclk`` chain through the ring node. Every register group with an enable is
 clock gated through ``mrx_clock_gate``, whose test enable is ``scan_en``.
-The datapath registers load every cycle and have no gate.
+The datapath registers load every cycle and have no gate. This holds for
+the context tag on both paths too: it loads and moves in every cycle, valid
+or not, because an empty slot's tag selects the mode with which its lane
+copies or takes the partner's flit.
 
 Floorplan
 =========

@@ -59,8 +59,8 @@ reason = "asynchronous reset pins, each released through its domain's reset sync
 # ring node and configuration agent
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_config_agent.acknowledge"]
-reason = "the four-phase handshake between the ring node and the configuration agent: each side takes the other's request or acknowledge through a two-flop synchronizer"
+from = ["u_ring_node.request", "u_config_agent.acknowledge", "u_config_agent.armed", "u_config_agent.active"]
+reason = "the four-phase handshake between the ring node and the configuration agent: each side takes the other's request or acknowledge through a two-flop synchronizer, and the node takes the agent's armed and active levels through one each"
 
 [[crossing]]
 scheme = "reset"
