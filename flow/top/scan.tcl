@@ -106,11 +106,14 @@ proc walk {flops start} {
     return $order
 }
 
-# A chain must not end on the first flop of a synchronizer, whose output may be metastable in shift.
+# A chain must not end on the first flop of a synchronizer, whose output may be metastable in shift. The last
+# flop that is no such first stage moves to the end.
 proc guard_end {order} {
-    set last [lindex $order end]
-    if {[llength $order] > 1 && [string match *first_stage* [$last getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 $last]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *first_stage* [[lindex $order $index] getName]]} {
+            set flop [lindex $order $index]
+            return [concat [lreplace $order $index $index] [list $flop]]
+        }
     }
     return $order
 }
@@ -189,6 +192,47 @@ foreach flop $flops {
     dict lappend $side $row $flop
 }
 
+# Flops that take an input port's data through buffers alone
+# The clock tree puts these on register roots of their own, clocked ahead of the other flops, so a scan hop from
+# one of them into another flop needs delay cells for hold. Each chain therefore passes them as one run: first on
+# the west side, straight from the scan input, and last on the east side, straight to the scan output.
+set early {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set frontier [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    dict set early $inst 1
+                } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+
+# Splits flops into the early ones and the rest
+proc split_early {flops} {
+    global early
+    set first {}
+    set rest {}
+    foreach flop $flops {
+        if {[dict exists $early $flop]} {
+            lappend first $flop
+        } else {
+            lappend rest $flop
+        }
+    }
+    return [list $first $rest]
+}
+
 # nclk chains
 # A row's flops on each side are cut into eight slices by height, one for each of the row's chains.
 proc slices {flops count} {
@@ -215,7 +259,10 @@ for {set row 0} {$row < 4} {incr row} {
         set tile_in [$first_tile findITerm scan_in\[$bit\]]
         set from [[$block findBTerm scan_in\[$chain\]] getNet]
         $tile_in disconnect
-        set west_order [walk [lindex $west_slices $bit] [port_center scan_in\[$chain\]]]
+        lassign [split_early [lindex $west_slices $bit]] west_early west_rest
+        set west_order [walk $west_early [port_center scan_in\[$chain\]]]
+        set west_start [expr {[llength $west_order] ? [center [lindex $west_order end]] : [port_center scan_in\[$chain\]]}]
+        lappend west_order {*}[walk $west_rest $west_start]
         set from [thread $west_order $from]
         $tile_in connect $from
 
@@ -224,7 +271,10 @@ for {set row 0} {$row < 4} {incr row} {
         $tile_out disconnect
         set from [odb::dbNet_create $block tile_scan_out_$chain]
         $tile_out connect $from
-        set east_order [guard_end [walk [lindex $east_slices $bit] [pin_center $tile_out]]]
+        lassign [split_early [lindex $east_slices $bit]] east_early east_rest
+        set east_order [guard_end [walk $east_rest [pin_center $tile_out]]]
+        set east_start [expr {[llength $east_order] ? [center [lindex $east_order end]] : [pin_center $tile_out]}]
+        lappend east_order {*}[walk $east_early $east_start]
         set from [thread $east_order $from]
         drive_port scan_out\[$chain\] $from
 
