@@ -119,8 +119,7 @@ set region_drivers {}
 foreach side {west east} {
     set x [expr {$side eq "west" ? $west_inner - $edge_gap : $east_inner + $edge_gap}]
     set loads {}
-    foreach driver [concat [dict get $tile_drivers $side] [dict get $register_roots "$side registers"] \
-            [dict get $register_roots "$side early"]] {
+    foreach driver [concat [dict get $tile_drivers $side] [dict get $register_roots "$side registers"]] {
         lappend loads "[$driver getName]/A"
     }
     dict set region_drivers $side [clock_buffer $region_cell clock_$side $loads [um $x] [um $channel_y]]
@@ -193,8 +192,12 @@ set branch_heads {}
 foreach side {west east} {
     set x [expr {$side eq "west" ? $west_x : $east_x}]
     set points [waypoints [list $centre_x $margin_y $x $margin_y $x $channel_y]]
+    # The early registers' root hangs on a feed buffer at the branch's end, one stage ahead of the region driver, so
+    # that the balance reaches their lead with delay buffers from the early side.
+    set feed [clock_buffer $region_cell clock_feed_${side}_early \
+        [list "[[dict get $register_roots "$side early"] getName]/A"] [um $x] [um $channel_y]]
     dict set branch_heads $side [spine_chain clock_branch_$side $points \
-        [list "[[dict get $region_drivers $side] getName]/A"]]
+        [list "[[dict get $region_drivers $side] getName]/A" "[$feed getName]/A"]]
 }
 set centre [clock_buffer $spine_cell clock_centre \
     [list "[[dict get $branch_heads west] getName]/A" "[[dict get $branch_heads east] getName]/A"] \
