@@ -56,10 +56,12 @@ Power
 =====
 
 ``VDD`` and ``VSS`` are fed on M9 from the chip's bumps. The macro's own
-analysis assumes feed points on each rail every 50 um in both directions on
-its M9 straps, and holds the macro to 2% static drop, with 1% inside each
-tile, at the workload's power. The chip's share of the 3% budget above the
-macro is not included.
+analysis assumes a bump on each rail every 50 um in both directions, VDD at
+x = 25 + 50i and y = 25 + 50j um and VSS 25 um higher (i from 0 to 6, j from
+0 to 5), each a pad of 16 um that lands on every M9 strap of its rail under
+it. It holds the macro to 2% static drop, with 1% inside each tile, at the
+workload's power. The chip's share of the 3% budget above the macro is not
+included.
 
 Views
 =====
