@@ -56,8 +56,11 @@ proc layer_obstructions {name} {
     set rectangles {}
     if {$name eq "M6"} {
         # One strip over each own track, of the layer's width, since a wider obstruction would take the wide-wire
-        # spacing and with it the reserved tracks beside it. Each strip is cut around the pins near it.
+        # spacing and with it the reserved tracks beside it. Each strip is cut around the pins near it. A top wire
+        # that ends on an edge pin has an end-of-line keep-out of 0.05 um ahead of its end and 0.048 um to its
+        # sides, which reaches the strips on the neighbouring tracks, so those are cut back by 0.1 um as well.
         set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+        set keepout [expr {round(0.1 * $scale)}]
         set step [expr {round($grid_step * $scale)}]
         set half [expr {[$layer getWidth] / 2}]
         for {set base 0} {$base < $height} {incr base $step} {
@@ -69,8 +72,9 @@ proc layer_obstructions {name} {
                 set blocked {}
                 foreach pin $pins {
                     lassign $pin x1 y1 x2 y2
-                    if {$y2 + $spacing > $bottom && $y1 - $spacing < $top} {
-                        lappend blocked [list $x1 $x2]
+                    set reach [expr {$x1 == 0 || $x2 == $width ? $keepout : $spacing}]
+                    if {$y2 + $reach > $bottom && $y1 - $reach < $top} {
+                        lappend blocked [list [expr {$x1 - $reach + $spacing}] [expr {$x2 + $reach - $spacing}]]
                     }
                 }
                 foreach piece [clear_pieces 0 $width $blocked $spacing] {
