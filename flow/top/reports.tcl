@@ -91,7 +91,8 @@ proc report_stage {file} {
         if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
             dict incr flavors $flavor
         }
-        if {[string match hold* [$inst getName]]} {
+        # Hold repair also turns port buffers into delay cells, which count as hold buffers too.
+        if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
             set hold_area [expr {$hold_area + $size}]
             incr holds
         }
