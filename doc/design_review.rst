@@ -131,3 +131,88 @@ it. The README says which of these checks pass and which are still open.
        top's M7 stubs.
      - ``make check-floorplan-tile`` (339 reserved tracks blocked, none
        covered by a pin or supply wire); the tile's sign-off drop check.
+   * - 14
+     - The plan let a tile model miss the derate on up to 150 ps of the
+       tile's own insertion and boundary logic, yet a receiver's setup arc
+       spans 150 ps of insertion and 200 ps from pin to setup, which hides
+       about 17 ps against the 10 ps limit.
+     - high
+     - The views are written with the tile's constraints and their derates
+       loaded, which puts the derates into the setup and hold arcs; the delay
+       arcs carry none and take the top's derate. Shown by writing the SS
+       view without derates: check arcs 7 to 28 ps smaller, delay arcs the
+       same (plan, Liberty models).
+     - ``make check-liberty`` on the routed array (run R11: still up to
+       57.2 ps apart, from the two tile extractions, and open).
+   * - 15
+     - After a register timeout the node dropped the request. If ``nclk``
+       restarted just before the drop, the agent began the old write while
+       the next one raised the request again, took the old acknowledge as
+       the new one's, and the next write was reported done but never
+       carried out. An ``nrst_n`` pulse too short for the node's
+       synchronizer could end in a timeout instead of an error.
+     - high
+     - The node keeps a timed-out request and its holding registers until
+       the acknowledge or an ``nclk`` reset, answering busy meanwhile; the
+       agent reports ``armed`` (``nclk`` counts as in reset until the agent
+       has seen the request low) and ``active`` (no new request while the
+       agent may still answer an abandoned one).
+     - Testbench runs ``ring,timeout`` and ``nreset,shortreset`` (restarts
+       swept over the timeout at two ``nclk`` periods, short pulses with
+       ``nclk`` running and stopped, ``rrst_n`` with ``nclk`` stopped); they
+       fail on the previous RTL.
+   * - 16
+     - The specification applied "the mode of its own flit", so an empty slot
+       had no defined context, and a lane without a flit might not copy or
+       take its partner's after a context change.
+     - medium
+     - The context tag loads and moves in every cycle on both paths, and an
+       empty slot's tag selects its lane's mode (interface, Butterfly; plan,
+       Clocks, modes and test). The RTL and the reference model already did
+       this.
+     - Testbench run ``contexts,emptyslot`` (lane 0 fanned out to all 16
+       lanes by take and copy after a marker, other lanes idle).
+   * - 17
+     - Every ``clu_`` and ``bank_`` input has a minimum input delay of 0, and
+       at FF needs about 47 ps of hold delay; with delay cells alone the
+       top's delay cells reached 15.8% of its cell area against 8% (run
+       R5).
+     - high
+     - A port hold budget (plan, Port hold): the input registers on their own
+       register roots, fed one stage ahead of the region drivers and
+       balanced 51 ps ahead, the regions fed by a repeated spine so that
+       sign-off sees them together, one delay cell where still needed. Delay
+       cells: 10.4% of the top's cell area in run R11 (15.8% in R5), still
+       over 8% and open.
+     - The top's hold-cell share at the clock tree stage and on the routed
+       top (``reports/final.txt``, ``make check-targets``); sign-off's slack
+       and clocks checks (run R11).
+   * - 18
+     - The spine round the array doubles the path from the root to the region
+       drivers (about 630 um), and the tile pins come at about 395 ps at SS
+       against the plan's 300 ps.
+     - high
+     - The clock budget gives the top 450 ps to the tile pins; with the
+       tile's 101 ps tree the registers stay under 595 ps. Measured at the
+       tile pins: 423 to 448 ps at SS in the layout tool (run R11).
+     - Insertion over every ``nclk`` register of the flat array
+       (``make check-targets``).
+   * - 19
+     - Scan chains stitched by place alone alternate early input registers
+       and later ones, and each such hop needs the lead in hold delay in
+       shift mode: about 680 of 3,250 hold cells.
+     - medium
+     - Each chain passes its region's early registers as one run, first on
+       the west side and last on the east side (plan, Clocks, modes and
+       test).
+     - The top's hold-cell share (runs R9 and R11); ``make check-scan-top``.
+   * - 20
+     - The 40 to 50 ps lead of the input registers adds to the skew over all
+       ``nclk`` registers, which no budget line held, and the hold on the
+       buses from those registers to nearby tiles was not counted.
+     - medium
+     - The clock budget lists the lead; the bus-side delay cells count in the
+       top's hold-cell share; the lead is held under the 58 ps that sign-off's
+       window round the mean allows.
+     - Skew over every ``nclk`` register (``make check-targets``); sign-off's
+       clocks check.

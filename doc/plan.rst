@@ -273,7 +273,10 @@ each from a scan input on the west edge through west-region flops, one row's
 tiles and east-region flops to a scan output on the east edge, and one
 ``rclk`` chain through the ring node. Every register group with an enable is
 clock gated through ``mrx_clock_gate``, whose test enable is ``scan_en``.
-The datapath registers load every cycle and have no gate. This holds for
+Each top chain passes the registers that take an input port's data, which
+are clocked ahead of the rest (see Port hold), as one run: first on the west
+side, straight from the scan input, and last on the east side, straight to
+the scan output. The datapath registers load every cycle and have no gate. This holds for
 the context tag on both paths too: it loads and moves in every cycle, valid
 or not, because an empty slot's tag selects the mode with which its lane
 copies or takes the partner's flit.
@@ -442,8 +445,9 @@ The two region drivers are fed round the array, not across it. A spine of
 repeaters runs from the root down the west region and along the south margin
 to its middle, where a centre buffer drives two mirrored branches: one along
 the margin to the east region and up to its driver, and one back along the
-margin to the west region and up to its driver. The repeaters stand about
-150 um apart, the spacing at which a repeated M6 wire is fastest. The first
+margin to the west region and up to its driver. Each leg of about 320 um has
+three repeaters about 105 um apart, under the 150 um at which a repeated M6
+wire is fastest. The first
 layout fed the east region through a single 315 um wire in the middle channel,
 since no cell may stand there, with a wire of the same length as its twin in
 the west region. The layout tool timed that wire at 142 ps at FF and sign-off
@@ -474,8 +478,12 @@ shorter tree is worth its SLVT share.
      - 40 ps
    * - Insertion delay at SS, to any register
      - 595 ps
-     - 300 ps to the tile pins
+     - 450 ps to the tile pins
      - 150 ps
+   * - Lead of the top's input registers (Port hold)
+     - within the skew
+     - 51 ps
+     - 
 
 Power grid
 ==========
@@ -487,8 +495,18 @@ the short pieces of those wires under the top's M7 stubs, at a fixed pitch,
 so that the tile's own drop analysis includes the drop along M6.
 
 The top has an M8 and M9 mesh that reaches those pins through M7 stubs and
-via stacks, and the regions have their own rails. The feed points are on M9
-at the bump pitch that the integration notes state.
+via stacks, and the regions have their own rails. The feed points are on M9,
+under the bumps that the integration notes state: each bump is a 16 um pad
+that lands on the M9 straps of its rail under it. At the workload's 259 mW,
+with one feed point a bump, the mesh alone dropped about 1.7% (median over
+all cells) and the worst cell 4.4% (run R7), against the top's 2%. Feeding
+each bump over its pad brought the worst to 3.2% (run R7). A strap of each
+rail in every supply period, twice as many, brought it to 2.3% on VDD and
+2.5% on VSS (run R8), but the tile pins' clock came about 35 ps later
+through the M6 and M7 wires under the denser mesh, and the router left 385
+markers at V7 where the tiles' stubs meet the mesh at the array's north and
+south edges. The mesh therefore stays at one strap of each rail every second
+period for now, and the drop is open (see the README).
 
 .. list-table:: Grid dimensions
    :header-rows: 1
@@ -653,17 +671,78 @@ A top-driven port bus (region register to tile input register) gets 350 ps
 for the top's driver and wire and 150 ps from the tile pin to setup. A
 tile-driven bus (stage-3 register to region register) gets 350 ps from the
 tile's clock pin to its output pin and 350 ps for the wire and the region's
-input. The table above gives the tile's side of both. The cluster ports leave about 420 ps between pin and register after
-their 470 ps budget, and the bank ports about 510 ps after their 375 ps.
+input. The table above gives the tile's side of both. The cluster ports
+leave about 420 ps between pin and register after their 470 ps budget, and
+the bank ports about 510 ps after their 375 ps.
+
+Port hold
+---------
+
+Every ``clu_`` and ``bank_`` input (2,112 bits) has a minimum input delay of
+0 from the mean clock arrival at the top's registers, which sign-off takes
+as the clock arrival at the register nearest that mean, with no common clock
+path credited. At FF an input register then needs about 47 ps of minimum
+delay: 8 ps of uncertainty, about 34 ps of derate on the two clock paths of
+some 340 ps each (early on the reference register's, late on its own), and
+about 5 ps of hold time. Delay cells for all of it would take two a bit, and
+the first routed top spent 15.8% of its cell area on delay cells, nearly all
+of them on these inputs (run R5).
+
+The budget therefore takes part of it from the clock. The input registers
+(and the ``nclk`` reset synchronizer) hang on a register root of their own
+in each region, fed from the end of the spine's branch one stage ahead of
+the region driver, and the tree balances them 51 ps ahead of the other
+registers on the blended scale of the balance (about 51 ps at SS and 34 ps
+at FF). Because these registers are about 45% of the top's, the mean moves
+with them, and they end about 28 ps at SS and 19 ps at FF before it. The
+port buffer adds about 19 ps, and one delay cell takes what is left where
+hold repair still needs it.
+
+The lead costs hold elsewhere, and those delay cells count in the same
+share. A top-driven bus from an input register to a nearby tile input has
+little wire, and the tile's boundary constraints assume its register within
+30 ps of the mean. A scan hop from an early register into a later one needs
+the lead in delay; the chains therefore pass each region's early registers
+as one run (see Clocks, modes and test), which leaves one such hop a chain.
+In the first layout with the lead, scan hops took about 680 of some 3,250
+hold cells.
+
+Three limits bound the lead. Sign-off keeps every port register within
+46.9 ps (5% of the period) of the mean at every corner. In sign-off's timing
+the earliest input register sat 37.5 ps before the mean at SS with a lead of
+about 46 ps, and 41.0 ps before it with about 54 ps (runs R9 and R7), so
+about 58 ps is the most the window takes, while each delay buffer of the
+balance moves a group by about 15 ps. Skew over all ``nclk`` registers must
+stay under 100 ps, and the lead adds to the spread of the tile pins and the
+tiles' own trees (78.6 ps at SS in run R11). Sign-off also takes the port
+budgets from the register nearest the mean rather than from the mean itself,
+so the hold margin rests on the spread within each group as well.
+
+The share of delay cells is checked at the top's clock tree stage and on the
+routed top. The cells that hold repair inserts under its own name fall
+steeply with the lead: 8.7% of the top's cell area at about 46 ps, 8.3% at
+47, 7.5% at 54 and 7.4% at 61 (runs R7 to R11). Hold repair also turns port
+buffers into delay cells, and counting those as well, as the targets check
+does, the routed top of run R11 has 10.4% against 8% (15.8% in run R5). The
+budget is not met yet.
 
 Liberty models
 --------------
 
 The tile's Liberty models are written one corner a session, from an SDC
 without ``set_driving_cell``, and the flat comparison uses sign-off's
-derates. A model can miss the derate on the tile's own insertion and boundary
-logic, so these stay under about 150 ps on every boundary path, which keeps
-that error under 8 ps against the 10 ps limit.
+derates. The session that writes a model loads the tile's own constraints,
+which carry the 5% derates, and the model takes them into its check arcs:
+a setup arc holds the late data path from the pin and the early capture
+clock inside the tile, and a hold arc the reverse. Its clock-to-output and
+feedthrough arcs carry no derate, and the top's derate on cell delays covers
+them as flat timing covers the same cells. Writing the SS model once with the
+derates taken out showed this (run R6): the delay arcs came out the same, the
+setup arcs 7 to 28 ps smaller (median 9.5) and the hold arcs 7 to 12 ps
+smaller. A setup arc therefore does not hide the derate on the receiver's
+insertion and its path from pin to setup, which at 150 ps and 200 ps would be
+about 17 ps. The agreement itself is measured on the routed array by the
+Liberty-against-flat check.
 
 Other targets
 -------------
@@ -730,3 +809,8 @@ tile passed its whole sign-off (run R4) and the top was routed without a call
 for an RTL change. From then on an RTL change needs a reason from a report, a
 review or a failing test, and its commit says which. Coverage runs in CI from
 the freeze on (100% of lines and branches at the tile, 99.4% at the top).
+
+One change has followed, in commit 853b3c0: a second review of the plan
+showed that a register access could be reported done without being carried
+out after a timeout, and the bench's new timeout run failed on the frozen
+RTL. The ring node and the configuration agent changed; the tile did not.

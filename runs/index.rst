@@ -75,3 +75,69 @@ area in um2. A dash means the stage does not give that figure.
      - 1,096 (29,485 router markers)
      - 3,446.6
      - `Top first sign-off <top_first_signoff.rst>`_
+   * - R6
+     - b788adb
+     - tile and top
+     - tile GDS and whole sign-off (PASS); top GDS, sign-off slack, clocks, electrical
+     - +51.8 (top, sign-off)
+     - 0
+     - +6.7
+     - 0 (372 edges within free tracks)
+     - 9,216 router markers (V6)
+     - 3,112.6
+     - `Top second pass <top_second_pass.rst>`_
+   * - R7
+     - f81ea2d
+     - top
+     - GDS; a second placement with the early lead at 54 ps; power and ir
+     - +36.8 (flow)
+     - 0
+     - +7.6 (flow)
+     - \-
+     - 0 router markers
+     - 3,005.3 (lead 54)
+     - `Top second pass <top_second_pass.rst>`_
+   * - R8
+     - after f81ea2d
+     - top
+     - GDS with twice the M8 and M9 straps; power and ir
+     - \-
+     - \-
+     - \-
+     - \-
+     - 385 router markers (V7)
+     - \-
+     - `Top second pass <top_second_pass.rst>`_
+   * - R9
+     - after 853b3c0
+     - top
+     - GDS, whole sign-off (FAIL, no record)
+     - +30.9 (sign-off)
+     - 0
+     - +0.3
+     - \-
+     - 0; sign-off routing check 19,941 (M6 EOL)
+     - 3,309.5
+     - `Top second pass <top_second_pass.rst>`_
+   * - R10
+     - after ac7b790
+     - top
+     - clock tree only (lead 54 asked, about 61 reached)
+     - +27.9 (flow)
+     - 0
+     - +5.9 (flow)
+     - \-
+     - \-
+     - \-
+     - `Top second pass <top_second_pass.rst>`_
+   * - R11
+     - 248f893
+     - top
+     - GDS, whole sign-off with --record (FAIL on a stale pending row; electrical open)
+     - +4.0 (sign-off)
+     - 0
+     - +2.7
+     - 0
+     - 0 (sign-off DRC passes)
+     - 3,881.7 (with taps and ties)
+     - `Top second pass <top_second_pass.rst>`_

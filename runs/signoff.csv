@@ -23,16 +23,16 @@ mrx_top,bench_reduce_gbps,136.6
 mrx_top,bench_reduce_latency_cycles,19
 mrx_top,bench_traffic_end_ns,2798.5
 mrx_top,bench_traffic_start_ns,2236.3
-mrx_top,cell_area_um2,3446.6
+mrx_top,cell_area_um2,3881.72
 mrx_top,core_area_um2,110181
 mrx_top,die_area_um2,110209
-mrx_top,excepted_endpoints,364
-mrx_top,exceptions,40
-mrx_top,hold_slack_ns,-0.053241
+mrx_top,excepted_endpoints,372
+mrx_top,exceptions,44
+mrx_top,hold_slack_ns,0.002667
 mrx_top,max_delays_ns,4.937
 mrx_top,period_ns,0.937
-mrx_top,power_mw,259.267
-mrx_top,setup_slack_ns,-0.004461
-mrx_top,synth_cells,10317
-mrx_top,timed_endpoints,50744
-mrx_top,wire_length_um,1.34965e+06
+mrx_top,power_mw,260.709
+mrx_top,setup_slack_ns,0.003968
+mrx_top,synth_cells,10328
+mrx_top,timed_endpoints,50764
+mrx_top,wire_length_um,1.34363e+06
