@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of mrx_top for signoff/mrx_top.toml.
+"""Prints the feed points of mrx_top's grid for signoff/mrx_top.toml."""
 
-Each rail has a bump every 50 um in both directions, the VSS array 25 um above
-the VDD one. A bump is a 16 um pad that lands on every M9 strap of its rail
-under it, so each bump becomes points every 3.6 um along those straps.
-"""
+# A bump every 50 um on each rail, the VSS array 25 um above the VDD one. Each is a 16 um pad that lands on every M9
+# strap of its rail under it, so it becomes points every 3.6 um along those straps.
 
 PERIOD = 10.752                     # M9 strap pitch of each rail
 FIRST = {"VDD": 7.376, "VSS": 2.0}  # centre of each rail's first M9 strap
