@@ -123,8 +123,9 @@ The whole sign-off ran once on run R11 with ``--record``. It ends::
 Every check passed but electrical, which is on the pending list, and ir,
 whose drop passed (1.63% on VDD and 1.65% on VSS, worst at the west region's
 clock driver) under the row that run R9's 2.98% had left on the pending
-list. The row is removed, so the same layout now reads SIGNOFF OPEN with
-electrical alone. Why R11's worst cell drops so much less than R9's, at the
+list. The row is removed, and ``signoff run --only power,ir`` on the same
+layout then passes ir (2 of 2 items, without ``--record``), so the layout
+reads SIGNOFF OPEN with electrical alone. Why R11's worst cell drops so much less than R9's, at the
 same place, was not analysed; R11 moved the early registers' root off the
 region driver, which is the likely cause. Setup is +4.0 ps at SS and hold
 +2.7 ps at FF, with the clocks check (port registers within 46.9 ps of the
