@@ -791,7 +791,12 @@ values of the size parameter.
      - 1,593
 
 The value 2 is nearer the estimate and meets the throughput target, so it
-stays. The adders came out at about 1,000 cells each. With scan flops the
+stays. The planned size that sign-off holds each level to is twice its count
+at this first synthesis, rounded: 28,000 cells a tile (about 14,000 counted)
+and 21,000 at the top, for about 10,500 (9,653 at the first synthesis,
+10,328 in sign-off's count of the RTL as frozen). Sign-off allows 1.5 times the
+planned size. The outline frozen with the RTL (a 65.088 um square tile, a
+355.2 by 310.272 um die) is held as a goal on the die area. The adders came out at about 1,000 cells each. With scan flops the
 tile's cells cover 2,042.5 um2, so at 52% the tile is 65.088 um square (339
 steps of 0.192 um), and with a channel of 9.984 um the tile step is 75.072
 um (391 steps). The array is then 290.304 um square, and the die, with the

@@ -51,6 +51,6 @@ With one adder a stage holds more registers (2,937 against 2,719), since the
 holding registers and the fifth pipeline register outweigh the shared adder,
 and the design saves only 16% of its cells for half the reduction throughput.
 
-The locked planned sizes (48,000 cells a tile, 28,000 at the top) are twice
-the specification's estimates (24,000 and 14,000). Sign-off's size check
-(1.5 times the planned size) therefore allows up to 72,000 cells a tile.
+The planned sizes are set from this run at twice each level's count: 28,000
+cells a tile and 21,000 at the top. Sign-off's size check allows 1.5 times
+the planned size, up to 42,000 cells a tile and 31,500 at the top.
