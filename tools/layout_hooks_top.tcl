@@ -9,3 +9,11 @@ proc layout_net_layers {layers nets} {
 proc layout_extract_keeping_faults {rules} {
     extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Double width and spacing on the given nets, on the layers that they may use
+proc layout_wide_wires {rule layers nets} {
+    create_ndr -name $rule -width [list $layers *2] -spacing [list $layers *2]
+    foreach net $nets {
+        assign_ndr -ndr $rule -net $net
+    }
+}
