@@ -226,6 +226,14 @@ if {[info commands layout_net_layers] ne ""} {
     layout_net_layers M6-M7 $over_array
     layout_net_layers M6-M7 $spine_nets
 }
+
+# Wide spine
+# Each spine stage spends about a third of its delay in its wire, and the insertion to the latest tile register had
+# 1.2 ps to spare (run R11). The spine and its branches run through the regions and the margin, clear of the
+# tiles' M6 tracks, so they take double width and spacing on M6 and M7, which halves their resistance.
+if {[info commands layout_wide_wires] ne ""} {
+    layout_wide_wires clock_spine M6:M7 $spine_nets
+}
 foreach net [concat $over_array $spine_nets] {
     set_dont_touch $net
 }
