@@ -89,13 +89,22 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # The cluster and bank inputs have no minimum input delay, so at FF each needs about 35 ps between its pin and its
 # register. The port buffer itself is made the delay cell that gives the most delay per area (HB4xp67, 35 ps at FF
 # for 0.102 um2), in place of a buffer with a chain of small delay cells behind it. The buffers are held against
-# resizing, and hold repair adds a cell behind one only where it still misses.
+# resizing, and hold repair adds a cell behind one only where it still misses. An input that also feeds logic, such
+# as the valid and last bits that the sequencer decodes, keeps its buffer, since the logic needs the time.
 set delay_ports 0
 foreach port [get_ports {clu_reduce_* bank_mcast_*}] {
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
     if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne "BUFx2_ASAP7_75t_R"} {
         error "port [get_full_name $port] has no port buffer of its own"
     }
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set registers_only 1
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        if {![get_property [get_cells -of_objects $load] is_sequential] || [get_property $load name] ne "D"} {
+            set registers_only 0
+        }
+    }
+    if {!$registers_only} continue
     replace_cell $buffer HB4xp67_ASAP7_75t_R
     set_dont_touch $buffer
     incr delay_ports
