@@ -24,9 +24,10 @@ it. The README says which of these checks pass and which are still open.
      - high
      - The budget table has skew and derate terms, a tile insertion of 150 ps
        and a 350 ps sender, and leaves 259 ps (plan, Budgets).
-     - The tile's boundary constraints (exchange inputs and outputs 709 ps
-       from the mean clock arrival); the tile's sign-off timing at SS (runs R3
-       and R4); flat timing of every exchange path (``make check-flat``).
+     - The tile's sign-off slack check with its boundary constraints (exchange
+       inputs and outputs at 709 ps from the mean clock arrival), +0.5 ps at SS
+       in runs R4 and R6. ``make check-flat`` over the whole array, +9.1 ps of
+       setup at SS and +5.8 ps of hold at FF in run R11.
    * - 2
      - A read of tile 5's modes needs at least 11 ns through the handshake
        against a 4 ns ring slot, and a second write in the next slot
@@ -35,16 +36,19 @@ it. The README says which of these checks pass and which are still open.
      - Split transactions with one access outstanding, the response in the
        first empty slot, busy for a second request, holding registers loaded
        only when idle, a 64-cycle timeout.
-     - Testbench run ``ring`` (back-to-back accesses, read after write, busy,
-       unmapped address, timeout).
+     - Testbench run ``ring,timeout`` (requests in consecutive slots and behind
+       an outstanding access answered busy, read right after write, unmapped
+       addresses, a timeout with ``nclk`` stopped), and sign-off's crossings
+       check of the holding registers (run R11).
    * - 3
      - The request stays high through ``nrst_n``; after release the agent saw
        request high and acknowledge low and applied the write late.
      - high
      - The agent re-arms only after seeing the request low; the ring side
        answers with an error and drops the request; the write is lost.
-     - Testbench run ``nreset`` (reset during a write, error response,
-       modes after release).
+     - Testbench run ``nreset,shortreset`` (``nrst_n`` and a short pulse
+       against a ``MODE`` write in flight, answered with an error, and the
+       register at its reset value after release).
    * - 4
      - Balanced to the tile pins, the bank port register captured at 300 ps
        while lane 0's stage-3 register launched at 550 ps (-40 ps setup), and
@@ -52,9 +56,10 @@ it. The README says which of these checks pass and which are still open.
      - high
      - The top balances its registers to the mean arrival at the tiles'
        registers.
-     - Skew and insertion over every ``nclk`` register of the flat array
-       (``make check-targets``); flat timing at SS and FF (``make
-       check-flat``).
+     - ``make check-flat`` (+9.1 ps of setup at SS, +5.8 ps of hold at FF) and
+       ``make check-targets`` (skew of 78.6 ps at SS over every ``nclk``
+       register), both on run R11, and sign-off's clocks check (port registers
+       within 31.0 ps of the mean at SS, run R11).
    * - 5
      - A Liberty model with no derate on a 250 ps tile insertion was 12 to 40
        ps optimistic against flat timing.
@@ -63,8 +68,9 @@ it. The README says which of these checks pass and which are still open.
        boundary paths under 150 ps, views written one corner a session from
        an SDC without ``set_driving_cell``, comparison with sign-off's
        derates.
-     - Liberty-against-flat check on every tile-to-tile path at SS and FF
-       (``make check-liberty``).
+     - ``make check-liberty`` on the routed array, which still fails in run R11
+       (17,953 of 25,536 slacks at SS differ by more than 10 ps, by up to 57.2
+       ps, the models being pessimistic).
    * - 6
      - A 330 um unbuffered wire has a slew of about 840 ps on M2 and 380 ps on
        M4 against 320 ps, and pins on reserved tracks left about 72 clear
@@ -72,8 +78,10 @@ it. The README says which of these checks pass and which are still open.
      - high
      - Layers by length, port-bus pins on the tile's own M6 tracks reached
        from M7, a track table per row under 85%, tile repeaters as fallback.
-     - Track table in the plan and ``make top-tracks``; the top's global
-       route overflow and sign-off's electrical check on the routed top.
+     - ``make top-tracks`` on the placement of run R11 (M6 at 66 to 68%, M4 at
+       79 to 83%, M2 at 52 to 53%), the routed top's detailed route (no marker
+       in run R11), and sign-off's electrical check, which is still open in run
+       R11 (1,035 pins over 320 ps at SS, worst 858 ps).
    * - 7
      - With SDFH synchronizers ``rrst_n`` acted two ``rclk`` edges late, and
        with ``nclk`` stopped at power-up the 32 valid outputs held random
@@ -82,55 +90,60 @@ it. The README says which of these checks pass and which are still open.
      - ``mrx_reset_sync`` on DFFASRHQNx1 as the stated scan exception, valid
        outputs gated by the asynchronously asserted reset, the first accepted
        cycle given as a bound.
-     - Testbench runs ``nreset`` and ``rreset`` (outputs with the clock
-       stopped, transfer in the first cycle of the bound); sign-off's
-       gate-level runs from all ones; ``make check-four-state``.
+     - Testbench runs ``nreset,shortreset`` and ``rreset`` (valid outputs low
+       with the clock stopped, a transfer in the first cycle of each release
+       bound), sign-off's gatesim check, which starts the synthesized and final
+       netlists from all ones (run R11), and ``make check-four-state``.
    * - 8
      - Each outer side of an edge tile had 396 inputs with no driver, 6,336
        in all, and column 0's feedthrough passed the floating values on.
      - medium
      - Tie-low cells in the regions and margin rows.
-     - ``make check-floorplan-top`` (all 6,336 outer-side inputs driven by
-       tie cells); sign-off's structure check at the top;
-       ``make check-four-state``.
+     - ``make check-floorplan-top`` (every tile input driven, 6,336 of them by
+       tie cells, on the placement of run R11), sign-off's structure check (no
+       undriven net, run R11) and ``make check-four-state``.
    * - 9
      - With the facing rule per group, ``s0_east_reduce_out[k]`` of column 0
        faced ``s0_west_reduce_out[k]`` of column 1, about 6 um from its load.
      - medium
      - The rule is stated per pin.
-     - ``make check-floorplan-tile`` (all 1,592 facing pairs exact);
-       ``make check-partner-pins`` on the routed top.
+     - ``make check-floorplan-tile`` (all 1,592 facing pairs exact, run R11's
+       tile) and ``make check-partner-pins`` on the routed top, which still
+       fails in run R11 (158 of 19,104 nets leave their track in the channel).
    * - 10
      - With more than about 27,200 cells a tile at two adders, choosing the
        size parameter by cell count would pick 1 and halve reduction
        throughput.
      - medium
      - Both values are counted, and 1 comes back to the plan first.
-     - Run R1 (runs, First synthesis): 13,677 cells at 2 adders, 11,439 at
-       1; 2 kept.
+     - Run R1, which counted 13,677 cells at 2 adders and 11,439 at 1 (2 kept).
    * - 11
      - Counting edges from the input register's sampling edge gave 18 and 6
        where the register count gives 19 and 7.
      - medium
      - Latency is the cycles from the flit on the input pins to its result on
        the output pins.
-     - Bench figures ``reduce_latency_cycles`` (19) and
-       ``mcast_latency_cycles`` (7) from run ``workload``.
+     - Testbench run ``workload`` (``reduce_latency_cycles`` 19 and
+       ``mcast_latency_cycles`` 7), held to the limits by sign-off's goals
+       check (run R11).
    * - 12
      - An 82 um tile step is 0.016 um off the 0.048 um grid, so columns 1 to 3
        sat 16 to 48 nm off the top's tracks.
      - medium
      - Outline and step multiples of 0.192 um with equal track offsets.
-     - ``make check-floorplan-tile`` and ``check-floorplan-top`` (outline,
-       origins and step on the 0.192 um grid).
+     - ``make check-floorplan-tile`` (outline of 339 steps of 0.192 um) and
+       ``make check-floorplan-top`` (step of 75.072 um, every tile origin on
+       the 0.192 um grid), both on run R11.
    * - 13
      - A wide M6 strap between reserved tracks breaks the 72 nm spacing, and a
        tile fed over its whole M6 hides the drop along it.
      - medium
      - Pairs of single-track M6 supply wires, with supply pins only under the
        top's M7 stubs.
-     - ``make check-floorplan-tile`` (339 reserved tracks blocked, none
-       covered by a pin or supply wire); the tile's sign-off drop check.
+     - ``make check-floorplan-tile`` (339 reserved tracks, all blocked and
+       clear of every M6 pin and supply wire, run R11's tile), and the tile's
+       sign-off ir check (0.50% on ``VDD`` and 0.55% on ``VSS`` against 1%,
+       runs R4 and R6).
    * - 14
      - The plan let a tile model miss the derate on up to 150 ps of the
        tile's own insertion and boundary logic, yet a receiver's setup arc
@@ -142,8 +155,8 @@ it. The README says which of these checks pass and which are still open.
        arcs carry none and take the top's derate. Shown by writing the SS
        view without derates: check arcs 7 to 28 ps smaller, delay arcs the
        same (plan, Liberty models).
-     - ``make check-liberty`` on the routed array (run R11: still up to
-       57.2 ps apart, from the two tile extractions, and open).
+     - ``make check-liberty`` on the routed array, which still fails in run R11
+       (up to 57.2 ps apart, from the two tile extractions).
    * - 15
      - After a register timeout the node dropped the request. If ``nclk``
        restarted just before the drop, the agent began the old write while
@@ -157,10 +170,12 @@ it. The README says which of these checks pass and which are still open.
        agent reports ``armed`` (``nclk`` counts as in reset until the agent
        has seen the request low) and ``active`` (no new request while the
        agent may still answer an abandoned one).
-     - Testbench runs ``ring,timeout`` and ``nreset,shortreset`` (restarts
-       swept over the timeout at two ``nclk`` periods, short pulses with
-       ``nclk`` running and stopped, ``rrst_n`` with ``nclk`` stopped); they
-       fail on the previous RTL.
+     - Testbench runs ``ring,timeout`` (a timed-out write carried out once
+       ``nclk`` runs, 34 restarts round the timeout at 937 ps and 17 at 2 ns
+       with the next write right behind, short ``nrst_n`` pulses with ``nclk``
+       running and stopped, ``rrst_n`` while the ``nclk`` side holds a write)
+       and ``nreset,shortreset`` (a short pulse against a write in flight). Run
+       ``ring,timeout`` fails on the RTL before commit 853b3c0.
    * - 16
      - The specification applied "the mode of its own flit", so an empty slot
        had no defined context, and a lane without a flit might not copy or
@@ -170,8 +185,9 @@ it. The README says which of these checks pass and which are still open.
        empty slot's tag selects its lane's mode (interface, Butterfly; plan,
        Clocks, modes and test). The RTL and the reference model already did
        this.
-     - Testbench run ``contexts,emptyslot`` (lane 0 fanned out to all 16
-       lanes by take and copy after a marker, other lanes idle).
+     - Testbench run ``contexts,emptyslot`` (lane 0 alone fanned out to all 16
+       banks and clusters by take and copy after a marker, the other lanes
+       idle).
    * - 17
      - Every ``clu_`` and ``bank_`` input has a minimum input delay of 0, and
        at FF needs about 47 ps of hold delay; with delay cells alone the
@@ -184,9 +200,9 @@ it. The README says which of these checks pass and which are still open.
        sign-off sees them together, one delay cell where still needed. Delay
        cells: 10.4% of the top's cell area in run R11 (15.8% in R5), still
        over 8% and open.
-     - The top's hold-cell share at the clock tree stage and on the routed
-       top (``reports/final.txt``, ``make check-targets``); sign-off's slack
-       and clocks checks (run R11).
+     - ``make check-targets`` on the routed top, which still fails in run R11
+       (10.4%, 5,580 cells). Sign-off's slack and clocks checks pass in run R11
+       (hold +2.7 ps at FF, port registers within 31.0 ps of the mean).
    * - 18
      - The spine round the array doubles the path from the root to the region
        drivers (about 630 um), and the tile pins come at about 395 ps at SS
@@ -195,8 +211,8 @@ it. The README says which of these checks pass and which are still open.
      - The clock budget gives the top 450 ps to the tile pins; with the
        tile's 101 ps tree the registers stay under 595 ps. Measured at the
        tile pins: 423 to 448 ps at SS in the layout tool (run R11).
-     - Insertion over every ``nclk`` register of the flat array
-       (``make check-targets``).
+     - ``make check-targets`` (largest insertion 593.8 ps at SS against 595 ps,
+       run R11).
    * - 19
      - Scan chains stitched by place alone alternate early input registers
        and later ones, and each such hop needs the lead in hold delay in
@@ -205,7 +221,11 @@ it. The README says which of these checks pass and which are still open.
      - Each chain passes its region's early registers as one run, first on
        the west side and last on the east side (plan, Clocks, modes and
        test).
-     - The top's hold-cell share (runs R9 and R11); ``make check-scan-top``.
+     - ``make check-targets`` for the top's delay-cell share, which still fails
+       in run R11 (10.4%), and sign-off's slack check in mode shift (hold +2.7
+       ps at FF, run R11). Scan hops took about 340 hold cells after the change
+       (run R9). ``make check-floorplan-top`` and ``check-scan-top`` check
+       every chain but not this order.
    * - 20
      - The 40 to 50 ps lead of the input registers adds to the skew over all
        ``nclk`` registers, which no budget line held, and the hold on the
@@ -214,5 +234,6 @@ it. The README says which of these checks pass and which are still open.
      - The clock budget lists the lead; the bus-side delay cells count in the
        top's hold-cell share; the lead is held under the 58 ps that sign-off's
        window round the mean allows.
-     - Skew over every ``nclk`` register (``make check-targets``); sign-off's
-       clocks check.
+     - ``make check-targets`` (skew over every ``nclk`` register, 78.6 ps at SS
+       and 59.5 ps at FF, run R11) and sign-off's clocks check (port registers
+       within 31.0 ps of the mean at SS against 46.9 ps, run R11).

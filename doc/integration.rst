@@ -2,87 +2,510 @@
 Integration notes
 =================
 
-Mirfak-MRX is delivered as one hard macro, ``mrx_top``, placed with the
-clusters on its west side and the shared-buffer banks on its east side. These
-notes give what chip integration needs to place, connect, power and time it.
-The Mirfak-MRX interface document gives the ports' behaviour.
+Mirfak-MRX is delivered as one hard macro, ``mrx_top``. It holds 16 identical
+lane tiles (``mrx_tile``) in a 4 x 4 array, with the cluster port registers,
+the ring node, the sequencer and the configuration agent in a region on its
+west side and the bank port registers in a region on its east side. The
+clusters connect on the west edge and the banks on the east edge. These notes
+give what the chip team needs to place, connect, power, clock and test it.
+The Mirfak-MRX interface document gives what the ports do.
 
-Outline and pins
-================
+Every figure below comes from run R11 (the layout of commit 248f893) unless
+its row names another run. The block is not signed off yet, and later runs
+may change figures. The README keeps the current status.
 
-The macro is about 390 by 345 um (the floorplan sets the exact figure). Its
-signal pins are on M7 and lower layers along the west and east edges, and
-nothing of the macro's own routing lies above M7 apart from its power mesh on
-M8 and M9.
+Outline and orientation
+=======================
+
+.. list-table:: Outline, run R11
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 355.200 by 310.272 um (110,208.6 um2), origin at the lower left
+   * - Orientation
+     - R0 only, west edge to the clusters
+   * - Tile array
+     - 16 tiles of 65.088 um in R0 on a 75.072 um step, channels of 9.984 um,
+       from (34.944, 9.984) to (325.248, 300.288) um
+   * - West region
+     - 24.960 um wide, then a gap of 9.984 um to the array
+   * - East region
+     - 19.968 um wide, after a gap of 9.984 um
+   * - North and south margins
+     - 9.984 um each
+
+Lane i sits in the tile at row i/4 (row 0 at the south) and column i%4
+(column 0 at the west). The macro was analysed in R0 alone. A flip about
+either axis moves the pin bands away from the lanes that they serve and the
+M9 straps away from the bump pattern that the static drop assumes (see
+Power), so any other orientation needs a new analysis.
+
+Pins
+====
+
+Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
+M4 track (a pitch of 0.096 um). The heights below are pin centres in run
+R11.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Interface
      - Ports
-   * - west
-     - ``clu_*`` (2,112 pins), ``ring_*``, ``ring_node_id``, ``nclk``,
-       ``nrst_n``, ``rclk``, ``rrst_n``, ``scan_en``, ``scan_in``
-   * - east
-     - ``bank_*`` (2,112 pins), ``scan_out``
+     - Edge
+     - Heights (um)
+   * - Cluster lanes, row r
+     - ``clu_reduce_*`` and ``clu_mcast_*`` of lanes 4r to 4r+3, then
+       ``scan_in[8r]`` to ``scan_in[8r+7]``
+     - west
+     - 16.716 to 68.076 for row 0, 75.072 higher for each row
+   * - Bank lanes, row r
+     - ``bank_mcast_*`` and ``bank_reduce_*`` of lanes 4r to 4r+3, then
+       ``scan_out[8r]`` to ``scan_out[8r+7]``
+     - east
+     - the same as the cluster lanes
+   * - Ring, clocks, resets, scan enable
+     - ``ring_in_*``, ``ring_node_id``, ``rclk``, ``rrst_n``, ``nclk``,
+       ``nrst_n``, ``scan_en``, ``scan_in[32]``, ``ring_out_*``, from south
+       to north
+     - west
+     - 149.292 to 160.332
+   * - Ring scan output
+     - ``scan_out[32]``
+     - east
+     - 4.908
 
-Lane i's pins lie at the height of row i/4 of the array (row 0 at the south),
-in lane order, so the wiring to cluster i and bank i needs no crossing.
+Each band is centred on its tile row. Within a band the lanes run from south
+to north in lane order, and each lane takes 132 pins (12.672 um): valid, last
+and data bits 0 to 63 of its input bus, then the same of its output bus. For
+example, ``clu_reduce_valid[0]`` is at 16.716 um, ``clu_mcast_data[63]`` at
+29.292 um and ``clu_reduce_valid[1]`` at 29.388 um. The wiring to cluster i
+and bank i therefore needs no crossing.
 
-Clocks and resets
-=================
+The clock pins sit together at mid height, level with the middle horizontal
+channel of the array:
 
-``nclk`` enters at mid height on the west edge and must come from the chip's
-NPU clock at 1,067 MHz, locked to the LPDDR5X-8533 command clock. The macro's
-port budgets count from the mean clock arrival at its registers (interface
-budgets of 470 ps on the cluster ports and 375 ps on the bank ports, input and
-output), so the chip's tree must deliver ``nclk`` to the pin early by the
-macro's insertion delay, which the macro's timing views state. ``rclk`` runs
-at 250 MHz and is asynchronous to ``nclk``; the ring ports have 1.8 ns
-budgets. ``ring_node_id`` is a static strap.
+.. list-table::
+   :header-rows: 1
 
-``nrst_n`` and ``rrst_n`` are asynchronous, active low, and may come from any
-source. Each is synchronized inside the macro. Both must be held high during
-scan shift.
+   * - Pin
+     - Height (um)
+   * - ``rclk``
+     - 154.860
+   * - ``rrst_n``
+     - 154.956
+   * - ``nclk``
+     - 155.052
+   * - ``nrst_n``
+     - 155.148
+   * - ``scan_en``
+     - 155.244
 
-Test
-====
+The supply pins are described under Power.
 
-33 scan chains: chains 0 to 31 on ``nclk`` and chain 32 on ``rclk``, with
-inputs on the west edge and outputs on the east edge. Shift runs at 100 MHz
-with ``scan_en`` high. ``scan_en`` must be low in functional operation.
+Clocks
+======
+
+``nclk`` must come from the chip's NPU clock at 1,067 MHz (937 ps), locked to
+the LPDDR5X-8533 command clock. ``rclk`` runs at 250 MHz (4 ns) and is
+asynchronous to ``nclk``. In scan shift both run at 100 MHz. The macro was
+timed with 28 ps of setup and 8 ps of hold uncertainty on both clocks and 5%
+on-chip variation.
+
+Inside the macro the ``nclk`` tree starts at a root buffer beside the pin. A
+spine of repeaters runs down the west region and along the south margin to a
+centre buffer at x = 177.6 um, which feeds two mirrored branches, one to each
+region's driver. Every leg has three repeaters about 105 um apart. The west
+region drives its own registers and the clock pins of tile columns 0 and 1,
+and the east region its registers and columns 2 and 3. Each tile clock pin
+has its own driver. The registers that take input-port data hang on register
+roots of their own, clocked about 48 ps ahead of the others for their hold
+(see Port budgets).
+
+.. list-table:: Clock arrival and skew, run R11
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Mean ``nclk`` arrival at the top's registers, from the pin
+     - 545.7 ps
+     - 440.3 ps
+     - 384.4 ps
+     - sign-off timing
+   * - Port registers from that mean, worst (limit 46.9 ps)
+     - 31.0 ps
+     - 22.8 ps
+     - 19.1 ps
+     - sign-off's clocks check
+   * - Tile clock pins
+     - 422.9 to 448.3 ps
+     -
+     - 299.4 to 318.0 ps
+     - the layout tool's timing
+   * - Largest insertion to any ``nclk`` register (limit 595 ps)
+     - 593.8 ps
+     -
+     -
+     - ``make check-targets``
+   * - Skew over all 48,388 ``nclk`` registers (limit 100 ps)
+     - 78.6 ps
+     -
+     - 59.5 ps
+     - ``make check-targets``
+   * - Mean ``rclk`` arrival at the ring node's registers
+     - 91.1 ps
+     - 68.5 ps
+     - 56.6 ps
+     - sign-off timing
+   * - Clock slew at any register (limit 60 ps)
+     -
+     - 24.8 ps
+     -
+     - sign-off's clocks check
+
+Every port budget counts from the mean arrival in the first row, so the
+chip's tree must treat the ``nclk`` pin as a sink with that much insertion
+delay of its own. In other words the edge must reach the pin 545.7 ps (SS)
+before it reaches the neighbours' registers. The layout tool's timer puts the
+same mean at 508.4 ps at SS, so the figure depends on the timer and the
+extraction. The chip team should take it from its own timing of the hand-off
+netlist and parasitics.
+
+Port budgets
+============
+
+The budgets are input and output delays from the mean clock arrival at the
+macro's registers of the same clock. Sign-off held each port to them in run
+R11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``clu_*``
+     - ``nclk``
+     - 470 and 0
+     - 470 and 0
+   * - ``bank_*``
+     - ``nclk``
+     - 375 and 0
+     - 375 and 0
+   * - ``ring_in_*``, ``ring_node_id``, ``ring_out_*``
+     - ``rclk``
+     - 1,800 and 0
+     - 1,800 and 0
+   * - ``scan_in[0]`` to ``[31]``, ``scan_out[0]`` to ``[31]`` (func)
+     - ``nclk``
+     - 470 and 0
+     - 375 and 0
+   * - ``scan_in[32]``, ``scan_out[32]`` (func)
+     - ``rclk``
+     - 1,800 and 0
+     - 1,800 and 0
+   * - every port (shift, 10 ns)
+     - both
+     - 2,000 and 0
+     - 2,000 and 0
+
+The maximum delays leave the macro 937 ps less its budget and the 28 ps of
+uncertainty. On the cluster ports that is 439 ps from the mean arrival to the
+output pin, and on the bank ports 534 ps.
+
+Here is what each budget asks of the neighbour, with the neighbour's own
+clock arrival counted from the macro's mean arrival:
+
+* Input maximum. The data must be at the macro's pin within the budget after
+  the mean arrival at SS. A cluster register clocked 20 ps after the mean,
+  for example, has 450 ps for its clock-to-output and its wire.
+* Input minimum of 0. The data must not change before the mean arrival at
+  FF. A neighbour clocked early may lead the mean by no more than its own
+  fastest clock-to-output plus its wire. The macro keeps only +2.7 ps of hold
+  margin on this (``bank_mcast_valid[7]`` at FF, run R11).
+* Output maximum. The neighbour gets the budget for its wire, its input path
+  and its setup time, before the next edge at the mean arrival. A later
+  clock at the neighbour adds to that, an earlier one takes from it.
+* Output minimum of 0. The macro's outputs may change from the mean arrival
+  on, plus the 8 ps of hold uncertainty. A neighbour clocked later than the
+  mean must cover the difference and its hold time with its own input path.
+  In run R11 the earliest output change came 49.9 ps after that bound at FF.
+
+Every input, the clocks included, was timed as driven by a
+``BUFx4_ASAP7_75t_R``, and every output as loaded with 3 fF, about one input
+buffer and 12 um of wire. The chip should place a buffer next to each pin.
+
+``nrst_n`` and ``rrst_n`` have no budget. They are asynchronous, and the
+constraints only bound their assertion to one cycle of their clock inside the
+macro (937 ps and 4,000 ps from the pin) with no hold check.
+
+Resets
+======
+
+``nrst_n`` and ``rrst_n`` are active low, asserted asynchronously and released
+through a synchronizer inside the macro, so they may come from any source and
+in any order. A pulse shorter than one clock period resets its domain as well,
+with the clock running or stopped. Edge k is the k-th rising edge of the
+domain's clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - First accepted cycle after release
+   * - ``nrst_n`` alone
+     - The 32 valid outputs of the cluster and bank ports go low at once, even
+       with ``nclk`` stopped. Flits on the inputs and in flight are dropped,
+       and ``CTX``, ``NEXT``, ``STATUS`` and every ``MODE`` register return
+       to their reset values, so each cluster i reaches bank i and back. The
+       ring node keeps running and answers accesses with an error.
+     - A flit in the cycle that ends at ``nclk`` edge 6 is accepted. One in
+       the cycle that ends at edge 5 may be, earlier ones are ignored.
+   * - ``rrst_n`` alone
+     - ``ring_out_valid`` goes low at once, even with ``rclk`` stopped. The
+       node drops every packet on ``ring_in``, including those for other
+       nodes, and abandons an access in progress without a response. The
+       datapath runs on with its configuration.
+     - A packet in the cycle that ends at ``rclk`` edge 4 is handled. One in
+       the cycle that ends at edge 3 may be, earlier ones are dropped.
+
+Note that the ring is broken at this node while ``rrst_n`` is low. A write
+that ``nrst_n`` meets before ``nclk`` has acknowledged it is lost, and the
+node answers it with an error. Both resets must be held high during scan
+shift, because the four synchronizer flops are on no chain.
+
+Ring node strap
+===============
+
+``ring_node_id`` (6 bits, west edge, 154.284 to 154.764 um) must be tied to
+this node's id on the chip's register ring. The node takes the read and write
+requests whose node field equals it and writes it into the node field of
+every response that it sends. It must not change in operation. The
+constraints time it like a ring input, with the 1,800 ps budget on ``rclk``.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are fed on M9 from the chip's bumps. The macro's own
-analysis assumes a bump on each rail every 50 um in both directions, VDD at
-x = 25 + 50i and y = 25 + 50j um and VSS 25 um higher (i from 0 to 6, j from
-0 to 5), each a pad of 16 um that lands on every M9 strap of its rail under
-it. It holds the macro to 2% static drop, with 1% inside each tile, at the
-workload's power. The chip's share of the 3% budget above the macro is not
-included.
+``VDD`` and ``VSS`` are carried by a mesh on M8 (horizontal) and M9
+(vertical) over the whole macro. Each strap is 1.6 um wide, and each rail has
+one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The chip
+feeds the macro on its M9 straps.
 
-Views
-=====
+.. list-table:: M9 straps, run R11
+   :header-rows: 1
+
+   * - Rail
+     - Centres (um)
+     - Span in y (um)
+   * - ``VDD``
+     - x = 7.376 + 10.752k, k from 0 to 32
+     - 6.576 to 309.232
+   * - ``VSS``
+     - x = 2.000 + 10.752k, k from 0 to 32
+     - 1.200 to 303.856
+
+The macro's static drop rests on a bump of each rail every 50 um in both
+directions. Each bump is a 16 um pad that lands on every M9 strap of its rail
+under it. The analysis takes these as ideal sources, at points every 3.6 um
+along each strap over the pad (300 points on ``VDD`` and 252 on ``VSS``, at
+heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
+``[power]`` table of ``signoff/mrx_top.toml``.
+
+.. list-table:: Bumps assumed by the analysis
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps
+   * - ``VDD``
+     - x = 25 + 50i, y = 25 + 50j (i from 0 to 6, j from 0 to 5)
+     - 42
+   * - ``VSS``
+     - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
+     - 42
+
+The testbench run ``workload`` draws 260.7 mW at TT in run R11, of which the
+16 tiles take 235.0 mW (14.69 mW each). That is about 372 mA a rail at 0.7 V.
+
+The 3% static drop of the specification is spent inside the macro, because
+the drops of the two levels add. The top may drop 2% from the bumps to the
+tile pins, and each tile 1% from its pins to its cells.
+
+.. list-table:: Static drop per rail, from sign-off
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Top
+     - 2%
+     - 1.63% (11.4 mV)
+     - 1.65% (11.5 mV)
+     - R11
+   * - Tile
+     - 1%
+     - 0.50% (3.5 mV)
+     - 0.55% (3.8 mV)
+     - R4 and R6, the tile of R11
+   * - Total
+     - 3%
+     - 2.13%
+     - 2.20%
+     -
+
+The total adds the worst cell of each level, which lie in different places, so
+it is an upper bound. Any drop in the package, the bumps and the chip's grid
+above M9 comes on top of these figures and has no share of the 3%. If the
+chip's bumps do not land as assumed, the top's drop must be analysed again
+with the real feed points.
+
+Layers over the macro
+=====================
+
+The macro routes its signals on M2 to M7 and uses M8 and M9 for its mesh.
+Its abstract obstructs every layer from M1 to M9 over the whole outline. The
+chip may therefore use only the pad layer above M9 over the macro, for its
+bumps and their vias onto the M9 straps.
+
+Test
+====
+
+``scan_en`` high selects scan shift at 100 MHz on both clocks and opens every
+clock gate. It must be low in functional operation. It enters on the west
+edge next to ``nclk`` and is buffered inside.
+
+There are 33 chains. Chain 8r+j (r from 0 to 3, j from 0 to 7) runs on
+``nclk`` from ``scan_in[8r+j]`` through flops of the west region in tile row
+r, then through ``scan_in[j]`` to ``scan_out[j]`` of the row's four tiles from
+west to east, then through flops of the east region to ``scan_out[8r+j]``.
+The registers that take input-port data come first on the west side and last
+on the east side. Chain 32 runs on ``rclk`` through the ring node alone.
+Every scan flop is an SDFH with only a QN output, so each flop inverts the
+data that passes it, and a chain with an odd count inverts its stream.
+
+.. list-table:: Chain lengths in flops, run R11
+   :header-rows: 1
+
+   * - Chains
+     - Lengths, in chain order
+   * - 0 to 7
+     - 1,512, 1,514, 1,512, 1,514, 1,508, 1,512, 1,514, 1,512
+   * - 8 to 15
+     - 1,516, 1,516, 1,516, 1,516, 1,512, 1,516, 1,516, 1,516
+   * - 16 to 23
+     - 1,512, 1,511, 1,512, 1,511, 1,508, 1,511, 1,512, 1,511
+   * - 24 to 31
+     - 1,510, 1,510, 1,510, 1,510, 1,506, 1,510, 1,510, 1,510
+   * - 32
+     - 98
+
+Each tile puts 340 flops on each of its chains, 339 on its chain 4, and the
+top adds 150 to 156 to each ``nclk`` chain. The chains hold 48,484 flops. The
+only flops left off are the four of the two reset synchronizers. A full load
+of the longest chain takes 1,516 shift cycles (15.2 us).
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level, with a manifest of the files.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
+     - ``mrx_top``
+     - ``mrx_tile``
    * - GDS
-     - ``mrx_top`` (with the tile merged) and ``mrx_tile``
+     - merged, with the tile's GDS in all 16 places
+     - the tile alone
    * - LEF abstract
-     - ``mrx_top`` and ``mrx_tile``
-   * - Liberty at SS, TT and FF
-     - ``mrx_tile`` (the top's views follow its sign-off)
-   * - Verilog netlist
-     - ``mrx_top`` and ``mrx_tile``
+     - yes
+     - yes
+   * - Verilog netlist, final, with scan
+     - yes, tiles as instances of ``mrx_tile``
+     - yes
+   * - Liberty
+     - none
+     - SS, TT and FF
    * - SPEF
-     - ``mrx_top`` and ``mrx_tile``, at each corner
+     - the top's wires, tiles excluded
+     - the tile's wires
    * - SDC
-     - per level and mode (func, shift)
+     - func and shift
+     - func and shift
 
-The views are built by ``make views`` from a clean checkout. Until the block
-is signed off, the README says which views exist and what is still open.
+There is no Liberty model of ``mrx_top``. The chip times the macro from its
+netlist and SPEF with the tile's Liberty models, or from the port budgets
+above. The SPEF of each level is the layout tool's single extraction, which
+serves every corner. Sign-off likewise used one set of RC rules at SS and FF.
+The tile's Liberty models were written from that extraction of the tile, with
+the tile's derates in their check arcs.
+
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Run or check
+   * - The top is not signed off. Sign-off failed on ``ir`` under a pending
+       row left from an earlier run (the drop itself passed) and stayed open
+       on ``electrical``. The tile passes its whole sign-off.
+     - SIGNOFF FAIL, 27 checks passed
+     - R11 for the top, R4 and R6 for the tile
+   * - Slew on the wires of 150 to 330 um that cross the array without
+       repeaters
+     - 1,035 pins over 320 ps at SS (791 at FF), worst 858 ps at
+       ``lanes[3].u_tile/cfg_data[6]``
+     - R11, sign-off's electrical check
+   * - Small timing margins
+     - setup +4.0 ps at SS, hold +2.7 ps at FF
+     - R11, sign-off's slack check
+   * - Insertion delay close to its limit
+     - 593.8 ps at SS against 595 ps
+     - R11, ``make check-targets``
+   * - Delay cells of the top, nearly all on the input ports
+     - 10.4% of the top's cell area against 8%
+     - R11, ``make check-targets``
+   * - The tile's Liberty models are pessimistic against flat timing
+     - up to 57.2 ps in setup and 54.2 ps in hold at SS, against 10 ps
+     - R11, ``make check-liberty``
+   * - Tile-to-tile nets that leave their track in a channel
+     - 158 of 19,104
+     - R11, ``make check-partner-pins``
+   * - The top's abstract gives ``VDD`` and ``VSS`` as the ends of the M8
+       straps and of the M1 and M2 rails at the west edge, and obstructs all
+       of M9. The M9 straps are in the GDS and DEF only.
+     - 29 M8 pin shapes a rail, no M9 pin
+     - ``make top-views`` on R11's database
+   * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
+       outline
+     - 23 nm at the south edge
+     - R11, final DEF
+   * - The SDC of each level takes its reference clock pin from a helper of
+       the sign-off environment (``at_mean_arrival``), which the chip's timer
+       does not have. The reference is the register nearest the mean arrival.
+     - \-
+     - constraints of both levels
+   * - Neither mode times ``scan_en`` itself, and no capture mode is signed
+       off
+     - \-
+     - constraints of both levels
+   * - Sign-off's DRC ran on a sample of the die, and ASAP7 has no LVS deck,
+       so sign-off traced the metal to the cell pins without extracting
+       devices and did not trace inside the tiles at the top
+     - 231 of 1,152 windows checked, and 109,453 markers in 18 rules that
+       stock blocks also break left unjudged
+     - R11, sign-off's drc and lvs checks
