@@ -35,7 +35,7 @@ final: $(TILE)/final.odb
 gds: $(TILE)/final.gds
 views: $(TILE_VIEWS)/mrx_tile.lef $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_tt.lib \
        $(TILE_VIEWS)/mrx_tile_ff.lib
-routed-picture: $(TILE)/reports/routed.png
+routed-picture: runs/tile_routed.png
 
 $(TILE)/6_cts.odb: $(TILE)/5_place.odb flow/tile/cts.tcl $(TILE_BACKEND_FLOW)
 	$(tile_env) $(call lay_out,flow/tile/cts.tcl,$(TILE)/logs/cts.log)
@@ -82,6 +82,13 @@ $(TILE_VIEWS)/mrx_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/tile/ti
 	$(tile_env) VIEW=$@ VIEW_LIB_FILES="$(FAST_LIB_FILES)" \
 	    $(call lay_out,flow/tile/timing_model.tcl,$(TILE)/logs/timing_model_ff.log)
 
-$(TILE)/reports/routed.png: $(TILE)/final.def flow/tile/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/final.def IMAGE=$@ \
-	    $(OPENROAD) -no_splash -gui -exit flow/tile/routed_picture.tcl > $(TILE)/logs/routed_picture.log 2>&1
+# Picture of the routed tile for the run records
+# The picture names its run, so RUN must be given (make routed-picture RUN=R12).
+runs/tile_routed.png: $(TILE)/final.def flow/tile/routed_picture.tcl flow/common/routed_picture.py
+	@test -n "$(RUN)" || { echo "RUN must name the run that the picture is drawn from"; exit 1; }
+	DEF=$(TILE)/final.def MARKS=$(TILE)/reports/routed_picture.txt RUN=$(RUN) \
+	    $(OPENROAD) -no_splash -exit flow/tile/routed_picture.tcl > $(TILE)/logs/routed_picture.log 2>&1 \
+	    || (tail -20 $(TILE)/logs/routed_picture.log; exit 1)
+	DEF=$(TILE)/final.def MARKS=$(TILE)/reports/routed_picture.txt IMAGE=$@ WIDTH=1000 \
+	    klayout -zz -r flow/common/routed_picture.py > $(TILE)/logs/routed_picture_draw.log 2>&1 \
+	    || (tail -20 $(TILE)/logs/routed_picture_draw.log; exit 1)

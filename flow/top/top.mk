@@ -80,7 +80,7 @@ top-eco: $(TOP)/9_eco.odb
 top-fill: $(TOP)/10_fill.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-routed-picture: $(TOP)/reports/routed.png
+top-routed-picture: doc/images/top_routed.png
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/clock_balance.tcl \
                   $(TOP_BACKEND_FLOW) $(TOP_LAYOUT_HOOKS)
@@ -108,6 +108,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py
 	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    klayout -zz -r flow/top/stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
 
-$(TOP)/reports/routed.png: $(TOP)/final.def flow/top/routed_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$@ TILE_LEF=$(TILE_LEF) \
-	    $(OPENROAD) -no_splash -gui -exit flow/top/routed_picture.tcl > $(TOP)/logs/routed_picture.log 2>&1
+# Picture of the routed top for the README
+# The picture names its run, so RUN must be given (make top-routed-picture RUN=R12).
+doc/images/top_routed.png: $(TOP)/final.def $(TILE_LEF) flow/top/routed_picture.tcl flow/common/routed_picture.py
+	@test -n "$(RUN)" || { echo "RUN must name the run that the picture is drawn from"; exit 1; }
+	DEF=$(TOP)/final.def TILE_LEF=$(TILE_LEF) MARKS=$(TOP)/reports/routed_picture.txt RUN=$(RUN) \
+	    $(OPENROAD) -no_splash -exit flow/top/routed_picture.tcl > $(TOP)/logs/routed_picture.log 2>&1 \
+	    || (tail -20 $(TOP)/logs/routed_picture.log; exit 1)
+	DEF=$(TOP)/final.def BLOCK_LEFS=$(TILE_LEF) MARKS=$(TOP)/reports/routed_picture.txt IMAGE=$@ WIDTH=1100 \
+	    klayout -zz -r flow/common/routed_picture.py > $(TOP)/logs/routed_picture_draw.log 2>&1 \
+	    || (tail -20 $(TOP)/logs/routed_picture_draw.log; exit 1)
