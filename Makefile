@@ -446,22 +446,75 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
-# Hand-off views of both levels, copied from the flows' results into one folder
+# Hand-off views
+# make handoff RUN=NAME gathers the views of both levels into build/handoff, with a manifest of their sources and
+# checksums, the commit and the run. Every input must exist before anything is copied, and the folder is replaced
+# whole, so a failed gathering leaves the last complete hand-off in place.
+.PHONY: top-views handoff-constraints
+
 HANDOFF := $(BUILD)/handoff
-
-handoff: gds views top-gds top-views
-	mkdir -p $(HANDOFF)/mrx_tile $(HANDOFF)/mrx_top
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE_VIEWS)/mrx_tile.lef $(HANDOFF)/mrx_tile/
-	cp $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_tt.lib $(TILE_VIEWS)/mrx_tile_ff.lib $(HANDOFF)/mrx_tile/
-	cp constraints/mrx_tile.func.sdc constraints/mrx_tile.shift.sdc $(HANDOFF)/mrx_tile/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/views/mrx_top.lef $(HANDOFF)/mrx_top/
-	cp constraints/mrx_top.func.sdc constraints/mrx_top.shift.sdc $(HANDOFF)/mrx_top/
-
-# Top abstract
-.PHONY: top-views
+RUN ?= unnamed
 
 top-views: $(TOP)/views/mrx_top.lef
 
 $(TOP)/views/mrx_top.lef: $(TOP)/final.odb flow/top/abstract.tcl
 	mkdir -p $(@D)
 	$(top_env) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
+
+# Constraints
+# Each level's SDC of each mode, with the reference pins of its routed layout in place of sign-off's SDC
+# procedures.
+# Both corners are timed as in the checks across the hierarchy, so that the registers behind clock gates count.
+TILE_HANDOFF_SDC := $(TILE_VIEWS)/mrx_tile.func.sdc $(TILE_VIEWS)/mrx_tile.shift.sdc
+TOP_HANDOFF_SDC := $(TOP)/views/mrx_top.func.sdc $(TOP)/views/mrx_top.shift.sdc
+
+# $(call handoff_sdc,DESIGN,NETLIST,SPEF,SS_LIBS,FF_LIBS,LOG): the hand-off copy of the SDC named first
+handoff_sdc = SDC=$< DESIGN=$(1) NETLIST=$(2) SPEF=$(3) SS_LIB_FILES="$(4)" FF_LIB_FILES="$(5)" OUT=$@ \
+    $(STA) -no_splash -threads $(THREADS) -exit flow/common/handoff_sdc.tcl > $(6) 2>&1 || { tail -5 $(6); exit 1; }
+
+handoff-constraints: $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
+
+$(TILE_VIEWS)/mrx_tile.%.sdc: constraints/mrx_tile.%.sdc $(TILE)/final.odb flow/common/handoff_sdc.tcl \
+        $(HIER_SS_LIBS) $(HIER_FF_LIBS)
+	mkdir -p $(@D)
+	$(call handoff_sdc,mrx_tile,$(TILE)/final.v,$(TILE)/final.spef,$(HIER_SS_LIBS),$(HIER_FF_LIBS), \
+	    $(TILE)/logs/handoff_$*_sdc.log)
+
+$(TOP)/views/mrx_top.%.sdc: constraints/mrx_top.%.sdc $(TOP)/final.odb flow/common/handoff_sdc.tcl \
+        $(HIER_SS_LIBS) $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_ff.lib
+	mkdir -p $(@D)
+	$(call handoff_sdc,mrx_top,$(TOP)/final.v,$(TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \
+	    $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ff.lib,$(TOP)/logs/handoff_$*_sdc.log)
+
+# Contents, each as its place in the hand-off and its source
+HANDOFF_FILES := \
+    mrx_tile/mrx_tile.gds:$(TILE)/final.gds \
+    mrx_tile/mrx_tile.lef:$(TILE_VIEWS)/mrx_tile.lef \
+    mrx_tile/mrx_tile.v:$(TILE)/final.v \
+    mrx_tile/mrx_tile.spef:$(TILE)/final.spef \
+    $(foreach corner,ss tt ff,mrx_tile/mrx_tile_$(corner).lib:$(TILE_VIEWS)/mrx_tile_$(corner).lib) \
+    $(foreach sdc,$(TILE_HANDOFF_SDC),mrx_tile/$(notdir $(sdc)):$(sdc)) \
+    mrx_top/mrx_top.gds:$(TOP)/final.gds \
+    mrx_top/mrx_top.lef:$(TOP)/views/mrx_top.lef \
+    mrx_top/mrx_top.v:$(TOP)/final.v \
+    mrx_top/mrx_top.spef:$(TOP)/final.spef \
+    $(foreach sdc,$(TOP_HANDOFF_SDC),mrx_top/$(notdir $(sdc)):$(sdc))
+
+handoff: gds views top-gds top-views handoff-constraints
+	@missing=""; \
+	for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || missing="$$missing $${pair#*:}"; done; \
+	test -z "$$missing" || { echo "hand-off inputs missing or empty:$$missing"; exit 1; }
+	rm -rf $(HANDOFF).partial
+	mkdir -p $(HANDOFF).partial/mrx_tile $(HANDOFF).partial/mrx_top
+	commit=$$(git rev-parse HEAD) && \
+	tree=$$(git status --porcelain) && tree=$$(test -z "$$tree" && echo clean || echo modified) && \
+	{ echo "# Hand-off views of mrx_top and mrx_tile, written by make handoff at $$(date -u +%Y-%m-%dT%H:%MZ)"; \
+	  printf 'file\tbytes\tsha256\tsource\trun\tcommit\ttree\n'; \
+	  for pair in $(HANDOFF_FILES); do \
+	      file=$(HANDOFF).partial/$${pair%%:*}; \
+	      cp $${pair#*:} $$file && size=$$(stat -c %s $$file) && sum=$$(sha256sum $$file | cut -d' ' -f1) || exit 1; \
+	      printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $${pair%%:*} $$size $$sum $${pair#*:} '$(RUN)' $$commit $$tree; \
+	  done; } > $(HANDOFF).partial/MANIFEST.txt
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).partial $(HANDOFF)
+	@cat $(HANDOFF)/MANIFEST.txt
