@@ -125,11 +125,29 @@ whose drop passed (1.63% on VDD and 1.65% on VSS, worst at the west region's
 clock driver) under the row that run R9's 2.98% had left on the pending
 list. The row is removed, and ``signoff run --only power,ir`` on the same
 layout then passes ir (2 of 2 items, without ``--record``), so the layout
-reads SIGNOFF OPEN with electrical alone. Why R11's worst cell drops so much less than R9's, at the
-same place, was not analysed; R11 moved the early registers' root off the
-region driver, which is the likely cause. Setup is +4.0 ps at SS and hold
+reads SIGNOFF OPEN with electrical alone. Setup is +4.0 ps at SS and hold
 +2.7 ps at FF, with the clocks check (port registers within 46.9 ps of the
 mean) passing.
+
+The drop fell because of the inverters that drive the port buses to the tile
+pins, not because of the clock. The per-instance power of the power check and
+the pin voltages of the ir check, in R9's whole sign-off and R11's recorded
+one, put 172 of these inverters drawing 859 uW in the 5.5 by 15 um strip at
+the west region's inner edge round the worst cell in R9, against 55 drawing
+135 uW in R11. The clock cells in that strip drew 74 uW in both runs, and the
+region driver 33.2 uW in R9 and 30.7 uW in R11. The VSS worst cell of R9 lies
+in the same kind of pile at the east region's inner edge (174 inverters and
+934 uW, against 56 and 268 uW in R11). In R9 these piles are mostly small
+cells (INVx6 and INVx5, 0.43 um wide and less) packed against the region
+edges, whereas R11 came out of placement with 1,308 of the inverters sized up
+to CKINVDCx20 (2.05 um) and spread over the regions. We ran power and ir alone
+on R11 again (1.63% and 1.65%) and on two variants of it, each legalized and
+rerouted without router markers. With the 2,496 inverters put back to the
+cells and places of R9 the drop read 3.17% on VDD, at the cell where R9
+peaked, and 2.69% on VSS, and with each early chain moved back onto its region
+driver and the feed buffers taken out it read 1.63% and 1.65%. Why the two
+placements sized these inverters so differently was not traced, because the
+stage databases and logs of R9 are gone.
 
 The own checks on R11: flat timing passes (+9.1 ps setup at SS, +5.8 ps hold
 at FF), scan shift through all 33 chains and the four-state check pass, skew
