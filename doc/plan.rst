@@ -324,8 +324,9 @@ free of obstruction.
      - M5
    * - top face
      - port buses (268), ``nclk``, ``reset_n``, ``scan_en``, ``pos``,
-       ``tie_hi``, ``tie_lo``, configuration bus, ``partner_missing``
-     - 309
+       ``tie_hi``, ``tie_lo``, configuration bus, ``partner_missing``,
+       ``relay_in``, ``relay_out`` (167 each)
+     - 643
      - M6 (own tracks)
 
 Each exchange group carries four flits (own and partner's, on both paths) of
@@ -345,7 +346,8 @@ The cluster-side port bus (``reduce_in_*``, ``mcast_out_*``) lies along the
 tile's west part and the bank-side bus (``reduce_out_*``, ``mcast_in_*``)
 along its east part, as M6 pins on the tile's own tracks. The tile's clock
 pin is at its centre. The tie-high and tie-low pins sit beside the strap pins,
-so the top ties the strap with short wires.
+so the top ties the strap with short wires. The relay pins take the free
+columns in the middle of the face (see Bus relays).
 
 Top
 ---
@@ -378,12 +380,17 @@ edge tile) are driven by tie-low cells of the top, placed in the west and east
 regions and in the margin rows. The floorplan check fails on any undriven tile
 input.
 
-The top routes on M1 to M7, with M8 and M9 for power. Port buses run east and
-west over the tiles on the reserved M6 tracks and in the horizontal channels,
-and step down to their pins on M7. The wires are unbuffered and the Liberty
-slew limit at SS is 320 ps, so the layer follows the wire's length: M2 carries
-wires up to about 170 um, M4 up to about 260 um and M6 beyond that, up to
-about 350 um.
+The top routes signals on M2 to M7, with M8 and M9 for power. Port buses run
+east and west over the tiles on the reserved M6 tracks and in the horizontal
+channels, and step down to their pins on M7. No cell may stand over the array,
+so the wires over it have no repeater of the top's own, and the Liberty slew
+limit at SS is 320 ps. The wires to the far columns therefore pass through
+relays in the tiles (see Bus relays), and the layer follows each piece's
+length: M4 and up beyond about 170 um and M6 and M7 beyond about 260 um. A
+net from one region to the other runs round the array through the south
+margin, which may hold its repeaters (at most 100 um apart), and a net into
+tiles gets a launch buffer at the inner edge of its region, at the height of
+each tile row, where its driver is a register or also drives other loads.
 
 Port-bus tracks
 ---------------
@@ -426,9 +433,74 @@ margins for four rows).
      - 0%
 
 Each layer stays at or under 85%. The M6 figure leaves little room, so the
-first floorplan of the top writes this table from the real pin positions. If
-it does not fit, the tile gains repeaters for the top's buses on its top face
-and the plan is reviewed again.
+first floorplan of the top writes this table from the real pin positions.
+
+Bus relays
+----------
+
+The layer rule rests on the setRC.tcl figures. Sign-off extracts the same M6
+and M7 resistance (about 12 ohm/um) but adds the vias and the M4 and M5
+pieces that reach the pins, and on the routed top of run R11 its slew was
+over 320 ps at 1,035 pins, up to 858 ps, on wires of 204 to 460 um. Nearly
+all of them belong to the far columns: the cluster-side bus, configuration,
+reset and status of columns 2 and 3, and the bank-side bus of columns 0 and
+1. The layer rule had been applied (83% of their length on M6 and M7). With
+the strongest inverter in place of each of the 160 top drivers among them,
+968 pins stayed over the limit on the same parasitics, and a wire of about
+380 um on M6 driven by a BUFx16f still reached 750 ps (run R11, see the run
+record of the third pass). Wider wires do not fit over the tiles, whose own
+M6 tracks lie beside each reserved one. Every such wire therefore needs a
+repeater, and no cell may stand over the array or in a channel, so the
+repeaters stand inside the tiles.
+
+Each tile has 167 relays (``relay_in[j]`` to ``relay_out[j]``), pin-to-pin
+feedthroughs that the tile's port buffers turn into a repeater. A tile
+relays the wires of the tile two columns away in its row, on the side that
+faces the farther region:
+
+.. list-table:: Relay bits
+   :header-rows: 1
+
+   * - Bits
+     - Columns 0 and 1 (for columns 2 and 3)
+     - Columns 2 and 3 (for columns 0 and 1)
+   * - 0 to 67
+     - ``reduce_in`` data, valid, last, tag, toward the served tile
+     - ``mcast_in`` data, valid, last, tag, toward the served tile
+   * - 68 to 133
+     - ``mcast_out`` data, valid, last, from the served tile
+     - ``reduce_out`` data, valid, last, from the served tile
+   * - 134 to 153
+     - ``cfg_data``, ``cfg_ctx``, ``cfg_tile``, ``cfg_write``, ``reset_n``
+     - spare, tied to the tile's own ``tie_lo``
+   * - 154 to 166
+     - ``cfg_read_data``, ``partner_missing``
+     - spare, tied to the tile's own ``tie_lo``
+
+Every tile relays exactly one other tile, so all tiles stay identical, and
+the 33 spare relays of each tile in columns 2 and 3 are the price of that.
+They are tied, so they never switch. A relayed wire is cut into a piece of
+about 150 um across the array and a piece of up to about 140 um to the region,
+plus the height between the tile row and the port register.
+
+The relay pins lie in the middle third of the face, at the height of the bit
+that each relay carries, with the input and output two columns apart. The
+free columns are fewer than the relay pins, so a column holds several pins at
+least 2 um apart in height, and a relay pin keeps 0.192 um from the pins of
+the neighbouring columns, where the top's vias would otherwise crowd.
+
+The tile's constraints give a relay 120 ps from pin to pin (400 ps in and 389
+ps out from the mean clock arrival), out of the wire's share of the bus
+budgets, which the shorter pieces give back. The relay outputs and the bus
+outputs drive 100 fF in the tile's constraints: about 200 um of wire with its
+resistance counted as much again, so that their buffers hold the slew on the
+distributed wire. Sign-off holds the tile to 60 fF on them. The track use
+over a row is the same as before, since every wire still runs the same way.
+
+The tile-to-tile nets of the exchanges and scan keep their own rule (one
+straight wire across one channel on the pins' track). The relayed pieces are
+top-face wires like the port buses, one driver and one load with no
+top-level cell.
 
 Clock tree
 ==========
@@ -819,3 +891,10 @@ One change has followed, in commit 853b3c0: a second review of the plan
 showed that a register access could be reported done without being carried
 out after a timeout, and the bench's new timeout run failed on the frozen
 RTL. The ring node and the configuration agent changed; the tile did not.
+
+A second change adds the bus relays (see Bus relays): sign-off's electrical
+check on the routed top of run R11 found 1,035 pins over the slew limit, on
+wires that no top-level driver can bring under it. The tile gains the
+``relay_in`` and ``relay_out`` ports and the top wires its far columns
+through them. The tile's function is unchanged, but its ports are not, so
+its sign-off is run again.
