@@ -25,12 +25,16 @@ set thru_in [get_ports {thru1_*_in* thru3_*_in*}]
 set thru_out [get_ports {thru1_*_out* thru3_*_out*}]
 set bus_in [get_ports {reduce_in_* mcast_in_* cfg_write cfg_tile* cfg_ctx* cfg_data* reset_n scan_en}]
 set bus_out [get_ports {reduce_out_* mcast_out_* cfg_read_data* partner_missing}]
+set relay_in [get_ports relay_in*]
+set relay_out [get_ports relay_out*]
 
 # Loads
 # Tile-to-tile: one channel under 10 um at about 0.19 fF/um, and the port buffer of the pin across it.
-set_load 3 [concat $exchange_out $thru_out [get_ports {scan_out* tie_hi tie_lo}]]
+set_load 3 [concat $exchange_out $thru_out [get_ports scan_out*]]
+set_load 40 [get_ports {tie_hi tie_lo}]
 # Top-face outputs: up to 330 um of unbuffered M6 at 0.176 fF/um, and the region register.
-set_load 60 $bus_out
+set_load 100 $bus_out
+set_load 100 $relay_out
 
 # Drivers
 # A driving cell stands for each input's driver. The timing views are written without these lines, because a model
@@ -40,6 +44,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $near_in $far_in $th
 # Top-face inputs: the top's bus drivers. The driving cell leaves out the slew of their unbuffered wires, up to the
 # 320 ps limit at SS, which only the flat timing of the array sees.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $bus_in
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $relay_in
 # Clock: the top's own driver for this pin.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports nclk]
 
@@ -109,3 +114,8 @@ set_input_delay {*}$outside -max 15 [get_ports pos*]
 set_input_delay {*}$outside -min 0 [get_ports pos*]
 set_output_delay {*}$outside -max 0 [get_ports {tie_hi tie_lo}]
 set_output_delay {*}$outside -min 0 [get_ports {tie_hi tie_lo}]
+
+set_input_delay {*}$outside -max 400 $relay_in
+set_output_delay {*}$outside -max 389 $relay_out
+set_input_delay {*}$outside -min 0 $relay_in
+set_output_delay {*}$outside -min 0 $relay_out

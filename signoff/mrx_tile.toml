@@ -136,7 +136,18 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "tie_*"
 output_ns = [0.0, 0.0]
-load_ff = 3
+load_ff = 40
+
+# Bus relays: 120 ps from pin to pin, out of the relayed wire's share of the bus budgets
+[[timing.port]]
+name = "relay_in*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "relay_out*"
+output_ns = [0.0, 0.389]
+load_ff = 60
 
 # Clock
 [[timing.port]]

@@ -256,6 +256,90 @@ foreach name $control {
 }
 place_face $control $heights [expr {0.30 * $side}] 1
 
+# Relays in the middle of the face
+# Each relay's input and output take columns two apart in the middle third of the face, at the height of the bit
+# that the relay carries, so that both pieces of a relayed wire stay short. The columns there already hold one pin
+# each, so a column holds several pins at heights at least relay_gap apart. The top reaches each pin from M7 within
+# a track or two of its height, so pins far apart in one column never share a wire. A relay pin keeps 0.192 um from
+# the pins of the columns beside it, where the top's vias onto neighbouring pins would otherwise crowd.
+set relay_gap 2.0
+set relay_distance 0.192
+set pairs {}
+for {set index 0} {$index < [llength $columns] - 2} {incr index} {
+    set x [lindex $columns $index]
+    if {$x >= $side / 3 && [lindex $columns [expr {$index + 2}]] <= 2 * $side / 3} {
+        lappend pairs $index
+    }
+}
+set relay_heights {}
+for {set bit 0} {$bit < 68} {incr bit} {
+    lappend relay_heights [bit_height [expr {$bit < 66 ? $bit : $bit - 2}]]
+}
+for {set bit 0} {$bit < 66} {incr bit} {
+    lappend relay_heights [bit_height $bit]
+}
+for {set bit 0} {$bit < 33} {incr bit} {
+    lappend relay_heights [expr {$middle - 8.0 + 16.0 * $bit / 33}]
+}
+set stacked {}
+proc stack_clear {index y} {
+    global taken stacked relay_gap relay_distance
+    foreach {other gap} [list $index $relay_gap [expr {$index - 1}] $relay_distance \
+            [expr {$index + 1}] $relay_distance] {
+        set heights [expr {[dict exists $stacked $other] ? [dict get $stacked $other] : {}}]
+        if {[dict exists $taken $other]} {
+            lappend heights [dict get $taken $other]
+        }
+        foreach height $heights {
+            if {abs($height - $y) < $gap - 0.001} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+# The free track nearest a height in a column, clear of the pins stacked there and beside it
+proc stack_track {index height} {
+    global face_tracks relay_gap
+    set best ""
+    foreach y $face_tracks {
+        if {![stack_clear $index $y]} continue
+        if {$best eq "" || abs($y - $height) < abs($best - $height)} {
+            set best $y
+        }
+    }
+    if {$best ne "" && abs($best - $height) > $relay_gap} {
+        return ""
+    }
+    return $best
+}
+set relay 0
+foreach height $relay_heights {
+    set placed 0
+    for {set turn 0} {$turn < [llength $pairs] && !$placed} {incr turn} {
+        set index [lindex $pairs [expr {(7 * $relay + $turn) % [llength $pairs]}]]
+        set input_y [stack_track $index $height]
+        if {$input_y eq ""} continue
+        dict lappend stacked $index $input_y
+        set output_y [stack_track [expr {$index + 2}] $height]
+        if {$output_y eq ""} {
+            dict set stacked $index [lrange [dict get $stacked $index] 0 end-1]
+            continue
+        }
+        dict lappend stacked [expr {$index + 2}] $output_y
+        place_pin -pin_name relay_in\[$relay\] -layer M6 -location [list [lindex $columns $index] $input_y] \
+            -pin_size $face_size
+        place_pin -pin_name relay_out\[$relay\] -layer M6 \
+            -location [list [lindex $columns [expr {$index + 2}]] $output_y] -pin_size $face_size
+        set placed 1
+    }
+    if {!$placed} {
+        error "no free column pair for relay $relay near [format %.2f $height] um"
+    }
+    incr relay
+}
+puts "[llength $relay_heights] relays in columns from [lindex $columns [lindex $pairs 0]] to [lindex $columns [expr {[lindex $pairs end] + 2}]] um"
+
 # Every signal port has its pin
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
