@@ -133,8 +133,9 @@ check drivers {
 }
 
 # Pin sides
-# Cluster ports, ring, clocks, resets and scan inputs on the west edge, bank ports and scan outputs on the east
-# edge, each on a track of its layer, and each lane's cluster and bank pins within its tile row's height.
+# Cluster ports, ring, clocks, resets, scan inputs and the ring domain's scan output on the west edge, bank ports
+# and the other scan outputs on the east edge, each on a track of its layer, and each lane's cluster and bank pins
+# within its tile row's height.
 set top_tracks [dict create]
 foreach layer {M4 M5 M6 M7} {
     dict set top_tracks $layer [track_set $block $layer]
@@ -142,7 +143,7 @@ foreach layer {M4 M5 M6 M7} {
 
 proc port_side {name} {
     if {[regexp {^(clu|ring)_} $name] || [regexp {^scan_in\[\d+\]$} $name] ||
-            $name in {nclk rclk nrst_n rrst_n scan_en}} {
+            $name in {nclk rclk nrst_n rrst_n scan_en scan_out[32]}} {
         return west
     }
     if {[regexp {^bank_} $name] || [regexp {^scan_out\[\d+\]$} $name]} {

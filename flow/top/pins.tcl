@@ -1,8 +1,8 @@
 # Top pins on the west and east edges
 #
 # Each lane's cluster pins face its tile row on the west edge and its bank pins on the east edge, lanes in order
-# from south to north, so the wiring to cluster i and bank i needs no crossing. The ring, clocks, resets and the
-# scan enable sit at mid height on the west edge, beside the clock root.
+# from south to north, so the wiring to cluster i and bank i needs no crossing. The ring, clocks, resets, the scan
+# enable and the ring domain's scan chain sit at mid height on the west edge, beside the clock root.
 
 # Every second M4 track
 set pin_layer M4
@@ -53,7 +53,7 @@ for {set row 0} {$row < 4} {incr row} {
 # nclk takes the middle of the west edge, in the middle horizontal channel, where the clock root starts.
 set middle [expr {$array_bottom + 2 * $step_y - ($step_y - $tile_height) / 2}]
 set below {ring_in_valid}
-set above {nrst_n scan_en scan_in[32] ring_out_valid}
+set above {nrst_n scan_en scan_in[32] scan_out[32] ring_out_valid}
 for {set bit 0} {$bit < 51} {incr bit} {
     lappend below ring_in_data\[$bit\]
     lappend above ring_out_data\[$bit\]
@@ -64,9 +64,6 @@ for {set bit 0} {$bit < 6} {incr bit} {
 lappend below rclk rrst_n
 place_column [concat $below nclk $above] west [expr {$middle + ([llength $above] - [llength $below] + 1) * $pin_pitch / 2}]
 
-# The ring domain's scan output leaves at the south end of the east edge, so its wire can follow the south margin,
-# where repair can place buffers.
-place_column {scan_out[32]} east [expr {$margin / 2}]
 
 # Every port has a pin.
 foreach bterm [$block getBTerms] {
