@@ -159,8 +159,31 @@ proc balance_tiles {step refresh} {
     error "the tile pins did not come within [expr {$step / 2}] ps of $target"
 }
 
+# One delay buffer of a chain made RVT, which adds about half a buffer's delay on the blended scale (26 ps against
+# 17 at SS, 14 against 11 at FF), so that the early trees can land within a quarter of a buffer of their lead. An RVT
+# buffer also slows down more at SS than at FF, which keeps more of the lead at FF, where the inputs need it.
+proc slow_delay {head} {
+    set inst $head
+    while {[string match clock_delay* [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_SL"} {
+            replace_cell $inst BUFx2_ASAP7_75t_R
+            return 1
+        }
+        set next ""
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} break
+        set inst $next
+    }
+    return 0
+}
+
 # Each register tree against the tiles' registers: the early trees $lead ps ahead of them, the others level with
-# them. Where a tree comes later than its aim, every tile driver gets a buffer.
+# them. Where a tree comes later than its aim, every tile driver gets a buffer. An early tree still more than a
+# quarter of a buffer ahead of its aim gets one of its delay buffers made RVT.
 proc balance_registers {step lead refresh} {
     set register_heads [register_heads]
     set tile_heads [tile_heads]
@@ -180,6 +203,7 @@ proc balance_registers {step lead refresh} {
             dict incr counts $group
         }
         set early {}
+        set trim {}
         set late 0
         dict for {group sum} $sums {
             set mean [expr {$sum / [dict get $counts $group]}]
@@ -189,6 +213,8 @@ proc balance_registers {step lead refresh} {
                 lappend early $group
             } elseif {$mean - $target > $step / 2} {
                 set late 1
+            } elseif {[lindex $group 1] eq "early" && $target - $mean > $step / 4} {
+                lappend trim $group
             }
         }
         if {$late} {
@@ -200,7 +226,13 @@ proc balance_registers {step lead refresh} {
                 dict set register_heads $group [delay_ahead [dict get $register_heads $group]]
             }
         } else {
-            return
+            set trimmed 0
+            foreach group $trim {
+                incr trimmed [slow_delay [dict get $register_heads $group]]
+            }
+            if {!$trimmed} {
+                return
+            }
         }
     }
     error "the registers did not come within [expr {$step / 2}] ps of their aims"

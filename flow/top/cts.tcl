@@ -54,8 +54,9 @@ detailed_placement
 # The long wires over the array and round it are judged on a global route, since estimates from the placement
 # took the tile clocks round the tiles as shorter than they are. Each round of delay buffers
 # is placed and routed before the next is judged. The tile pins come first, then the top's registers against the
-# tiles' registers behind those pins, with the input registers 51 ps ahead for their hold. A lead of about 58 ps or
-# more would take them past sign-off's 46.9 ps window round the mean at SS, and each delay buffer is about 15 ps.
+# tiles' registers behind those pins, with the input registers 53 ps ahead for their hold. A lead of about 58 ps or
+# more would take them past sign-off's 46.9 ps window round the mean at SS. Each delay buffer is about 15 ps, and an
+# RVT trim of one of them lands the lead within about 4 ps.
 proc refresh_routes {} {
     detailed_placement
     global_route -end_incremental -allow_congestion
@@ -67,7 +68,7 @@ set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_iterations 100 -allow_congestion
 global_route -start_incremental
 balance_tiles 15 refresh_routes
-balance_registers 15 51 refresh_routes
+balance_registers 15 53 refresh_routes
 detailed_placement
 global_route -end_incremental -allow_congestion
 
