@@ -42,6 +42,72 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 if {[info commands layout_finish_route] ne ""} {
     layout_finish_route
 }
+
+# Markers left at the tile pins
+# Where several pins of the top face lie close together, the router can drop onto a pin through two cuts 64 nm apart
+# (from the reserved track beside it), which V6's spacing forbids. Each round takes the wires of the nets at the
+# markers, and of the other nets on tile pins within 1 um of them (3 um after five rounds), and routes them again.
+proc marker_boxes {file} {
+    set boxes {}
+    set nets {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {srcs:(.*)$} $line -> sources]} {
+            set nets [regexp -all -inline {net:(\S+)} $sources]
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2 [lmap {match name} $nets { set name }]]
+        }
+    }
+    close $stream
+    return $boxes
+}
+proc nets_near_markers {boxes distance} {
+    global block dbu
+    set names {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2 nets
+        lappend names {*}$nets
+        set reach [expr {round($distance * $dbu)}]
+        set left [expr {round($x1 * $dbu) - $reach}]
+        set bottom [expr {round($y1 * $dbu) - $reach}]
+        set right [expr {round($x2 * $dbu) + $reach}]
+        set top [expr {round($y2 * $dbu) + $reach}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set tile [$inst getBBox]
+            if {[$tile xMax] < $left || [$tile xMin] > $right || [$tile yMax] < $bottom || [$tile yMin] > $top} continue
+            lassign [$inst getLocation] origin_x origin_y
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        if {[$shape xMax] + $origin_x < $left || [$shape xMin] + $origin_x > $right} continue
+                        if {[$shape yMax] + $origin_y < $bottom || [$shape yMin] + $origin_y > $top} continue
+                        lappend names [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set round 1} {$round <= 10} {incr round} {
+    set boxes [marker_boxes $reports/eco_drc.rpt]
+    if {![llength $boxes]} break
+    set names [nets_near_markers $boxes [expr {$round <= 5 ? 1.0 : 3.0}]]
+    puts "marker round $round: [llength $boxes] markers, [llength $names] nets routed again"
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 0 \
+        -droute_time_limit 1200
+}
 check_placement -verbose
 global_connect
 check_supply
