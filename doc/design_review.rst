@@ -237,3 +237,65 @@ it. The README says which of these checks pass and which are still open.
      - ``make check-targets`` (skew over every ``nclk`` register, 78.6 ps at SS
        and 59.5 ps at FF, run R11) and sign-off's clocks check (port registers
        within 31.0 ps of the mean at SS against 46.9 ps, run R11).
+   * - 21
+     - The wires from the regions to the far columns (204 to 460 um, run R11)
+       miss the 320 ps slew limit at SS at 1,035 pins, up to 858 ps, though
+       83% of their length is on M6 and M7; with the strongest inverter in
+       place of every top driver, 968 pins stay over on the same parasitics.
+     - high
+     - Each tile has 167 relays and relays the wires of the tile two columns
+       away on the side facing the farther region (plan, Bus relays); RTL
+       change recorded in the plan's RTL freeze section.
+     - Sign-off's electrical check at both levels in the end-to-end run (see
+       the README's table of targets), the bench on the RTL with the relays,
+       and sign-off's equiv and rtl checks at the top.
+   * - 22
+     - A review of the relay change: sending the bank ports' reset and context
+       through spare relays of lane 6 puts them on nets that no repair may
+       buffer, driven by x1 registers over about 240 um, and the scan enable
+       and the ring domain's scan output still cross the array unrepeated.
+     - high
+     - Region-to-region nets run round the array through the south margin with
+       repeaters at most 100 um apart, and tiles in the far half take them from
+       the far side; a net into tiles from a register or with other loads gets
+       a launch buffer at the region edge; the ring domain's scan output moved
+       to the west edge.
+     - Sign-off's electrical check (slew) at the top in the end-to-end run, and
+       ``make check-floorplan-top`` for the pin sides.
+   * - 23
+     - A review of the relay change: relays spread over every free column put
+       pins 1 to 64 um across the face, so pieces of up to about 200 um remain,
+       and pins near the edges crowd the far-exchange pins.
+     - medium
+     - Relay pins lie in the middle third of the face, with the input and
+       output two columns apart, 2 um apart in height within a column and 0.192
+       um from the pins beside them.
+     - The tile's floorplan log (columns 21.8 to 43.3 um, run R15) and sign-off's
+       electrical check at the top.
+   * - 24
+     - A review of the relay change: the tile's sign-off held no budget for the
+       relay ports, and the tie outputs, which now also tie 33 spare relay
+       inputs each in columns 2 and 3, were loaded with 3 fF.
+     - medium
+     - The tile's sign-off configuration gives the relays 0 to 400 ps in and 0
+       to 389 ps out with 60 fF, and the ties 40 fF; the tile's constraints
+       match.
+     - The tile's sign-off slack and electrical checks in the end-to-end run.
+   * - 25
+     - Relayed pieces join two tiles over the array, but the partner-pin check
+       skips top-face pins, and the track-table report counts relay pieces as
+       control wires or not at all.
+     - medium
+     - The plan states the rule for relayed pieces (one driver, one load, no
+       top-level cell); the track report is not changed.
+     - Not covered: no check counts the relayed pieces' drivers and loads, and
+       the track table does not show them. Listed in the README as open.
+   * - 26
+     - With the relay pins the top's router can drop onto a face pin through
+       two V6 cuts 64 nm apart from the reserved track beside it, which V6's
+       spacing forbids (19 markers after the route in run R15).
+     - medium
+     - The top's ECO stage routes again the nets at the markers and the other
+       nets on tile pins near them, up to ten rounds.
+     - The ECO stage's marker count and sign-off's routing and drc checks at the
+       top in the end-to-end run.

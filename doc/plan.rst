@@ -529,6 +529,13 @@ ones in sign-off, which broke hold at the bank inputs and the port registers'
 skew. With repeated wires of at most 150 um both timers agree closely, and the
 mirrored branches keep the two regions together in either of them.
 
+The spine and its branches run through the regions and the margin, clear of
+the tiles' M6 tracks, so they take double width and double spacing on M6 and
+M7. A stage spent about a third of its delay in its wire, and with the wire's
+resistance halved the tile pins came some 30 to 50 ps earlier at SS (runs R12
+and R15 against R11), which gives back the insertion margin that run R11 had
+used up (593.8 ps against 595).
+
 Inside the tile the tree starts at the clock pin in the centre. The
 registers on the tile's pins sit next to them on a short branch of the tile's
 tree, so that boundary paths stay short. The tile's tree is built of SLVT
@@ -554,7 +561,7 @@ shorter tree is worth its SLVT share.
      - 150 ps
    * - Lead of the top's input registers (Port hold)
      - within the skew
-     - 51 ps
+     - 53 ps
      - 
 
 Power grid
@@ -743,7 +750,10 @@ A top-driven port bus (region register to tile input register) gets 350 ps
 for the top's driver and wire and 150 ps from the tile pin to setup. A
 tile-driven bus (stage-3 register to region register) gets 350 ps from the
 tile's clock pin to its output pin and 350 ps for the wire and the region's
-input. The table above gives the tile's side of both. The cluster ports
+input. The table above gives the tile's side of both. A relayed bus spends
+120 ps of the wire's share in the relay (400 ps in and 389 ps out from the
+mean clock arrival at the relaying tile), and its two shorter pieces take
+less than the single wire did. The cluster ports
 leave about 420 ps between pin and register after their 470 ps budget, and
 the bank ports about 510 ps after their 375 ps.
 
@@ -795,8 +805,20 @@ routed top. The cells that hold repair inserts under its own name fall
 steeply with the lead: 8.7% of the top's cell area at about 46 ps, 8.3% at
 47, 7.5% at 54 and 7.4% at 61 (runs R7 to R11). Hold repair also turns port
 buffers into delay cells, and counting those as well, as the targets check
-does, the routed top of run R11 has 10.4% against 8% (15.8% in run R5). The
-budget is not met yet.
+does, the routed top of run R11 had 10.4% against 8% (15.8% in run R5).
+
+Most of that was chains of small delay cells behind a plain port buffer. The
+port buffer of each input whose only loads are register D pins is therefore
+itself the delay cell with the most delay per area (HB4xp67, 35 ps at FF for
+0.102 um2, against 13 ps for 0.058 um2 in HB1xp67). The valid and last bits
+of the cluster inputs also feed the sequencer's logic and keep a plain
+buffer. The routed top then has 6.7% (run R12). Since one HB4xp67 covers
+about what an input needs, a few ps less lead adds a cell behind hundreds of
+inputs (run R14, about 8.6% in the flow's count). The balance therefore
+aims the early trees at 53 ps and, once they are within half a delay buffer,
+makes one buffer of a chain RVT where a tree is still more than a quarter of
+a buffer early; an RVT buffer adds about half a buffer's delay on the blended
+scale, and more at SS than at FF, where the inputs need the lead.
 
 Liberty models
 --------------
