@@ -46,7 +46,8 @@ if {[info commands layout_finish_route] ne ""} {
 # Markers left at the tile pins
 # Where several pins of the top face lie close together, the router can drop onto a pin through two cuts 64 nm apart
 # (from the reserved track beside it), which V6's spacing forbids. Each round takes the wires of the nets at the
-# markers, and of the other nets on tile pins within 1 um of them (3 um after five rounds), and routes them again.
+# markers, and of the other nets on tile pins within 1 um of them (3 um after five rounds and 8 um after ten), and
+# routes them again.
 proc marker_boxes {file} {
     set boxes {}
     set nets {}
@@ -94,10 +95,10 @@ proc nets_near_markers {boxes distance} {
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= 14} {incr round} {
     set boxes [marker_boxes $reports/eco_drc.rpt]
     if {![llength $boxes]} break
-    set names [nets_near_markers $boxes [expr {$round <= 5 ? 1.0 : 3.0}]]
+    set names [nets_near_markers $boxes [expr {$round <= 5 ? 1.0 : ($round <= 10 ? 3.0 : 8.0)}]]
     puts "marker round $round: [llength $boxes] markers, [llength $names] nets routed again"
     foreach name $names {
         set net [$block findNet $name]
