@@ -426,11 +426,14 @@ check-hier-bad:
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-four-state \
               check-flat check-liberty check-partner-pins check-targets
 
+# SIGNOFF_ARGS= leaves a run out of runs/signoff.csv.
+SIGNOFF_ARGS ?= --record
+
 signoff-tile: gds views
-	signoff run signoff/mrx_tile.toml -j $(THREADS)
+	signoff run signoff/mrx_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: top-gds
-	signoff run signoff/mrx_top.toml -j $(THREADS)
+	signoff run signoff/mrx_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks:
 	failed=""; \
