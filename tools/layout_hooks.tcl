@@ -25,3 +25,9 @@ proc layout_check_routes {file} {
 proc layout_overflow_within_tracks {text} {
     return [regexp {GRT-9010\] \d+ gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $text]
 }
+
+# Inputs of a gate that carry one signal are timed one by one, as sign-off's timer times them, and not as switching
+# together. The tile's timing views are written so, since the top reads them with sign-off's timer.
+proc layout_time_inputs_apart {} {
+    set_joint_inputs 0
+}

@@ -52,10 +52,11 @@ $(TILE)/9_eco.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/eco.tcl $(
 $(TILE)/10_fill.odb: $(TILE)/9_eco.odb flow/tile/fill.tcl $(TILE_BACKEND_FLOW)
 	$(tile_env) FILL_CELLS="$(FILL_CELLS)" $(call lay_out,flow/tile/fill.tcl,$(TILE)/logs/fill.log)
 
-# The final stage writes the hand-off netlist, DEF and parasitics beside its database.
+# The final stage writes the hand-off netlist, DEF and parasitics beside its database. OpenROAD extracts the
+# parasitics, as sign-off does.
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/10_fill.odb flow/tile/final.tcl \
         $(TILE_BACKEND_FLOW)
-	$(tile_env) $(call lay_out,flow/tile/final.tcl,$(TILE)/logs/final.log)
+	$(tile_env) OPENROAD=$(OPENROAD) $(call lay_out,flow/tile/final.tcl,$(TILE)/logs/final.log)
 
 $(TILE)/final.gds: $(TILE)/final.def flow/tile/stream.py
 	DEF=$(TILE)/final.def GDS=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SC_GDS="$(SC_GDS)" \
