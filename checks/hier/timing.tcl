@@ -152,51 +152,6 @@ record hold_wns_ps [ps [worst_slack -min]]
 record hold_tns_ps [ps [total_negative_slack -min]]
 record timed_seconds [expr {[clock seconds] - $started}]
 
-# Tile-to-tile nets
-# A net runs from tile to tile when a tile's output drives another tile's input. Flat, the slack of the receiving
-# side is the worst of its loads inside the receiving tile; with the timing views it is that of the tile pin itself.
-set boundary [open $out/boundary.tsv w]
-puts $boundary "receiver\tdriver\tsetup_ps\thold_ps"
-set links 0
-foreach tile $tiles {
-    set prefix "[get_full_name $tile]/"
-    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        set driver ""
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {[get_property $other direction] eq "output"} {
-                set driver $other
-            }
-        }
-        if {$driver eq "" || [get_cells -of_objects $driver] eq $tile ||
-                [get_property [get_cells -of_objects $driver] ref_name] ne "mrx_tile"} continue
-        if {$view eq "flat"} {
-            set loads {}
-            foreach load [sta::net_load_pins $net] {
-                if {[string first $prefix [get_full_name $load]] == 0} {
-                    lappend loads $load
-                }
-            }
-            if {![llength $loads]} {
-                error "[get_full_name $pin] has no load inside its tile"
-            }
-        } else {
-            set loads [list $pin]
-        }
-        set setup inf
-        set hold inf
-        foreach load $loads {
-            set setup [expr {min($setup, [get_property $load slack_max])}]
-            set hold [expr {min($hold, [get_property $load slack_min])}]
-        }
-        puts $boundary "[get_full_name $pin]\t[get_full_name $driver]\t[ps $setup]\t[ps $hold]"
-        incr links
-    }
-}
-close $boundary
-record tile_to_tile_inputs $links
-
 # Paths across a tile boundary
 # The worst paths through any tile pin, with the worst one in full.
 set tile_pins [get_pins -of_objects $tiles]
@@ -243,6 +198,56 @@ if {$view eq "flat" && $::env(MODE) eq "func"} {
     close $clock
     record nclk_registers $registers
 }
+
+# Tile-to-tile nets
+# A net runs from tile to tile when a tile's output drives another tile's input. Flat, the slack of the receiving
+# side is the worst of its loads inside the receiving tile; with the timing views it is that of the tile pin itself.
+# These slacks are read with clock reconvergence credit turned off, so they come last. With it, a pin's slack takes
+# the credit of the worst path at the registers behind it, and where the receiving tile's own registers feed those
+# too, that is credit inside the tile which no path from another tile gets (flat, up to 57 ps too much on run R11).
+# A tile-to-tile path gets its credit on the top's tree only, the same in both views.
+sta::set_crpr_enabled 0
+set boundary [open $out/boundary.tsv w]
+puts $boundary "receiver\tdriver\tsetup_ps\thold_ps"
+set links 0
+foreach tile $tiles {
+    set prefix "[get_full_name $tile]/"
+    foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver ""
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output"} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || [get_cells -of_objects $driver] eq $tile ||
+                [get_property [get_cells -of_objects $driver] ref_name] ne "mrx_tile"} continue
+        if {$view eq "flat"} {
+            set loads {}
+            foreach load [sta::net_load_pins $net] {
+                if {[string first $prefix [get_full_name $load]] == 0} {
+                    lappend loads $load
+                }
+            }
+            if {![llength $loads]} {
+                error "[get_full_name $pin] has no load inside its tile"
+            }
+        } else {
+            set loads [list $pin]
+        }
+        set setup inf
+        set hold inf
+        foreach load $loads {
+            set setup [expr {min($setup, [get_property $load slack_max])}]
+            set hold [expr {min($hold, [get_property $load slack_min])}]
+        }
+        puts $boundary "[get_full_name $pin]\t[get_full_name $driver]\t[ps $setup]\t[ps $hold]"
+        incr links
+    }
+}
+close $boundary
+record tile_to_tile_inputs $links
 
 record seconds [expr {[clock seconds] - $started}]
 record complete yes
