@@ -373,7 +373,8 @@ Top
      - 16 tiles in R0, channels of at most 10 um with no cells
    * - north and south margins
      - 10 um each
-     - a row of tie cells and top-level wires
+     - tie cells, the clock spine's margin buffers, the repeaters of the nets
+       between the regions, and top-level wires
 
 The 6,336 tile inputs on the array's outer sides (396 on each outer side of an
 edge tile) are driven by tie-low cells of the top, placed in the west and east
@@ -433,7 +434,12 @@ margins for four rows).
      - 0%
 
 Each layer stays at or under 85%. The M6 figure leaves little room, so the
-first floorplan of the top writes this table from the real pin positions.
+first floorplan of the top writes this table from the real pin positions
+(``make top-tracks``). On run R11's placement it found 339 reserved tracks
+over a row rather than 383 (495 M6 tracks in all), and the worst cut between
+columns 0 and 1, at x = 105 um, with 636 wires: M6 at 66 to 68%, M4 at 79 to
+83% and M2 at 52 to 53%. The relays leave every wire on its way, but the
+report does not yet count the relayed pieces (review row 25).
 
 Bus relays
 ----------
@@ -585,7 +591,12 @@ rail in every supply period, twice as many, brought it to 2.3% on VDD and
 through the M6 and M7 wires under the denser mesh, and the router left 385
 markers at V7 where the tiles' stubs meet the mesh at the array's north and
 south edges. The mesh therefore stays at one strap of each rail every second
-period for now, and the drop is open (see the README).
+period. Run R11 dropped 1.63% on VDD and 1.65% on VSS, where run R9 had
+dropped 2.98%: the worst cells sat among port-bus inverters that R9's
+placement had left small and packed against the regions' inner edges, and
+R11's had sized up and spread (see the second pass's record). The drop thus
+depends on where placement puts those drivers, and each layout's sign-off
+measures it.
 
 .. list-table:: Grid dimensions
    :header-rows: 1
@@ -890,8 +901,11 @@ at this first synthesis, rounded: 28,000 cells a tile (about 14,000 counted)
 and 21,000 at the top, for about 10,500 (9,653 at the first synthesis,
 10,328 in sign-off's count of the RTL as frozen). Sign-off allows 1.5 times the
 planned size. The outline frozen with the RTL (a 65.088 um square tile, a
-355.2 by 310.272 um die) is held as a goal on the die area. The adders came out at about 1,000 cells each. With scan flops the
-tile's cells cover 2,042.5 um2, so at 52% the tile is 65.088 um square (339
+355.2 by 310.272 um die) is held as a goal on the die area.
+
+The adders came out at about 1,000 cells each. With scan flops the tile's
+cells cover 2,042.5 um2, so at 52% of its rows (51.6% as built, on the rows
+1.08 um inside the outline) the tile is 65.088 um square (339
 steps of 0.192 um), and with a channel of 9.984 um the tile step is 75.072
 um (391 steps). The array is then 290.304 um square, and the die, with the
 regions, gaps and margins above, is 355.2 by 310.272 um. After scan, port
