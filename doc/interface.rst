@@ -374,7 +374,7 @@ Forwarding
 
 Own requests
   A request for this node is handled in the first of these cases that
-  applies. In cases 1 to 3 the response is sent at once, in the request's own
+  applies. In cases 1 to 4 the response is sent at once, in the request's own
   slot, one cycle later.
 
   1. An access is outstanding: response busy.
@@ -409,8 +409,12 @@ Timeout
   stays stopped, every later request is answered busy.
 
 ``nclk`` in reset
-  The node reads ``nclk`` as in reset from the moment ``nrst_n`` is low until
-  the ``nclk`` side has seen the transfer idle after its reset. An ``nrst_n``
+  The node reads ``nclk`` as in reset once its two-flop ``rclk``
+  synchronizer, or the agent's ``armed`` level, shows ``nrst_n`` low, and
+  until the ``nclk`` side has seen the transfer idle after its reset. A
+  request that arrives in the two or three ``rclk`` cycles before the node
+  sees the reset is taken as in case 5, and its response error comes in the
+  first empty slot after the node sees the reset. An ``nrst_n``
   pulse of any length that meets an outstanding, unacknowledged access is
   therefore seen by the node, which answers that access with a response error
   (or, after its timeout response, sends nothing more) and abandons it. A
