@@ -161,5 +161,28 @@ The electrical row is removed from the pending list. The layout tool's
 extraction reads more slew than sign-off's (88 pins against 25 on R13), so
 the flow's own reports over-count.
 
+Straight channel wires (run R17)
+================================
+
+R17 tried to make every tile-to-tile net straight by construction: a stage
+after the clock tree found the 19,104 facing pin pairs by query (3,264 on
+M4 and 6,336 on M6 east to west, 9,504 on M5 north to south), drew each as
+one wire from pin to pin and made the net special, so that the routers left
+it alone. It ran from run R11's clock-tree database, in a second checkout
+that was not kept.
+
+``make check-partner-pins`` passed on it (all 19,104 nets straight), but the
+detailed route did not close: 36,944 markers after the route and 11,873 in
+the final layout, mostly M6 shorts between port-bus nets and V6 spacing, 72%
+of them in the horizontal channels. Sign-off's routing, lvs (96 shorts) and
+drc checks failed, and its extraction skips special signal nets, so its
+parasitics check found the 19,104 nets without parasitics. A variant with
+only the east-west wires fixed routed with no marker, but then 317
+north-south nets left their track (158 in R11). The fixed M5 wires in the
+horizontal channels leave single free M5 tracks between pin pairs, where the
+port buses on M2 and M4 cannot climb. The stage is not kept, and the
+partner-pin row stays open; a second attempt needs the port buses' climbs
+in the channels planned first.
+
 Not checked in this pass: the R13 to R15 layouts had no DRC, LVS, power or
 function checks; R16's were left to the end-to-end run.
