@@ -141,3 +141,69 @@ area in um2. A dash means the stage does not give that figure.
      - 0 (sign-off DRC passes)
      - 3,881.7 (with taps and ties)
      - `Top second pass <top_second_pass.rst>`_
+   * - R12
+     - 60ac3e3
+     - top
+     - GDS with HB4xp67 port buffers and the wide spine; ``make check-targets``
+     - +14.6 (flow)
+     - 0
+     - +2.4 (flow)
+     - 381 (within free tracks)
+     - 0 router markers
+     - 3,436.6
+     - `Top third pass <top_third_pass.rst>`_
+   * - R13
+     - relay trial
+     - both
+     - GDS with the first relays; sign-off slack and electrical only
+     - +12.6 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - \-
+     - 26 router markers (V6)
+     - 3,328.2
+     - `Top third pass <top_third_pass.rst>`_
+   * - R14
+     - relay trial
+     - both
+     - GDS with the relay pins in the middle of the face
+     - +28.4 (flow)
+     - 0
+     - +3.6 (flow)
+     - \-
+     - 40 router markers (V6)
+     - \-
+     - `Top third pass <top_third_pass.rst>`_
+   * - R15
+     - relay trial
+     - both
+     - GDS with margin crossings, the RVT trim and 100 fF relay loads
+     - +61.9 (flow)
+     - 0
+     - +4.7 (flow)
+     - \-
+     - 19 router markers (V6)
+     - 3,412.8
+     - `Top third pass <top_third_pass.rst>`_
+   * - R16
+     - 69c8a74
+     - both
+     - GDS; sign-off slack, electrical and clocks; ``make check-targets``
+     - +54.9 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - \-
+     - 1 router marker (V6)
+     - 3,412.8
+     - `Top third pass <top_third_pass.rst>`_
+   * - R17
+     - trial from R11's clock tree
+     - top
+     - GDS with every tile-to-tile wire fixed straight; routing, lvs, drc
+     - \-
+     - \-
+     - \-
+     - 569 (within free tracks)
+     - 11,873 router markers
+     - \-
+     - `Top third pass <top_third_pass.rst>`_
