@@ -10,14 +10,15 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-Every figure below comes from run R11 (the layout of commit 248f893) unless
-its row names another run. The block is not signed off yet, and later runs
-may change figures. The README keeps the current status.
+Figures come from run R16 (the layout of commit 69c8a74) unless their table or
+row names another run. Power and static drop were not analysed on R16 and keep
+the figures of run R11. The block is not signed off yet, and a later run will
+replace many figures. The README keeps the current status.
 
 Outline and orientation
 =======================
 
-.. list-table:: Outline, run R11
+.. list-table:: Outline, run R16
    :header-rows: 1
 
    * - Item
@@ -35,6 +36,10 @@ Outline and orientation
      - 19.968 um wide, after a gap of 9.984 um
    * - North and south margins
      - 9.984 um each
+   * - Signal pins on the west edge
+     - 2,261
+   * - Signal pins on the east edge
+     - 2,144
 
 Lane i sits in the tile at row i/4 (row 0 at the south) and column i%4
 (column 0 at the west). The macro was analysed in R0 alone. A flip about
@@ -42,12 +47,40 @@ either axis moves the pin bands away from the lanes that they serve and the
 M9 straps away from the bump pattern that the static drop assumes (see
 Power), so any other orientation needs a new analysis.
 
+No cell of the top stands over the array or in its channels. The nets from
+one region to the other (the bank ports' reset and context, and the scan
+enable) therefore run round the array through the south margin, with
+repeaters at most 100 um apart, next to the clock spine. A net into the tiles
+that comes from a register, or that also has other loads, leaves its region
+through a launch buffer at the region's inner edge, at each tile row's
+height. The wires to the far columns pass through relays inside the tiles.
+The tiles of columns 0 and 1 relay the cluster-side buses, configuration,
+reset and status of columns 2 and 3, and the tiles of columns 2 and 3 relay
+the bank-side buses of columns 0 and 1.
+
+Nothing of this shows at the macro's pins, and the port budgets are as
+before. What the chip team may notice is the slew inside the macro, which is
+now within the 320 ps limit of the Liberty models at every pin:
+
+.. list-table:: Slew inside the macro at SS, sign-off's electrical check
+   :header-rows: 1
+
+   * - Run
+     - Pins over 320 ps
+     - Worst slew
+   * - R11, before the relays
+     - 1,035
+     - 858 ps
+   * - R16
+     - 0
+     - 274 ps
+
 Pins
 ====
 
 Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
 M4 track (a pitch of 0.096 um). The heights below are pin centres in run
-R11.
+R16.
 
 .. list-table::
    :header-rows: 1
@@ -66,16 +99,12 @@ R11.
        ``scan_out[8r]`` to ``scan_out[8r+7]``
      - east
      - the same as the cluster lanes
-   * - Ring, clocks, resets, scan enable
+   * - Ring, clocks, resets, scan enable, ring scan chain
      - ``ring_in_*``, ``ring_node_id``, ``rclk``, ``rrst_n``, ``nclk``,
-       ``nrst_n``, ``scan_en``, ``scan_in[32]``, ``ring_out_*``, from south
-       to north
+       ``nrst_n``, ``scan_en``, ``scan_in[32]``, ``scan_out[32]``,
+       ``ring_out_*``, from south to north
      - west
-     - 149.292 to 160.332
-   * - Ring scan output
-     - ``scan_out[32]``
-     - east
-     - 4.908
+     - 149.292 to 160.428
 
 Each band is centred on its tile row. Within a band the lanes run from south
 to north in lane order, and each lane takes 132 pins (12.672 um): valid, last
@@ -83,6 +112,10 @@ and data bits 0 to 63 of its input bus, then the same of its output bus. For
 example, ``clu_reduce_valid[0]`` is at 16.716 um, ``clu_mcast_data[63]`` at
 29.292 um and ``clu_reduce_valid[1]`` at 29.388 um. The wiring to cluster i
 and bank i therefore needs no crossing.
+
+The ring domain's scan output, ``scan_out[32]``, sits on the west edge next
+to ``scan_in[32]``. It was alone on the east edge until run R11, and its
+chain then crossed the array.
 
 The clock pins sit together at mid height, level with the middle horizontal
 channel of the array:
@@ -117,14 +150,15 @@ on-chip variation.
 Inside the macro the ``nclk`` tree starts at a root buffer beside the pin. A
 spine of repeaters runs down the west region and along the south margin to a
 centre buffer at x = 177.6 um, which feeds two mirrored branches, one to each
-region's driver. Every leg has three repeaters about 105 um apart. The west
-region drives its own registers and the clock pins of tile columns 0 and 1,
-and the east region its registers and columns 2 and 3. Each tile clock pin
-has its own driver. The registers that take input-port data hang on register
-roots of their own, clocked about 48 ps ahead of the others for their hold
-(see Port budgets).
+region's driver. Every leg has three repeaters about 105 um apart. The spine
+and its branches are routed on M6 and M7 at double width and double spacing,
+which halves their wire resistance. The west region drives its own registers
+and the clock pins of tile columns 0 and 1, and the east region its registers
+and columns 2 and 3. Each tile clock pin has its own driver. The registers
+that take input-port data hang on register roots of their own, which the tree
+aims 53 ps ahead of the other registers for their hold (see Port budgets).
 
-.. list-table:: Clock arrival and skew, run R11
+.. list-table:: Clock arrival and skew, run R16
    :header-rows: 1
 
    * - Figure
@@ -133,55 +167,60 @@ roots of their own, clocked about 48 ps ahead of the others for their hold
      - FF
      - Source
    * - Mean ``nclk`` arrival at the top's registers, from the pin
-     - 545.7 ps
-     - 440.3 ps
-     - 384.4 ps
-     - sign-off timing
-   * - Port registers from that mean, worst (limit 46.9 ps)
-     - 31.0 ps
-     - 22.8 ps
-     - 19.1 ps
+     - 439.1 ps
+     - 352.3 ps
+     - 306.9 ps
+     - sign-off's clocks check
+   * - The same mean in the layout tool's timing
+     - 422.6 ps
+     -
+     - 291.5 ps
+     - the flow's final report
+   * - Port registers from the sign-off mean, worst (limit 46.9 ps)
+     - 34.3 ps
+     - 24.9 ps
+     - 20.2 ps
      - sign-off's clocks check
    * - Tile clock pins
-     - 422.9 to 448.3 ps
+     - 342.1 to 358.3 ps
      -
-     - 299.4 to 318.0 ps
-     - the layout tool's timing
+     - 241.8 to 258.8 ps
+     - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
-     - 593.8 ps
+     - 500.6 ps
      -
-     -
+     - 351.7 ps
      - ``make check-targets``
    * - Skew over all 48,388 ``nclk`` registers (limit 100 ps)
-     - 78.6 ps
+     - 78.8 ps
      -
-     - 59.5 ps
+     - 58.6 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
-     - 91.1 ps
-     - 68.5 ps
-     - 56.6 ps
-     - sign-off timing
+     - 95.8 ps
+     - 72.2 ps
+     - 59.9 ps
+     - sign-off's clocks check
    * - Clock slew at any register (limit 60 ps)
      -
-     - 24.8 ps
+     - 23.1 ps
      -
      - sign-off's clocks check
 
-Every port budget counts from the mean arrival in the first row, so the
-chip's tree must treat the ``nclk`` pin as a sink with that much insertion
-delay of its own. In other words the edge must reach the pin 545.7 ps (SS)
-before it reaches the neighbours' registers. The layout tool's timer puts the
-same mean at 508.4 ps at SS, so the figure depends on the timer and the
-extraction. The chip team should take it from its own timing of the hand-off
-netlist and parasitics.
+Every port budget counts from the mean arrival in sign-off's timing (first
+row), so the chip's tree must treat the ``nclk`` pin as a sink with that much
+insertion delay of its own. In other words the edge must reach the pin that
+long before it reaches the neighbours' registers. The layout tool's timer
+puts the same mean earlier (second row), so the figure depends on the timer
+and the extraction. The chip team should take it from its own timing of
+the hand-off netlist and parasitics.
 
 Port budgets
 ============
 
 The budgets are input and output delays from the mean clock arrival at the
 macro's registers of the same clock. Sign-off held each port to them in run
-R11.
+R16.
 
 .. list-table::
    :header-rows: 1
@@ -227,19 +266,75 @@ clock arrival counted from the macro's mean arrival:
   for example, has 450 ps for its clock-to-output and its wire.
 * Input minimum of 0. The data must not change before the mean arrival at
   FF. A neighbour clocked early may lead the mean by no more than its own
-  fastest clock-to-output plus its wire. The macro keeps only +2.7 ps of hold
-  margin on this (``bank_mcast_valid[7]`` at FF, run R11).
+  fastest clock-to-output plus its wire. The macro keeps only a few ps of
+  hold margin of its own on this (table below).
 * Output maximum. The neighbour gets the budget for its wire, its input path
   and its setup time, before the next edge at the mean arrival. A later
   clock at the neighbour adds to that, an earlier one takes from it.
 * Output minimum of 0. The macro's outputs may change from the mean arrival
   on, plus the 8 ps of hold uncertainty. A neighbour clocked later than the
   mean must cover the difference and its hold time with its own input path.
-  In run R11 the earliest output change came 49.9 ps after that bound at FF.
+
+.. list-table:: Worst port slack in functional mode, sign-off run R16
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Corner
+     - Port
+   * - Input setup
+     - +54.9 ps
+     - SS
+     - ``clu_reduce_last[12]``
+   * - Input hold
+     - +3.8 ps
+     - FF
+     - ``clu_reduce_valid[3]``
+   * - Output setup
+     - +97.1 ps
+     - SS
+     - ``bank_reduce_valid[13]``
+   * - Output hold
+     - +48.5 ps
+     - FF
+     - ``scan_out[5]``
 
 Every input, the clocks included, was timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output as loaded with 3 fF, about one input
 buffer and 12 um of wire. The chip should place a buffer next to each pin.
+
+Each input pin drives one cell, and ``scan_en`` drives three. The 2,048 data
+inputs of the cluster and bank ports drive an ``HB4xp67`` delay cell, which is
+at once the port buffer and the delay that the input registers need for
+hold. Their valid and last bits also feed other logic, so they keep a plain
+buffer or a smaller delay cell.
+
+.. list-table:: Input loads at FF, cell pins only, run R16
+   :header-rows: 1
+
+   * - Inputs
+     - Cells on the pin's net
+     - Load
+   * - ``clu_reduce_data``, ``bank_mcast_data``
+     - ``HB4xp67``
+     - 0.80 fF
+   * - Other ``clu_``, ``bank_``, ring, scan and reset inputs
+     - one buffer or delay cell
+     - at most 1.45 fF
+   * - ``nclk``
+     - ``BUFx16f``
+     - 2.83 fF
+   * - ``rclk``
+     - ``BUFx10``
+     - 1.45 fF
+   * - ``scan_en``
+     - three buffers
+     - 2.21 fF
+
+Most outputs are driven by a ``BUFx2`` or a stronger buffer. Hold repair left
+19 of the ``scan_out`` pins driven by ``HB1xp67`` or ``HB2xp67`` delay cells,
+so their wires to the neighbour should stay as short as the 3 fF load
+assumes.
 
 ``nrst_n`` and ``rrst_n`` have no budget. They are asynchronous, and the
 constraints only bound their assertion to one cycle of their clock inside the
@@ -295,21 +390,33 @@ Power
 
 ``VDD`` and ``VSS`` are carried by a mesh on M8 (horizontal) and M9
 (vertical) over the whole macro. Each strap is 1.6 um wide, and each rail has
-one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The chip
-feeds the macro on its M9 straps.
+one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The
+abstract gives every M8 and M9 strap as a pin of its rail, and the chip feeds
+the macro on the M9 straps.
 
-.. list-table:: M9 straps, run R11
+.. list-table:: Mesh straps, run R16
    :header-rows: 1
 
    * - Rail
+     - Layer
      - Centres (um)
-     - Span in y (um)
+     - Span (um)
    * - ``VDD``
+     - M9
      - x = 7.376 + 10.752k, k from 0 to 32
-     - 6.576 to 309.232
+     - y from 6.576 to 309.232
    * - ``VSS``
+     - M9
      - x = 2.000 + 10.752k, k from 0 to 32
-     - 1.200 to 303.856
+     - y from 1.200 to 303.856
+   * - ``VDD``
+     - M8
+     - y = 7.376 + 10.752k, k from 0 to 28
+     - x from 0 to 353.488
+   * - ``VSS``
+     - M8
+     - y = 2.000 + 10.752k, k from 0 to 28
+     - x from 0 to 350.800
 
 The macro's static drop rests on a bump of each rail every 50 um in both
 directions. Each bump is a 16 um pad that lands on every M9 strap of its rail
@@ -331,8 +438,23 @@ heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
      - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-The testbench run ``workload`` draws 260.7 mW at TT in run R11, of which the
-16 tiles take 235.0 mW (14.69 mW each). That is about 372 mA a rail at 0.7 V.
+Power and static drop were last analysed on run R11. Run R16 adds the relays
+in the tiles and the repeaters in the south margin, so both are measured
+again in the next full sign-off.
+
+.. list-table:: Power at TT in the testbench run ``workload``, run R11
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Whole macro
+     - 260.7 mW
+   * - The 16 tiles
+     - 235.0 mW
+   * - One tile
+     - 14.69 mW
+   * - Current per rail at 0.7 V
+     - about 372 mA
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
@@ -360,7 +482,7 @@ tile pins, and each tile 1% from its pins to its cells.
      - 3%
      - 2.13%
      - 2.20%
-     -
+     - R11
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -372,9 +494,10 @@ Layers over the macro
 =====================
 
 The macro routes its signals on M2 to M7 and uses M8 and M9 for its mesh.
-Its abstract obstructs every layer from M1 to M9 over the whole outline. The
-chip may therefore use only the pad layer above M9 over the macro, for its
-bumps and their vias onto the M9 straps.
+Its abstract obstructs M1 to M7 over the whole outline, but for the edge pins
+and a clearing round them, and M8 and M9 everywhere but on the mesh straps.
+The chip may therefore use only the pad layer above M9 over the macro, for
+its bumps and their vias onto the M9 straps.
 
 Test
 ====
@@ -388,11 +511,12 @@ There are 33 chains. Chain 8r+j (r from 0 to 3, j from 0 to 7) runs on
 r, then through ``scan_in[j]`` to ``scan_out[j]`` of the row's four tiles from
 west to east, then through flops of the east region to ``scan_out[8r+j]``.
 The registers that take input-port data come first on the west side and last
-on the east side. Chain 32 runs on ``rclk`` through the ring node alone.
-Every scan flop is an SDFH with only a QN output, so each flop inverts the
-data that passes it, and a chain with an odd count inverts its stream.
+on the east side. Chain 32 runs on ``rclk`` from ``scan_in[32]`` through the
+ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
+output, so each flop inverts the data that passes it, and a chain with an odd
+count inverts its stream.
 
-.. list-table:: Chain lengths in flops, run R11
+.. list-table:: Chain lengths in flops, run R16
    :header-rows: 1
 
    * - Chains
@@ -416,8 +540,11 @@ of the longest chain takes 1,516 shift cycles (15.2 us).
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder a level, with a manifest of the files.
+``make handoff`` gathers the views of both levels into
+``build/handoff/mrx_top`` and ``build/handoff/mrx_tile``. Beside them it
+writes ``MANIFEST.txt``, which lists every file with its size, SHA-256 and
+source, and names the run, the commit and whether the checkout was clean.
+It has not yet been run on the layout of run R16.
 
 .. list-table::
    :header-rows: 1
@@ -426,30 +553,39 @@ folder a level, with a manifest of the files.
      - ``mrx_top``
      - ``mrx_tile``
    * - GDS
-     - merged, with the tile's GDS in all 16 places
-     - the tile alone
+     - ``mrx_top.gds``, with the tile's GDS merged in all 16 places
+     - ``mrx_tile.gds``
    * - LEF abstract
-     - yes
-     - yes
+     - ``mrx_top.lef``, supply pins on the M8 and M9 straps
+     - ``mrx_tile.lef``
    * - Verilog netlist, final, with scan
-     - yes, tiles as instances of ``mrx_tile``
-     - yes
+     - ``mrx_top.v``, tiles as instances of ``mrx_tile``
+     - ``mrx_tile.v``
    * - Liberty
      - none
-     - SS, TT and FF
+     - ``mrx_tile_ss.lib``, ``mrx_tile_tt.lib``, ``mrx_tile_ff.lib``
    * - SPEF
-     - the top's wires, tiles excluded
-     - the tile's wires
+     - ``mrx_top.spef``, the top's wires, tiles excluded
+     - ``mrx_tile.spef``
    * - SDC
-     - func and shift
-     - func and shift
+     - ``mrx_top.func.sdc``, ``mrx_top.shift.sdc``
+     - ``mrx_tile.func.sdc``, ``mrx_tile.shift.sdc``
 
 There is no Liberty model of ``mrx_top``. The chip times the macro from its
 netlist and SPEF with the tile's Liberty models, or from the port budgets
-above. The SPEF of each level is the layout tool's single extraction, which
-serves every corner. Sign-off likewise used one set of RC rules at SS and FF.
-The tile's Liberty models were written from that extraction of the tile, with
-the tile's derates in their check arcs.
+above. The tile's netlist and models include its 167 relays
+(``relay_in[j]`` to ``relay_out[j]``), which the top's netlist wires for the
+far columns. Each SPEF is a single extraction that serves every corner. The
+top's comes from the layout tool, and the tile's is extracted with the kit's
+rules as sign-off extracts it. The tile's Liberty models are written from
+that extraction, with the tile's derates in their check arcs.
+
+The committed constraints take each clock's reference pin, the register
+nearest the mean clock arrival, from a procedure of the sign-off environment
+that the chip's timer does not have. The hand-off copies name that register
+of the routed layout instead, set the clocks propagated, and give the mean
+arrival at SS and FF in a comment. The register changes with every layout,
+so the SDC, the netlist and the SPEF must come from the same hand-off.
 
 Known limits
 ============
@@ -460,45 +596,53 @@ Known limits
    * - Limit
      - Figure
      - Run or check
-   * - The top is not signed off. Sign-off failed on ``ir`` under a pending
-       row left from an earlier run (the drop itself passed) and stayed open
-       on ``electrical``. The tile passes its whole sign-off.
-     - SIGNOFF FAIL, 27 checks passed
-     - R11 for the top, R4 and R6 for the tile
-   * - Slew on the wires of 150 to 330 um that cross the array without
-       repeaters
-     - 1,035 pins over 320 ps at SS (791 at FF), worst 858 ps at
-       ``lanes[3].u_tile/cfg_data[6]``
-     - R11, sign-off's electrical check
-   * - Small timing margins
-     - setup +4.0 ps at SS, hold +2.7 ps at FF
-     - R11, sign-off's slack check
-   * - Insertion delay close to its limit
-     - 593.8 ps at SS against 595 ps
-     - R11, ``make check-targets``
-   * - Delay cells of the top, nearly all on the input ports
-     - 10.4% of the top's cell area against 8%
-     - R11, ``make check-targets``
-   * - The tile's Liberty models are pessimistic against flat timing
-     - up to 57.2 ps in setup and 54.2 ps in hold at SS, against 10 ps
+   * - The top is not signed off. Its whole sign-off last ran on R11 and
+       failed on ``electrical`` (slew) and on a stale pending row for ``ir``.
+       On R16 only the slack, clocks and electrical checks ran. The
+       electrical check passed every item but its pending row, which has
+       since been removed.
+     - slack 39 of 39 items, clocks 16 of 16, electrical 13 of 14
+     - R16, sign-off's slack, clocks and electrical checks
+   * - The tile has not had its whole sign-off since the relays changed its
+       ports
+     - SIGNOFF PASS before the relays
+     - R4 and R6
+   * - Power and static drop have not been analysed on the layout with the
+       relays
+     - \-
+     - R11 only (see Power)
+   * - The tile's Liberty models against flat timing of the array, limit
+       10 ps. The models are now written from the tile's sign-off extraction,
+       and the comparison no longer credits the clock path on tile-to-tile
+       pins. With both changes every tile-to-tile slack of R11's layout
+       agreed within 10 ps at SS and FF, so the check is expected to pass,
+       but it has not been run on R16.
+     - up to 57.2 ps in setup and 54.2 ps in hold at SS before the changes.
+       Not measured on R16.
      - R11, ``make check-liberty``
-   * - Tile-to-tile nets that leave their track in a channel
-     - 158 of 19,104
-     - R11, ``make check-partner-pins``
-   * - The top's abstract gives ``VDD`` and ``VSS`` as the ends of the M8
-       straps and of the M1 and M2 rails at the west edge, and obstructs all
-       of M9. The M9 straps are in the GDS and DEF only.
-     - 29 M8 pin shapes a rail, no M9 pin
-     - ``make top-views`` on R11's database
+   * - Tile-to-tile nets that leave their track in a channel. A trial that
+       drew every such net as one straight wire passed the check but left
+       11,873 router markers, and was not kept.
+     - 158 of 19,104. Not measured on R16.
+     - R11, ``make check-partner-pins``, and trial R17
+   * - The relayed pieces (one driver, one load, no top-level cell) are
+       checked by nothing. The partner-pin check skips pins on the tile's top
+       face, and the track report does not count them (design review, row
+       25).
+     - \-
+     - not covered
+   * - Where relay and bus pins crowd a tile face, the router can land two
+       V6 cuts closer than the spacing rule allows. The ECO stage routes the
+       marked nets and their neighbours again in rounds. R16 kept one
+       marker, which a wider last round, tried on R16's database and now part
+       of the stage, cleared.
+     - 1 V6 marker in the final layout
+     - R16, the flow's final report. Sign-off's routing and drc checks were
+       not run on R16.
    * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
        outline
      - 23 nm at the south edge
-     - R11, final DEF
-   * - The SDC of each level takes its reference clock pin from a helper of
-       the sign-off environment (``at_mean_arrival``), which the chip's timer
-       does not have. The reference is the register nearest the mean arrival.
-     - \-
-     - constraints of both levels
+     - R16, final DEF
    * - Neither mode times ``scan_en`` itself, and no capture mode is signed
        off
      - \-

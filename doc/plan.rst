@@ -538,9 +538,10 @@ mirrored branches keep the two regions together in either of them.
 The spine and its branches run through the regions and the margin, clear of
 the tiles' M6 tracks, so they take double width and double spacing on M6 and
 M7. A stage spent about a third of its delay in its wire, and with the wire's
-resistance halved the tile pins came some 30 to 50 ps earlier at SS (runs R12
-and R15 against R11), which gives back the insertion margin that run R11 had
-used up (593.8 ps against 595).
+resistance halved the tile pins came about 30 ps earlier at SS in the layout
+tool's timing (run R12 against R11), and about 80 ps earlier in run R16,
+whose other changes also moved the balance. The largest insertion fell from
+593.8 ps (run R11) to 559.6 ps (R12) and 500.6 ps (R16), against 595 ps.
 
 Inside the tile the tree starts at the clock pin in the centre. The
 registers on the tile's pins sit next to them on a short branch of the tile's
