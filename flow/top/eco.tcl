@@ -93,21 +93,37 @@ proc nets_near_markers {boxes distance} {
     }
     return [lsort -unique $names]
 }
+# From the sixth round on, each cut that a marker names is also barred for that round's route, so that the router
+# reaches the pin another way. The router reports its own markers against the bars, so each round ends with the
+# bars taken away and the router's checker run on the layout alone.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cut_layer [[ord::get_db_tech] findLayer V6]
 for {set round 1} {$round <= 14} {incr round} {
     set boxes [marker_boxes $reports/eco_drc.rpt]
     if {![llength $boxes]} break
     set names [nets_near_markers $boxes [expr {$round <= 5 ? 1.0 : ($round <= 10 ? 3.0 : 8.0)}]]
     puts "marker round $round: [llength $boxes] markers, [llength $names] nets routed again"
+    set bars {}
+    if {$round > 5} {
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            lappend bars [odb::dbObstruction_create $block $cut_layer [expr {round($x1 * $dbu)}] \
+                [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        }
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 0 \
-        -droute_time_limit 1200
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_round_drc.rpt \
+        -verbose 0 -droute_time_limit 1200
+    foreach bar $bars {
+        odb::dbObstruction_destroy $bar
+    }
+    layout_check_routes $reports/eco_drc.rpt
 }
 check_placement -verbose
 global_connect
