@@ -246,9 +246,9 @@ it. The README says which of these checks pass and which are still open.
      - Each tile has 167 relays and relays the wires of the tile two columns
        away on the side facing the farther region (plan, Bus relays); RTL
        change recorded in the plan's RTL freeze section.
-     - Sign-off's electrical check at both levels in the end-to-end run (see
-       the README's table of targets), the bench on the RTL with the relays,
-       and sign-off's equiv and rtl checks at the top.
+     - Sign-off's electrical check at both levels in run R18 (no pin over
+       320 ps; worst 316.1 ps at the top), the bench on the RTL with the
+       relays, and sign-off's equiv and rtl checks at the top (R18).
    * - 22
      - A review of the relay change: sending the bank ports' reset and context
        through spare relays of lane 6 puts them on nets that no repair may
@@ -297,5 +297,7 @@ it. The README says which of these checks pass and which are still open.
      - medium
      - The top's ECO stage routes again the nets at the markers and the other
        nets on tile pins near them, up to ten rounds.
-     - The ECO stage's marker count and sign-off's routing and drc checks at the
-       top in the end-to-end run.
+     - Sign-off's routing check at the top, which failed on two such markers
+       in run R18 (DRC passed); from the sixth round on the ECO stage now bars
+       each marked cut for a round, which cleared both on R18's routed
+       database (commit bc8e318, no sign-off run of its own yet).

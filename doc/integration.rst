@@ -11,9 +11,9 @@ give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
 Figures come from run R16 (the layout of commit 69c8a74) unless their table or
-row names another run. Power and static drop were not analysed on R16 and keep
-the figures of run R11. The block is not signed off yet, and a later run will
-replace many figures. The README keeps the current status.
+row names another run. Power, static drop and the known limits come from run
+R18, the layout of release 1.0, whose sign-off figures the README gives.
+The block is not signed off yet, and a later run will replace many figures. The README keeps the current status.
 
 Outline and orientation
 =======================
@@ -438,23 +438,21 @@ heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
      - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-Power and static drop were last analysed on run R11. Run R16 adds the relays
-in the tiles and the repeaters in the south margin, so both are measured
-again in the next full sign-off.
+Power and static drop below come from run R18, the layout of release 1.0
+(``make signoff`` from a clean checkout), which has the relays and the
+margin repeaters.
 
-.. list-table:: Power at TT in the testbench run ``workload``, run R11
+.. list-table:: Power at TT in the testbench run ``workload``, run R18
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 260.7 mW
-   * - The 16 tiles
-     - 235.0 mW
+     - 298.6 mW
    * - One tile
-     - 14.69 mW
+     - 17.37 mW
    * - Current per rail at 0.7 V
-     - about 372 mA
+     - about 427 mA
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
@@ -470,19 +468,19 @@ tile pins, and each tile 1% from its pins to its cells.
      - Run
    * - Top
      - 2%
-     - 1.63% (11.4 mV)
-     - 1.65% (11.5 mV)
-     - R11
+     - 1.44% (10.1 mV)
+     - 1.55% (10.9 mV)
+     - R18
    * - Tile
      - 1%
-     - 0.50% (3.5 mV)
-     - 0.55% (3.8 mV)
-     - R4 and R6, the tile of R11
+     - 0.59% (4.1 mV)
+     - 0.65% (4.6 mV)
+     - R18
    * - Total
      - 3%
-     - 2.13%
+     - 2.03%
      - 2.20%
-     - R11
+     - R18
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -596,35 +594,21 @@ Known limits
    * - Limit
      - Figure
      - Run or check
-   * - The top is not signed off. Its whole sign-off last ran on R11 and
-       failed on ``electrical`` (slew) and on a stale pending row for ``ir``.
-       On R16 only the slack, clocks and electrical checks ran. The
-       electrical check passed every item but its pending row, which has
-       since been removed.
-     - slack 39 of 39 items, clocks 16 of 16, electrical 13 of 14
-     - R16, sign-off's slack, clocks and electrical checks
-   * - The tile has not had its whole sign-off since the relays changed its
-       ports
-     - SIGNOFF PASS before the relays
-     - R4 and R6
-   * - Power and static drop have not been analysed on the layout with the
-       relays
-     - \-
-     - R11 only (see Power)
-   * - The tile's Liberty models against flat timing of the array, limit
-       10 ps. The models are now written from the tile's sign-off extraction,
-       and the comparison no longer credits the clock path on tile-to-tile
-       pins. With both changes every tile-to-tile slack of R11's layout
-       agreed within 10 ps at SS and FF, so the check is expected to pass,
-       but it has not been run on R16.
-     - up to 57.2 ps in setup and 54.2 ps in hold at SS before the changes.
-       Not measured on R16.
-     - R11, ``make check-liberty``
+   * - The top is not signed off. Its whole sign-off on the release layout
+       passed every check but routing, which found two V6 cuts 64 nm from a
+       second cut of the same net at tile face pins. A change to the ECO
+       stage after the release cleared them on that routed database, but has
+       had no sign-off run of its own.
+     - 28 checks passed, routing failed on 2 markers
+     - R18, sign-off of the top
+   * - The tile passes its whole sign-off with the relays
+     - SIGNOFF PASS
+     - R18, sign-off of the tile
    * - Tile-to-tile nets that leave their track in a channel. A trial that
        drew every such net as one straight wire passed the check but left
        11,873 router markers, and was not kept.
-     - 158 of 19,104. Not measured on R16.
-     - R11, ``make check-partner-pins``, and trial R17
+     - 82 of 19,104
+     - R18, ``make check-partner-pins``, and trial R17
    * - The relayed pieces (one driver, one load, no top-level cell) are
        checked by nothing. The partner-pin check skips pins on the tile's top
        face, and the track report does not count them (design review, row
@@ -633,12 +617,10 @@ Known limits
      - not covered
    * - Where relay and bus pins crowd a tile face, the router can land two
        V6 cuts closer than the spacing rule allows. The ECO stage routes the
-       marked nets and their neighbours again in rounds. R16 kept one
-       marker, which a wider last round, tried on R16's database and now part
-       of the stage, cleared.
-     - 1 V6 marker in the final layout
-     - R16, the flow's final report. Sign-off's routing and drc checks were
-       not run on R16.
+       marked nets and their neighbours again in rounds; the release layout
+       kept two markers, which the stage as changed after the release clears.
+     - 2 V6 markers in the release layout
+     - R18, sign-off's routing check
    * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
        outline
      - 23 nm at the south edge

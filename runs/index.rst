@@ -207,3 +207,16 @@ area in um2. A dash means the stage does not give that figure.
      - 11,873 router markers
      - \-
      - `Top third pass <top_third_pass.rst>`_
+   * - R18
+     - 197c4a7
+     - both
+     - ``make signoff`` from a clean checkout: GDS, sign-off of both levels with
+       --record (tile PASS, top FAIL on routing), every own check (partner pins
+       miss); release 1.0
+     - +55.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - \-
+     - 2 router markers (V6); DRC and LVS pass
+     - 3,557.4
+     - `Release 1.0 <release_1_0.rst>`_
