@@ -128,24 +128,29 @@ tile-early: $(TILE)/5_place.def
 	! grep -Eq '^(FAIL|ERROR) |^ +fail ' $(CI_TILE)/early.log
 
 # Scan shift and four-state simulations
-# Each check writes its netlists from the placed databases that the flows left, and builds nothing of the flows, so a
-# missing input fails it. SIM_TILE_NETLIST or SIM_TOP_NETLIST set to a netlist file, such as the routed one, is taken
-# as it is.
+# Each check writes its netlists from the databases that the flows left, and builds nothing of the flows, so a
+# missing input fails it. The plain targets take the placed databases, and the -final ones each level's final
+# database, so that the chains are also shifted as clock-tree synthesis, hold repair and the ECO stage leave them.
+# SIM_TILE_NETLIST or SIM_TOP_NETLIST set to a netlist file is taken as it is by the plain targets.
 include tools/sim.mk
 
 .PHONY: check-scan-tile check-scan-top check-four-state check-sim-bad
+.PHONY: check-scan-tile-final check-scan-top-final check-four-state-final
 
 SIM_WORK := $(BUILD)/simchecks
 SIM_TOP := $(BUILD)/top
 SIM_CELLS := $(SIM_WORK)/cells/cells.f
 SIM_TILE_DATABASE ?= $(TILE)/5_place.odb
 SIM_TOP_DATABASE ?= $(SIM_TOP)/5_place.odb
+SIM_TILE_FINAL_DATABASE ?= $(TILE)/final.odb
+SIM_TOP_FINAL_DATABASE ?= $(SIM_TOP)/final.odb
 SIM_TOP_SYNTH_NETLIST ?= $(SIM_TOP)/synth/mrx_top.v
 SIM_TILE_CHAINS ?= $(TILE)/scan
 SIM_TOP_CHAINS ?= $(SIM_TOP)/scan
 
+# Levels are TILE and TOP for the placed netlists, TILE_FINAL and TOP_FINAL for the final ones.
 # $(call level_netlist,LEVEL,FOLDER): the netlist that a check of the level simulates
-level_netlist = $(or $(SIM_$(1)_NETLIST),$(2)/$(if $(filter TILE,$(1)),mrx_tile,mrx_top).v)
+level_netlist = $(or $(SIM_$(1)_NETLIST),$(2)/$(if $(filter TILE%,$(1)),mrx_tile,mrx_top).v)
 
 # $(call prepare_netlist,LEVEL,FOLDER,WORD): writes the level's netlist into the check's folder, unless one is given
 prepare_netlist = $(if $(SIM_$(1)_NETLIST),test -f $(SIM_$(1)_NETLIST) || \
@@ -155,33 +160,60 @@ prepare_netlist = $(if $(SIM_$(1)_NETLIST),test -f $(SIM_$(1)_NETLIST) || \
 $(SIM_CELLS): checks/scan_shift/cell_models.py
 	python3 checks/scan_shift/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(@D)
 
-check-scan-tile: $(SIM_CELLS)
-	$(call prepare_netlist,TILE,$(SIM_WORK)/scan_tile,SCAN)
-	python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,TILE,$(SIM_WORK)/scan_tile) \
-	    --module mrx_tile --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_WORK)/scan_tile
-	$(call simulate,$(SIM_WORK)/scan_tile/files.f,$(SIM_WORK)/scan_tile/run.log,SCAN)
+# $(call scan_tile,LEVEL,FOLDER)
+define scan_tile
+$(call prepare_netlist,$(1),$(2),SCAN)
+python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(1),$(2)) \
+    --module mrx_tile --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(2)
+$(call simulate,$(2)/files.f,$(2)/run.log,SCAN)
+endef
 
 # The top's chains run through the tiles, which are simulated as the tile's own netlist.
+# $(call scan_top,TILE_LEVEL,TOP_LEVEL,FOLDER)
+define scan_top
+$(call prepare_netlist,$(1),$(3),SCAN)
+$(call prepare_netlist,$(2),$(3),SCAN)
+python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(2),$(3)) \
+    --module mrx_top --chains $(SIM_TOP_CHAINS) --block-netlist $(call level_netlist,$(1),$(3)) \
+    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(3)
+$(call simulate,$(3)/files.f,$(3)/run.log,SCAN)
+endef
+
+# The tile on its own, then the top with the tile's netlist in every lane. The plain target takes the synthesized
+# top, the final one the top's final netlist.
+# $(call four_state,TILE_LEVEL,FOLDER,TOP_NETLIST,TOP_LEVEL): TOP_LEVEL, if given, writes TOP_NETLIST first
+define four_state
+$(call prepare_netlist,$(1),$(2),FOURSTATE)
+python3 checks/four_state/four_state_bench.py --netlist $(call level_netlist,$(1),$(2)) \
+    --module mrx_tile --cells $(SIM_CELLS) --out $(2)/tile
+$(call simulate,$(2)/tile/files.f,$(2)/tile/run.log,FOURSTATE)
+$(if $(4),$(call prepare_netlist,$(4),$(2),FOURSTATE))
+python3 checks/four_state/four_state_bench.py --netlist $(3) --module mrx_top \
+    --block-netlist $(call level_netlist,$(1),$(2)) --cells $(SIM_CELLS) --out $(2)/top
+$(call simulate,$(2)/top/files.f,$(2)/top/run.log,FOURSTATE)
+endef
+
+check-scan-tile: $(SIM_CELLS)
+	$(call scan_tile,TILE,$(SIM_WORK)/scan_tile)
+
+check-scan-tile-final: $(SIM_CELLS)
+	$(call scan_tile,TILE_FINAL,$(SIM_WORK)/scan_tile_final)
+
 check-scan-top: $(SIM_CELLS)
-	$(call prepare_netlist,TILE,$(SIM_WORK)/scan_top,SCAN)
-	$(call prepare_netlist,TOP,$(SIM_WORK)/scan_top,SCAN)
-	python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,TOP,$(SIM_WORK)/scan_top) \
-	    --module mrx_top --chains $(SIM_TOP_CHAINS) --block-netlist $(call level_netlist,TILE,$(SIM_WORK)/scan_top) \
-	    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_WORK)/scan_top
-	$(call simulate,$(SIM_WORK)/scan_top/files.f,$(SIM_WORK)/scan_top/run.log,SCAN)
+	$(call scan_top,TILE,TOP,$(SIM_WORK)/scan_top)
 
-# The tile on its own, then the synthesized top with the tile's netlist in every lane
+check-scan-top-final: $(SIM_CELLS)
+	$(call scan_top,TILE_FINAL,TOP_FINAL,$(SIM_WORK)/scan_top_final)
+
 check-four-state: $(SIM_CELLS)
-	$(call prepare_netlist,TILE,$(SIM_WORK)/four_state,FOURSTATE)
-	python3 checks/four_state/four_state_bench.py --netlist $(call level_netlist,TILE,$(SIM_WORK)/four_state) \
-	    --module mrx_tile --cells $(SIM_CELLS) --out $(SIM_WORK)/four_state/tile
-	$(call simulate,$(SIM_WORK)/four_state/tile/files.f,$(SIM_WORK)/four_state/tile/run.log,FOURSTATE)
-	python3 checks/four_state/four_state_bench.py --netlist $(SIM_TOP_SYNTH_NETLIST) --module mrx_top \
-	    --block-netlist $(call level_netlist,TILE,$(SIM_WORK)/four_state) --cells $(SIM_CELLS) \
-	    --out $(SIM_WORK)/four_state/top
-	$(call simulate,$(SIM_WORK)/four_state/top/files.f,$(SIM_WORK)/four_state/top/run.log,FOURSTATE)
+	$(call four_state,TILE,$(SIM_WORK)/four_state,$(SIM_TOP_SYNTH_NETLIST))
 
-# Both checks must fail on damaged copies of the tile's netlist and chain files, and on a missing netlist.
+check-four-state-final: $(SIM_CELLS)
+	$(call four_state,TILE_FINAL,$(SIM_WORK)/four_state_final, \
+	    $(call level_netlist,TOP_FINAL,$(SIM_WORK)/four_state_final),TOP_FINAL)
+
+# Both checks must fail on damaged copies of the tile's netlist and chain files, on a missing netlist, and on a
+# missing database.
 SIM_BAD := $(SIM_WORK)/bad
 bad_tile_netlist = $(call level_netlist,TILE,$(SIM_BAD))
 
@@ -220,7 +252,12 @@ check-sim-bad: $(SIM_CELLS)
 	        --cells $(SIM_CELLS) --out $(SIM_BAD)/unreset && \
 	    $(call simulate,$(SIM_BAD)/unreset/files.f,$(SIM_BAD)/unreset/run.log,FOURSTATE), \
 	    $(SIM_BAD)/unreset.txt,FAIL mcast_out_valid: )
-	@echo "All four bad inputs failed as they should."
+	@echo "Bad input 5: the final tile check without a final database"
+	@$(call expect_failure, \
+	    $(MAKE) --no-print-directory check-scan-tile-final SIM_WORK=$(SIM_BAD)/final SIM_CELLS=$(SIM_CELLS) \
+	        SIM_TILE_FINAL_DATABASE=$(SIM_BAD)/final/missing.odb, \
+	    $(SIM_BAD)/no_database.txt,no netlist from $(SIM_BAD)/final/missing.odb)
+	@echo "All five bad inputs failed as they should."
 
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
