@@ -460,8 +460,8 @@ check-hier-bad:
 # if any step failed.
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
 
-OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-four-state \
-              check-flat check-liberty check-partner-pins check-targets
+OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile-final check-scan-top-final \
+              check-four-state-final check-flat check-liberty check-partner-pins check-targets
 
 # SIGNOFF_ARGS= leaves a run out of runs/signoff.csv.
 SIGNOFF_ARGS ?= --record
