@@ -286,7 +286,7 @@ top-early: $(TOP)/synth/mrx_top.v
 # Flat timing of the array, the tile's timing views against it, the tile-to-tile nets and the other targets that
 # sign-off does not measure. Each check reads what the flows and sign-off left and builds none of it, so a missing
 # input fails it. Figures go to build/checks/NAME.txt.
-.PHONY: check-flat check-liberty check-partner-pins check-targets check-hier-bad
+.PHONY: check-flat check-liberty check-partner-pins check-relays check-relays-bad check-targets check-hier-bad
 
 HIER := $(BUILD)/checks/hier
 HIER_THREADS := 4
@@ -399,6 +399,30 @@ check-partner-pins:
 	@mkdir -p $(HIER)
 	@$(call run_check,DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) REPORT=$(BUILD)/checks/partner_pins.txt \
 	    $(OPENROAD) -no_splash -exit checks/hier/partner_pins.tcl,$(HIER)/partner_pins.log,PARTNER-PINS)
+
+# Relayed pieces: the nets on the tiles' relay pins, with their routed length and layers
+check-relays:
+	@mkdir -p $(HIER)
+	@$(call run_check,DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) REPORT=$(BUILD)/checks/relays.txt \
+	    $(OPENROAD) -no_splash -exit checks/hier/relays.tcl,$(HIER)/relays.log,RELAYS)
+
+# The relay check must fail on two damaged copies of the top's layout: lane 0's relay_out[0] given the load of
+# relay_out[1] as a second load, and a buffer in the channel east of lane 0 between relay_out[0] and its load.
+RELAYS_BAD := $(HIER)/bad_relays
+
+check-relays-bad:
+	rm -rf $(RELAYS_BAD) && mkdir -p $(RELAYS_BAD)
+	python3 checks/hier/damage.py second-load --def $(HIER_TOP_DEF) --lane 0 --bit 0 --out $(RELAYS_BAD)/second_load.def
+	python3 checks/hier/damage.py relay-buffer --def $(HIER_TOP_DEF) --lef $(TILE_LEF) --lane 0 --bit 0 \
+	    --out $(RELAYS_BAD)/buffered.def
+	@echo "Bad input 1: lane 0's relay_out[0] with a second load"
+	@$(call expect_failure,DEF=$(RELAYS_BAD)/second_load.def TILE_LEF=$(TILE_LEF) \
+	    REPORT=$(RELAYS_BAD)/second_load.txt $(OPENROAD) -no_splash -exit checks/hier/relays.tcl, \
+	    $(RELAYS_BAD)/second_load.log,FAIL loads: lanes[0].u_tile/relay_out[0] is on)
+	@echo "Bad input 2: a buffer in a channel on lane 0's relay_out[0]"
+	@$(call expect_failure,DEF=$(RELAYS_BAD)/buffered.def TILE_LEF=$(TILE_LEF) REPORT=$(RELAYS_BAD)/buffered.txt \
+	    $(OPENROAD) -no_splash -exit checks/hier/relays.tcl,$(RELAYS_BAD)/buffered.log,sits inside the array)
+	@echo "Both bad inputs failed as they should."
 
 # Cells and routing layers of each level's layout
 $(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl

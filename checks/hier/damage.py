@@ -89,6 +89,65 @@ def move_tile(args):
     print("moved lane %d from y %d to %d" % (args.lane, y, y + args.dy))
 
 
+def relay_net(text, lane, pin):
+    """The header line of the net that holds a tile's pin, and its name."""
+    connection = r"\( lanes\\\[%d\\\]\.u_tile %s \)" % (lane, re.escape(pin))
+    match = re.search(r"^    - (\S+) [^\n]*" + connection + r"[^\n]*$", text, re.MULTILINE)
+    if not match:
+        sys.exit("no net on lanes[%d] %s with its connections on one line" % (lane, pin))
+    return match
+
+
+def second_load(args):
+    """Moves the load of the next relay bit's piece onto this bit's piece, which then has two loads."""
+    text = read(args.def_file)
+    first = relay_net(text, args.lane, "relay_out[%d]" % args.bit)
+    second = relay_net(text, args.lane, "relay_out[%d]" % (args.bit + 1))
+    loads = [load for load in re.findall(r"\( (\S+ \S+) \)", second.group(0))
+             if load != "lanes\\[%d\\].u_tile relay_out[%d]" % (args.lane, args.bit + 1)]
+    if len(loads) != 1:
+        sys.exit("net %s has %d loads, not one" % (second.group(1), len(loads)))
+    load = "( %s ) " % loads[0]
+    first_line = first.group(0).replace(" ( ", " %s( " % load, 1)
+    second_line = second.group(0).replace(load, "", 1)
+    edits = sorted([(first.start(), first.end(), first_line), (second.start(), second.end(), second_line)],
+                   reverse=True)
+    for start, end, line in edits:
+        text = text[:start] + line + text[end:]
+    write(args.out, text)
+    print("moved %s from net %s to net %s" % (loads[0], second.group(1), first.group(1)))
+
+
+def relay_buffer(args):
+    """Inserts a buffer, placed in the channel east of the relaying tile, between a relay output and its load."""
+    text = read(args.def_file)
+    lef = read(args.lef)
+    size = re.search(r"^MACRO mrx_tile\b.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.MULTILINE | re.DOTALL)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    tile = re.search(r"^    - lanes\\\[%d\\\]\.u_tile mrx_tile .*?\( (-?\d+) (-?\d+) \)" % args.lane, text,
+                     re.MULTILINE)
+    if not (size and units and tile):
+        sys.exit("no tile size, units or lane %d in the inputs" % args.lane)
+    x = int(tile.group(1)) + round(float(size.group(1)) * int(units.group(1))) + 1000
+    y = int(tile.group(2)) + 10000
+    net = relay_net(text, args.lane, "relay_out[%d]" % args.bit)
+    loads = [load for load in re.findall(r"\( (\S+ \S+) \)", net.group(0))
+             if load != "lanes\\[%d\\].u_tile relay_out[%d]" % (args.lane, args.bit)]
+    if len(loads) != 1:
+        sys.exit("net %s has %d loads, not one" % (net.group(1), len(loads)))
+    buffered = net.group(0).replace("( %s )" % loads[0], "( relay_damage_buffer A )", 1)
+    added = "    - relay_damage_net ( relay_damage_buffer Y ) ( %s ) + USE SIGNAL ;\n" % loads[0]
+    text = text[:net.start()] + added + buffered + text[net.end():]
+    component = "    - relay_damage_buffer BUFx4_ASAP7_75t_R + PLACED ( %d %d ) N ;\n" % (x, y)
+    count = re.search(r"^COMPONENTS (\d+) ;\n", text, re.MULTILINE)
+    text = (text[:count.start()] + "COMPONENTS %d ;\n" % (int(count.group(1)) + 1) + component +
+            text[count.end():])
+    count = re.search(r"^NETS (\d+) ;$", text, re.MULTILINE)
+    text = text[:count.start()] + "NETS %d ;" % (int(count.group(1)) + 1) + text[count.end():]
+    write(args.out, text)
+    print("buffered net %s before %s with a BUFx4 at (%d, %d)" % (net.group(1), loads[0], x, y))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -108,6 +167,19 @@ def main():
     command.add_argument("--dy", type=int, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=move_tile)
+    command = commands.add_parser("second-load")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--lane", type=int, required=True)
+    command.add_argument("--bit", type=int, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=second_load)
+    command = commands.add_parser("relay-buffer")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--lef", required=True)
+    command.add_argument("--lane", type=int, required=True)
+    command.add_argument("--bit", type=int, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=relay_buffer)
     args = parser.parse_args()
     args.run(args)
 

@@ -6,6 +6,7 @@ set verdict_faults 0
 set verdict_items [dict create]
 set verdict_lines {}
 set verdict_figures {}
+set verdict_table {}
 set lines_per_item 20
 
 proc start {name report} {
@@ -44,6 +45,11 @@ proc figure {key value} {
     lappend ::verdict_figures "$key $value"
 }
 
+# A line of a table that the report file holds after the figures, such as one line per net
+proc table {line} {
+    lappend ::verdict_table $line
+}
+
 # Runs one group of checks. A group that stops on an error has failed, whatever it found before.
 proc guard {item body} {
     if {[catch {uplevel 1 $body} message]} {
@@ -63,6 +69,10 @@ proc finish {} {
     set channel [open $::verdict_report w]
     puts $channel [join $::verdict_figures \n]
     puts $channel ""
+    if {[llength $::verdict_table]} {
+        puts $channel [join $::verdict_table \n]
+        puts $channel ""
+    }
     puts $channel [join $::verdict_lines \n]
     puts $channel "$::verdict_name $verdict"
     close $channel
