@@ -485,7 +485,7 @@ check-hier-bad:
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
 
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile-final check-scan-top-final \
-              check-four-state-final check-flat check-liberty check-partner-pins check-targets
+              check-four-state-final check-flat check-liberty check-partner-pins check-relays check-targets
 
 # SIGNOFF_ARGS= leaves a run out of runs/signoff.csv.
 SIGNOFF_ARGS ?= --record
