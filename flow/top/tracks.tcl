@@ -5,6 +5,11 @@
 # M4 from 170 um (M6 takes what M4 can't hold under 85%), and M2 below. Configuration, reset, scan enable and
 # status wires to the tiles count as control, on M6. A row owns the reserved M6 tracks over its tiles and the tracks
 # of the channel or margin north of it.
+#
+# Wires to the far columns are cut by the tiles' relays into pieces, each between a relay pin and a region cell or
+# the served tile's pin, which count as a class of their own. A piece may take any layer that its length allows, and
+# each goes to the one of those layers that is least used after it. The spare relays, tied to their own tile's tie_lo
+# or open, carry no wire.
 
 source flow/common/platform.tcl
 source flow/top/tile_views.tcl
@@ -51,7 +56,7 @@ proc tracks_in {layer low high {origin ""}} {
 
 set bus_pins {reduce_in_* mcast_out_* reduce_out_* mcast_in_*}
 set report [open $::env(REPORTS)/tracks.txt w]
-puts $report [format "%-4s %-18s %7s %7s %7s %7s %7s %6s" row layer tracks long middle short control use]
+puts $report [format "%-4s %-18s %7s %7s %7s %7s %7s %7s %6s" row layer tracks long middle short control relay use]
 for {set row 0} {$row < 4} {incr row} {
     set first [[dict get $tiles [expr {4 * $row}]] getBBox]
     set bottom [$first yMin]
@@ -77,9 +82,19 @@ for {set row 0} {$row < 4} {incr row} {
                 set kind bus
             }
         }
+        set pins [$net getITerms]
+        foreach pin $pins {
+            if {[string match relay_* [[$pin getMTerm] getName]]} {
+                set kind relay
+            }
+        }
+        if {$kind eq "relay"} {
+            if {[llength [lsort -unique [lmap pin $pins { $pin getInst }]]] < 2} continue
+            set iterms $pins
+        }
         set ends {}
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] getName] eq "mrx_tile"} continue
+        foreach other $pins {
+            if {$kind ne "relay" && [[[$other getInst] getMaster] getName] eq "mrx_tile"} continue
             set box [$other getBBox]
             lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
@@ -105,13 +120,16 @@ for {set row 0} {$row < 4} {incr row} {
         } else {
             set class short
         }
+        if {$kind eq "relay"} {
+            set class relay_$class
+        }
         lappend wires [list $left $right $class]
     }
 
     # The most crowded cut
     set worst ""
     foreach cut $cuts {
-        set counts {long 0 middle 0 short 0 control 0}
+        set counts {long 0 middle 0 short 0 control 0 relay_long 0 relay_middle 0 relay_short 0}
         foreach wire $wires {
             lassign $wire left right class
             if {$left < $cut && $right > $cut} {
@@ -140,15 +158,36 @@ for {set row 0} {$row < 4} {incr row} {
     set on_m6 [expr {[dict get $counts long] + $m6_middle + [dict get $counts control]}]
     set cut_um [format %.1f [expr {$cut / double($dbu)}]]
 
-    puts $report [format "%-4d %-18s %7d %7s %7s %7s %7s %6s" $row "M6 reserved" $m6_reserved - - - - -]
-    puts $report [format "%-4d %-18s %7d %7s %7s %7s %7s %6s" $row "M6 channel" $m6_channel - - - - -]
-    puts $report [format "%-4d %-18s %7d %7d %7d %7s %7d %5.0f%%" $row "M6 total" $m6_total \
-        [dict get $counts long] $m6_middle - [dict get $counts control] [expr {100.0 * $on_m6 / $m6_total}]]
-    puts $report [format "%-4d %-18s %7d %7s %7d %7s %7s %5.0f%%" $row "M4 channel" $m4_channel - $on_m4 - - \
-        [expr {100.0 * $on_m4 / $m4_channel}]]
-    puts $report [format "%-4d %-18s %7d %7s %7s %7d %7s %5.0f%%" $row "M2 channel" $m2_channel - - \
-        [dict get $counts short] - [expr {100.0 * [dict get $counts short] / $m2_channel}]]
-    puts $report "     worst cut at x = $cut_um um, $total wires"
+    # Relayed pieces, one at a time, on the least used layer that their length allows
+    set tracks [dict create M6 $m6_total M4 $m4_channel M2 $m2_channel]
+    set used [dict create M6 $on_m6 M4 $on_m4 M2 [dict get $counts short]]
+    set relays {M6 0 M4 0 M2 0}
+    foreach {class layers} {relay_long {M6} relay_middle {M6 M4} relay_short {M6 M4 M2}} {
+        for {set piece 0} {$piece < [dict get $counts $class]} {incr piece} {
+            set best ""
+            foreach layer $layers {
+                set use [expr {([dict get $used $layer] + 1.0) / [dict get $tracks $layer]}]
+                if {$best eq "" || $use < $best_use} {
+                    set best $layer
+                    set best_use $use
+                }
+            }
+            dict incr used $best
+            dict incr relays $best
+        }
+    }
+    set relay_total [tcl::mathop::+ {*}[dict values $relays]]
+
+    puts $report [format "%-4d %-18s %7d %7s %7s %7s %7s %7s %6s" $row "M6 reserved" $m6_reserved - - - - - -]
+    puts $report [format "%-4d %-18s %7d %7s %7s %7s %7s %7s %6s" $row "M6 channel" $m6_channel - - - - - -]
+    puts $report [format "%-4d %-18s %7d %7d %7d %7s %7d %7d %5.0f%%" $row "M6 total" $m6_total \
+        [dict get $counts long] $m6_middle - [dict get $counts control] [dict get $relays M6] \
+        [expr {100.0 * [dict get $used M6] / $m6_total}]]
+    puts $report [format "%-4d %-18s %7d %7s %7d %7s %7s %7d %5.0f%%" $row "M4 channel" $m4_channel - $on_m4 - - \
+        [dict get $relays M4] [expr {100.0 * [dict get $used M4] / $m4_channel}]]
+    puts $report [format "%-4d %-18s %7d %7s %7s %7d %7s %7d %5.0f%%" $row "M2 channel" $m2_channel - - \
+        [dict get $counts short] - [dict get $relays M2] [expr {100.0 * [dict get $used M2] / $m2_channel}]]
+    puts $report "     worst cut at x = $cut_um um, $total wires, $relay_total of them relayed pieces"
 }
 close $report
 
