@@ -93,7 +93,8 @@ it. The README says which of these checks pass and which are still open.
      - Testbench runs ``nreset,shortreset`` and ``rreset`` (valid outputs low
        with the clock stopped, a transfer in the first cycle of each release
        bound), sign-off's gatesim check, which starts the synthesized and final
-       netlists from all ones (run R11), and ``make check-four-state``.
+       netlists from all ones (run R11), and ``make check-four-state`` with its
+       final variant (both pass on run R19).
    * - 8
      - Each outer side of an edge tile had 396 inputs with no driver, 6,336
        in all, and column 0's feedthrough passed the floating values on.
@@ -101,7 +102,8 @@ it. The README says which of these checks pass and which are still open.
      - Tie-low cells in the regions and margin rows.
      - ``make check-floorplan-top`` (every tile input driven, 6,336 of them by
        tie cells, on the placement of run R11), sign-off's structure check (no
-       undriven net, run R11) and ``make check-four-state``.
+       undriven net, run R11) and ``make check-four-state`` with its final
+       variant.
    * - 9
      - With the facing rule per group, ``s0_east_reduce_out[k]`` of column 0
        faced ``s0_west_reduce_out[k]`` of column 1, about 6 um from its load.
@@ -287,9 +289,15 @@ it. The README says which of these checks pass and which are still open.
        control wires or not at all.
      - medium
      - The plan states the rule for relayed pieces (one driver, one load, no
-       top-level cell); the track report is not changed.
-     - Not covered: no check counts the relayed pieces' drivers and loads, and
-       the track table does not show them. Listed in the README as open.
+       top-level cell), and the track report counts the pieces as a class of
+       their own.
+     - ``make check-relays`` (``check-relays-bad`` shows it failing on a
+       second load and on a buffer in a channel). On the layout of run R19 it
+       finds 4,816 routed pieces and 264 spare relays, no top cell over the
+       array, the longest piece 288 um, and fails on 24 pieces that reach two
+       load pins in their region (the valid and ``partner_missing`` bits).
+       ``make top-tracks`` on the placement of run R19: 468 relayed pieces
+       among 636 wires at the worst cut, each layer at 66%.
    * - 26
      - With the relay pins the top's router can drop onto a face pin through
        two V6 cuts 64 nm apart from the reserved track beside it, which V6's

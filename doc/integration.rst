@@ -535,6 +535,18 @@ top adds 150 to 156 to each ``nclk`` chain. The chains hold 48,484 flops. The
 only flops left off are the four of the two reset synchronizers. A full load
 of the longest chain takes 1,516 shift cycles (15.2 us).
 
+The chains are shifted on the hand-off netlists, as clock-tree synthesis, hold
+repair and the ECO stage leave them. ``make check-scan-top-final`` writes the
+top's netlist from its final layout, puts the tile's final netlist in every
+lane, and shifts a random pattern through all 33 chains at 100 MHz for twice
+the longest chain plus 64 cycles, from unknown flops. Each scan output must
+show its own scan input, delayed by the chain's length and inverted once per
+flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
+and ``make check-four-state-final`` resets both final netlists from unknown
+flops and requires every valid, last and status output to be known in every
+cycle after the reset. On the layout of run R19 all three pass, with the chain
+lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
+
 Hand-off views
 ==============
 

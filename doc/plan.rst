@@ -438,8 +438,12 @@ first floorplan of the top writes this table from the real pin positions
 (``make top-tracks``). On run R11's placement it found 339 reserved tracks
 over a row rather than 383 (495 M6 tracks in all), and the worst cut between
 columns 0 and 1, at x = 105 um, with 636 wires: M6 at 66 to 68%, M4 at 79 to
-83% and M2 at 52 to 53%. The relays leave every wire on its way, but the
-report does not yet count the relayed pieces (review row 25).
+83% and M2 at 52 to 53%. The relays leave every wire on its way, and the
+report counts the relayed pieces as a class of their own. A piece may take
+any layer that its length allows, and each goes to the one that is least used
+after it. On the placement of run R19 the worst cut is again at x = 105 um
+with 636 wires, 468 of them relayed pieces, which leaves M6, M4 and M2 at 66%
+each.
 
 Bus relays
 ----------
@@ -507,6 +511,21 @@ The tile-to-tile nets of the exchanges and scan keep their own rule (one
 straight wire across one channel on the pins' track). The relayed pieces are
 top-face wires like the port buses, one driver and one load with no
 top-level cell.
+
+``make check-relays`` holds the routed top to this rule. Every net on an
+active relay pin must have one driver and one load and no port. Its far end
+must be the served tile's pin for that bit, or a cell of the region that the
+relay faces, and no cell of the top may sit on a piece over the array or in a
+channel. The spare relays count apart: their inputs must be on their own
+tile's ``tie_lo`` and their outputs open. The check also reports each piece's
+routed length and layers in ``build/checks/relays.txt``. On the layout of run
+R19 it finds 4,816 routed pieces and 264 spare relays, every piece with one
+driver and the right far end, and no top cell over the array. The longest
+piece is 288 um, and 2,359 pieces lie between 150 and 200 um. It fails on 24
+pieces whose region end has two load pins: the valid bit (132) of 16 relays
+drives an AND2 and an OR2, and ``partner_missing`` (bit 166) of 8 relays two
+pins of one OA331. The tiles whose buses are not relayed drive the same two
+loads from their own pins.
 
 Clock tree
 ==========
