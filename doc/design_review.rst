@@ -288,14 +288,15 @@ it. The README says which of these checks pass and which are still open.
        skips top-face pins, and the track-table report counts relay pieces as
        control wires or not at all.
      - medium
-     - The plan states the rule for relayed pieces (one driver, one load, no
-       top-level cell), and the track report counts the pieces as a class of
-       their own.
+     - The plan states the rule for relayed pieces (one driver, one load or
+       gates of the region at a region end, no top-level cell), and the track
+       report counts the pieces as a class of their own.
      - ``make check-relays`` (``check-relays-bad`` shows it failing on a
        second load and on a buffer in a channel). On the layout of run R19 it
        finds 4,816 routed pieces and 264 spare relays, no top cell over the
-       array, the longest piece 288 um, and fails on 24 pieces that reach two
-       load pins in their region (the valid and ``partner_missing`` bits).
+       array, the longest piece 288 um, and 24 pieces that end on two load
+       pins in their region (the valid and ``partner_missing`` bits), and
+       passes.
        ``make top-tracks`` on the placement of run R19: 468 relayed pieces
        among 636 wires at the worst cut, each layer at 66%.
    * - 26

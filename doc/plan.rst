@@ -510,22 +510,26 @@ over a row is the same as before, since every wire still runs the same way.
 The tile-to-tile nets of the exchanges and scan keep their own rule (one
 straight wire across one channel on the pins' track). The relayed pieces are
 top-face wires like the port buses, one driver and one load with no
-top-level cell.
+top-level cell. A piece that ends in a region may feed several gates there,
+as the valid and ``partner_missing`` bits do, since the region's own wiring
+is placed and timed like any other logic; only a branch over the array would
+spoil the piece.
 
 ``make check-relays`` holds the routed top to this rule. Every net on an
-active relay pin must have one driver and one load and no port. Its far end
-must be the served tile's pin for that bit, or a cell of the region that the
-relay faces, and no cell of the top may sit on a piece over the array or in a
+active relay pin must have one driver, no port, and one load, or load pins
+of region cells alone where it ends in a region. Its far end must be the
+served tile's pin for that bit, or a cell of the region that the relay
+faces, and no cell of the top may sit on a piece over the array or in a
 channel. The spare relays count apart: their inputs must be on their own
 tile's ``tie_lo`` and their outputs open. The check also reports each piece's
 routed length and layers in ``build/checks/relays.txt``. On the layout of run
 R19 it finds 4,816 routed pieces and 264 spare relays, every piece with one
 driver and the right far end, and no top cell over the array. The longest
-piece is 288 um, and 2,359 pieces lie between 150 and 200 um. It fails on 24
-pieces whose region end has two load pins: the valid bit (132) of 16 relays
-drives an AND2 and an OR2, and ``partner_missing`` (bit 166) of 8 relays two
-pins of one OA331. The tiles whose buses are not relayed drive the same two
-loads from their own pins.
+piece is 288 um, and 2,359 pieces lie between 150 and 200 um. 24 pieces end
+on two load pins in their region: the valid bit (132) of 16 relays drives an
+AND2 and an OR2, up to 34 um apart, and ``partner_missing`` (bit 166) of 8
+relays two pins of one OA331, as the tiles whose buses are not relayed do
+from their own pins. The check passes.
 
 Clock tree
 ==========

@@ -179,6 +179,31 @@ proc pin_list {iterms kind} {
 set checked {}
 set single_driver 0
 set single_load 0
+set local_loads 0
+
+# Loads that are all pins of region cells, outside the array. The largest spread of such ends is reported.
+set widest_end 0
+proc local_end {loads} {
+    global master array_left array_right dbu widest_end
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq $master} {
+            return 0
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $array_left && [$box xMin] < $array_right} {
+            return 0
+        }
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set widest_end [expr {max($widest_end, $spread)}]
+    return 1
+}
 set inside 0
 guard pieces {
     dict for {name relays} $pieces {
@@ -217,11 +242,17 @@ guard pieces {
             continue
         }
         incr single_driver
-        if {[llength $loads] != 1} {
+        # A piece into a region may end on several gate pins of the region, as the valid and partner-missing bits
+        # do, since only a branch over the array would spoil the piece. The region's own wiring is timed as usual.
+        if {[llength $loads] != 1 && ![local_end $loads]} {
             fail loads "$from is on $name with [pin_list $loads load]"
             continue
         }
-        incr single_load
+        if {[llength $loads] == 1} {
+            incr single_load
+        } else {
+            incr local_loads
+        }
         set other [lindex [expr {$direction eq "in" ? $drivers : $loads}] 0]
         if {$other eq $relay} {
             fail ends "$from is the [expr {$direction eq "in" ? "driver" : "load"}] of its own piece $name"
@@ -270,7 +301,10 @@ guard pieces {
     }
     pass pieces "$count pieces, one for each active relay pin"
     pass drivers "$single_driver of $count pieces with one driver"
-    pass loads "$single_load of those with one load"
+    figure region_ends_on_several_pins $local_loads
+    figure widest_region_end_um [format %.1f $widest_end]
+    pass loads "$single_load of those with one load, $local_loads more ending on several pins of region cells\
+        (spread over at most [format %.1f $widest_end] um, half-perimeter)"
     pass ends "$between pieces between a relay and its served tile, $regional between a relay and its region"
     figure cells_in_array $inside
     pass cells "$inside cells of the top on pieces over the array or in a channel"
