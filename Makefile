@@ -450,13 +450,16 @@ signoff:
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
 # Hand-off views
-# make handoff RUN=NAME gathers the views of both levels into build/handoff, with a manifest of their sources and
-# checksums, the commit and the run. Every input must exist before anything is copied, and the folder is replaced
-# whole, so a failed gathering leaves the last complete hand-off in place.
+# make handoff RUN=NAME LAYOUT_COMMIT=COMMIT gathers the views of both levels into build/handoff, with a manifest of
+# their sources and checksums, the run, the commit that the layout was built from, and every file that differs from
+# that commit in the checkout (such as the run's record). Every input must exist before anything is copied, and the
+# folder is replaced whole, so a failed gathering leaves the last complete hand-off in place.
 .PHONY: top-views handoff-constraints
 
 HANDOFF := $(BUILD)/handoff
 RUN ?= unnamed
+# The commit that the layout was built from, when the hand-off is gathered later on a checkout with the run's record
+LAYOUT_COMMIT ?= HEAD
 
 top-views: $(TOP)/views/mrx_top.lef
 
@@ -509,14 +512,17 @@ handoff: gds views top-gds top-views handoff-constraints
 	test -z "$$missing" || { echo "hand-off inputs missing or empty:$$missing"; exit 1; }
 	rm -rf $(HANDOFF).partial
 	mkdir -p $(HANDOFF).partial/mrx_tile $(HANDOFF).partial/mrx_top
-	commit=$$(git rev-parse HEAD) && \
-	tree=$$(git status --porcelain) && tree=$$(test -z "$$tree" && echo clean || echo modified) && \
+	commit=$$(git rev-parse --verify '$(LAYOUT_COMMIT)^{commit}') && \
+	changed=$$({ git diff --name-only $$commit; git ls-files --others --exclude-standard; } | sort -u) && \
 	{ echo "# Hand-off views of mrx_top and mrx_tile, written by make handoff at $$(date -u +%Y-%m-%dT%H:%MZ)"; \
-	  printf 'file\tbytes\tsha256\tsource\trun\tcommit\ttree\n'; \
+	  echo "# layout built from commit $$commit"; \
+	  if test -z "$$changed"; then echo "# files changed since that commit: none"; \
+	  else for file in $$changed; do echo "# changed since that commit: $$file"; done; fi; \
+	  printf 'file\tbytes\tsha256\tsource\trun\tcommit\n'; \
 	  for pair in $(HANDOFF_FILES); do \
 	      file=$(HANDOFF).partial/$${pair%%:*}; \
 	      cp $${pair#*:} $$file && size=$$(stat -c %s $$file) && sum=$$(sha256sum $$file | cut -d' ' -f1) || exit 1; \
-	      printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $${pair%%:*} $$size $$sum $${pair#*:} '$(RUN)' $$commit $$tree; \
+	      printf '%s\t%s\t%s\t%s\t%s\t%s\n' $${pair%%:*} $$size $$sum $${pair#*:} '$(RUN)' $$commit; \
 	  done; } > $(HANDOFF).partial/MANIFEST.txt
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF).partial $(HANDOFF)
