@@ -99,11 +99,13 @@ proc nets_near_markers {boxes distance} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cut_layer [[ord::get_db_tech] findLayer V6]
+set marker_rounds {}
 for {set round 1} {$round <= 14} {incr round} {
     set boxes [marker_boxes $reports/eco_drc.rpt]
     if {![llength $boxes]} break
     set names [nets_near_markers $boxes [expr {$round <= 5 ? 1.0 : ($round <= 10 ? 3.0 : 8.0)}]]
     puts "marker round $round: [llength $boxes] markers, [llength $names] nets routed again"
+    lappend marker_rounds [list $round [llength $boxes] [llength $names] [expr {$round > 5}]]
     set bars {}
     if {$round > 5} {
         foreach box $boxes {
@@ -140,4 +142,9 @@ report_stage $reports/eco.txt
 set report [open $reports/eco.txt a]
 puts $report "eco_new_cells $changed"
 puts $report "router_violations [count_violations $reports/eco_drc.rpt]"
+puts $report "marker_rounds [llength $marker_rounds]"
+foreach entry $marker_rounds {
+    lassign $entry round markers nets barred
+    puts $report "marker_round $round markers $markers nets_rerouted $nets cuts_barred [expr {$barred ? "yes" : "no"}]"
+}
 close $report
