@@ -132,6 +132,40 @@ proc layer_obstructions {name} {
     return $rectangles
 }
 
+# V6 beside the face pins
+# The top reaches a face pin from M7 through a V6 cut on the pin. Its wires on the reserved M6 track one pitch away
+# may change to M7 through a cut of their own, and two cuts on neighbouring tracks over the same M7 column stand 32 nm
+# apart, against V6's 34 nm. On run R18 the router left such pairs at 45 face pins, each over the pin's middle
+# column. Each face pin therefore gets a V6 obstruction on the reserved track beside it, over that column alone. It
+# keeps 35 nm from a cut on the pin and 36 nm from a cut on the reserved track one column along, so both stay open.
+# An obstruction over all three columns of the pin left the top's wires too few ways off the reserved tracks among
+# the face pins, and the router ended with 454 markers, 187 of them M6 shorts.
+proc face_cut_bars {} {
+    global shapes width height grid_step m6_own_offsets m6_first dbu
+    set pitch [expr {round(0.064 * $dbu)}]
+    set step [expr {round($grid_step * $dbu)}]
+    set first [expr {round($m6_first * $dbu)}]
+    set half_cut [expr {round(0.016 * $dbu)}]
+    set clearance [expr {round(0.035 * $dbu)}]
+    set reach [expr {round(0.012 * $dbu)}]
+    set bars {}
+    foreach pin [dict get $shapes M6] {
+        lassign $pin x1 y1 x2 y2
+        if {$x1 == 0 || $x2 == $width} continue
+        set center_x [expr {($x1 + $x2) / 2}]
+        set center_y [expr {($y1 + $y2) / 2}]
+        foreach direction {-1 1} {
+            set track [expr {$center_y + $direction * $pitch}]
+            if {($track - $first) % (3 * $pitch) != 0 || $track <= 0 || $track >= $height} continue
+            set near [expr {$center_y + $direction * ($half_cut + $clearance)}]
+            set far [expr {$track + $direction * $half_cut}]
+            lappend bars [list [expr {$center_x - $reach}] [expr {min($near, $far)}] \
+                [expr {$center_x + $reach}] [expr {max($near, $far)}]]
+        }
+    }
+    return $bars
+}
+
 # LEF
 set lef [open $::env(VIEW) w]
 puts $lef "VERSION 5.8 ;"
@@ -169,6 +203,11 @@ foreach name {M1 M2 M3 M4 M5 M6} {
         lassign $rectangle x1 y1 x2 y2
         puts $lef "      RECT [microns $x1] [microns $y1] [microns $x2] [microns $y2] ;"
     }
+}
+puts $lef "    LAYER V6 ;"
+foreach rectangle [face_cut_bars] {
+    lassign $rectangle x1 y1 x2 y2
+    puts $lef "      RECT [microns $x1] [microns $y1] [microns $x2] [microns $y2] ;"
 }
 puts $lef "  END"
 puts $lef "END mrx_tile"
