@@ -77,6 +77,7 @@ proc layers_by_length {} {
     }
 }
 layers_by_length
+source flow/top/scan_enable.tcl
 
 # Repair
 # The west and east fences have done their work once the cells are spread, and are opened so that port, repair and

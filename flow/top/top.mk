@@ -47,7 +47,7 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/top/scan.tcl $(TOP_FLOW)
 	mkdir -p $(TOP)/scan
 	$(top_env) $(call lay_out,flow/top/scan.tcl,$(TOP)/logs/scan.log)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW) flow/common/checks.tcl flow/top/place.tcl flow/top/crossings.tcl \
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW) flow/common/checks.tcl flow/top/place.tcl flow/top/crossings.tcl flow/top/scan_enable.tcl \
                     flow/top/regions.tcl $(TOP_LAYOUT_HOOKS)
 	$(top_env) $(call lay_out,flow/top/place.tcl,$(TOP)/logs/place.log)
 
