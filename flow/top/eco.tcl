@@ -25,17 +25,103 @@ report_stage $reports/eco_before.txt
 # Repair
 # The router takes up the nets of new and moved cells at the end of the session of edits, and leaves the other
 # wires as they are.
-set cells_before [llength [[ord::get_db_block] getInsts]]
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
+
+# Slow wires into tiles
+# Repair leaves every net on a tile pin unbuffered, and sizes its driver for the wire that placement estimated. Where
+# the router took a detour, often along M2 in a channel, the wire can end near the slew limit. A net whose slew
+# at a pin exceeds 300 ps here (about 270 ps in sign-off's extraction) gets a driver two sizes larger where the top
+# drives it, and is routed again on M4 to M7 where a tile drives it.
+proc larger_cell {master steps} {
+    if {![regexp {^(.*?x)([p0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> stem size suffix flavour]} {
+        return ""
+    }
+    set sizes {}
+    foreach cell [get_lib_cells */${stem}*_$flavour] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $stem](\[p0-9\]+)${suffix}_$flavour\$" $name -> other]} {
+            lappend sizes [list [string map {p .} $other] $name]
+        }
+    }
+    # Each cell comes once from each corner's library.
+    set sizes [lsort -unique -real -index 0 $sizes]
+    set index [lsearch -exact -index 1 $sizes $master]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        return ""
+    }
+    lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}] 1
+}
+set slow_limit 300.0
+set slow_driven {}
+set slow_rerouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set tile_load 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            set tile_load 1
+        }
+    }
+    if {$driver eq "" || !$tile_load} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst <= $slow_limit} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend slow_rerouted [$net getName]
+        puts "slow wire [$net getName]: [format %.1f $worst] ps from a tile pin, routed again on M4 to M7"
+        continue
+    }
+    set larger [larger_cell [[$inst getMaster] getName] 2]
+    if {$larger eq "" || [$inst isDoNotTouch]} {
+        puts "slow wire [$net getName]: [format %.1f $worst] ps, and its driver [$inst getName] cannot grow"
+        continue
+    }
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
+    lappend slow_driven [$net getName]
+    puts "slow wire [$net getName]: [format %.1f $worst] ps, driver [$inst getName] now $larger"
+}
+if {[llength $slow_rerouted] && [info commands layout_net_layers] ne ""} {
+    layout_net_layers M4-M7 $slow_rerouted
+}
+# The global router takes up a net again only where its pins changed, so each load is joined to the net anew.
+foreach name $slow_rerouted {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $net setDoNotTouch 1
+}
+
 repair_timing -setup
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
+foreach name $slow_rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
-puts "ECO: $changed cells more than the routed database"
+puts "ECO: $changed cells more than the routed database, [llength $slow_driven] drivers of slow wires made\
+    larger, [llength $slow_rerouted] slow wires from tiles routed again"
 # The same time limit as the route stage's, for the same reason.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1 \
     -droute_time_limit 1200
@@ -141,6 +227,8 @@ read_spef $results/9_eco.spef
 report_stage $reports/eco.txt
 set report [open $reports/eco.txt a]
 puts $report "eco_new_cells $changed"
+puts $report "slow_wire_drivers [llength $slow_driven]"
+puts $report "slow_wires_rerouted [llength $slow_rerouted]"
 puts $report "router_violations [count_violations $reports/eco_drc.rpt]"
 puts $report "marker_rounds [llength $marker_rounds]"
 foreach entry $marker_rounds {
