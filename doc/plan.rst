@@ -281,6 +281,23 @@ the context tag on both paths too: it loads and moves in every cycle, valid
 or not, because an empty slot's tag selects the mode with which its lane
 copies or takes the partner's flit.
 
+``scan_en`` reaches about 2,850 scan flops and clock gates in the west
+region and 2,150 in the east. It has no timing path in either mode, since
+both hold it by case analysis, so only its slew counts. Left to repair, it
+became chains of up to eight buffers with some 60 loads a net, and its
+slowest pins reached 316 ps against the 320 ps limit at SS (run R18). The
+placement stage therefore builds it as a tree once global placement has put
+the registers in place. Each region's enable pins are halved across the
+longer side of their spread until no group holds more than 16, and each group
+gets a ``BUFx4f`` leaf at its centre. Eight or fewer leaves share a
+``BUFx6f`` branch, found the same way, and each half of a region's height
+has a ``BUFx12f`` trunk. The west trunks hang on a ``BUFx16f`` root beside
+the ``scan_en`` pin, together with the launch buffers of the tile rows and
+of the wire round the array, and the east trunks on the receive buffer at
+the end of that wire. That gives 256 leaves and 32 branches in the west and
+243 leaves and 32 branches in the east. Every net of the tree is held
+against repair.
+
 Floorplan
 =========
 
@@ -298,6 +315,18 @@ track of the 0.064 um grid.
 The tile routes on M1 to M6. Every third M6 track is left to the top: the
 tile's router is blocked from it, and the tile's abstract leaves it and M7
 free of obstruction.
+
+The one exception is V6 beside the face pins. Every own track lies next to
+a reserved one, so a top wire on the reserved track can change to M7 right
+beside a face pin, over the same M7 column as the cut that drops onto the
+pin. The two cuts then stand 32 nm apart against V6's 34 nm, and the
+router left 45 such pairs at face pins after the route of run R18. The
+abstract therefore carries a V6 obstruction on the reserved track beside
+each face pin, over the pin's middle column alone (24 by 29 nm, 35 nm from a
+cut on the pin and 36 nm from a cut one column along). Bars over all three
+columns of a pin left the top's wires too few ways off the reserved tracks
+among the pins, and the route ended with 454 markers, most of them M6
+shorts.
 
 .. list-table:: Tile pins
    :header-rows: 1
