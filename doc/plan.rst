@@ -422,6 +422,17 @@ margin, which may hold its repeaters (at most 100 um apart), and a net into
 tiles gets a launch buffer at the inner edge of its region, at the height of
 each tile row, where its driver is a register or also drives other loads.
 
+The router can still take a detour, often along M2 in a channel, and end a
+wire near the slew limit: on the layout before the scan enable tree, a piece
+from ``lanes[1]`` to ``relay_in[94]`` of ``lanes[3]`` ran 257 um for about 120 um
+of distance, 87 um of it on M2, and came to 314 ps in sign-off's extraction.
+The ECO stage therefore reads the routed parasitics and takes every net into
+a tile whose slew exceeds 300 ps in the layout tool's own extraction, which
+reads these wires about 10 to 25% slower than sign-off. A gate of the top
+that drives such a net is made two sizes larger, and a net that a tile drives
+is routed again on M4 to M7. On that layout this took four inverters and six
+tile wires, and the slowest pin in sign-off fell to 280 ps.
+
 Port-bus tracks
 ---------------
 
