@@ -423,7 +423,7 @@ tiles gets a launch buffer at the inner edge of its region, at the height of
 each tile row, where its driver is a register or also drives other loads.
 
 The router can still take a detour, often along M2 in a channel, and end a
-wire near the slew limit: on the layout before the scan enable tree, a piece
+wire near the slew limit: on a trial layout with the scan enable tree, a piece
 from ``lanes[1]`` to ``relay_in[94]`` of ``lanes[3]`` ran 257 um for about 120 um
 of distance, 87 um of it on M2, and came to 314 ps in sign-off's extraction.
 The ECO stage therefore reads the routed parasitics and takes every net into
