@@ -108,6 +108,12 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py
 	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    klayout -zz -r flow/top/stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
 
+# Tile-to-tile nets of the final top that leave their track, and what lies on the track where they leave it
+.PHONY: top-partner-jogs
+top-partner-jogs: $(TOP)/reports/partner_jogs.txt
+$(TOP)/reports/partner_jogs.txt: $(TOP)/final.odb flow/top/partner_jogs.tcl
+	DB=$(TOP)/final.odb OUT=$@ $(call lay_out,flow/top/partner_jogs.tcl,$(TOP)/logs/partner_jogs.log)
+
 # Picture of the routed top for the README
 # The picture names its run, so RUN must be given (make top-routed-picture RUN=R12).
 doc/images/top_routed.png: $(TOP)/final.def $(TILE_LEF) flow/top/routed_picture.tcl flow/common/routed_picture.py
