@@ -25,6 +25,7 @@ constrain_to_tree
 # 15% of each layer is kept for the detailed router. Over the tiles only the reserved M6 tracks and M7 are free,
 # and the tiles' obstructions already take the rest out of the capacity.
 set reports $::env(REPORTS)
+source flow/top/channel_cuts.tcl
 set_global_routing_layer_adjustment M2-M7 0.15
 route_globally -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing

@@ -30,8 +30,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 constrain_to_tree
 
-source flow/top/exchange_wires.tcl
-
 # Route
 # M8 and M9 carry the power mesh alone. The horizontal channels and the margins take more port-bus wires than the
 # router can fit: wires that the global route puts on M2 and M4 there must climb to M6 and M7 through M5, which the

@@ -86,11 +86,10 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/cts.tcl flow/top/clock_tree.tcl fl
                   $(TOP_BACKEND_FLOW) $(TOP_LAYOUT_HOOKS)
 	$(top_backend_env) $(call lay_out,flow/top/cts.tcl,$(TOP)/logs/cts.log)
 
-$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/top/global_route.tcl $(TOP_BACKEND_FLOW)
+$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/top/global_route.tcl flow/top/channel_cuts.tcl $(TOP_BACKEND_FLOW)
 	$(top_backend_env) $(call lay_out,flow/top/global_route.tcl,$(TOP)/logs/global_route.log)
 
-$(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_global_route.odb flow/top/route.tcl flow/top/exchange_wires.tcl \
-                                      $(TOP_BACKEND_FLOW)
+$(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_global_route.odb flow/top/route.tcl $(TOP_BACKEND_FLOW)
 	$(top_backend_env) $(call lay_out,flow/top/route.tcl,$(TOP)/logs/route.log)
 
 $(TOP)/9_eco.odb: $(TOP)/8_route.odb $(TOP)/8_route.spef flow/top/eco.tcl $(TOP_BACKEND_FLOW)
