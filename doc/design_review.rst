@@ -108,8 +108,10 @@ it. The README says which of these checks pass and which are still open.
      - medium
      - The rule is stated per pin.
      - ``make check-floorplan-tile`` (all 1,592 facing pairs exact, run R11's
-       tile) and ``make check-partner-pins`` on the routed top, which still
-       fails in run R11 (158 of 19,104 nets leave their track in the channel).
+       tile) and ``make check-partner-pins`` on the routed top, which failed
+       in run R11 (158 of 19,104 nets leave their track in the channel) and
+       passes in run R21, with the buses' cuts barred from the exchange
+       tracks.
    * - 10
      - With more than about 27,200 cells a tile at two adders, choosing the
        size parameter by cell count would pick 1 and halve reduction

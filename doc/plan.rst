@@ -441,6 +441,17 @@ columns 0 and 1, at x = 105 um, with 636 wires: M6 at 66 to 68%, M4 at 79 to
 83% and M2 at 52 to 53%. The relays leave every wire on its way, but the
 report does not yet count the relayed pieces (review row 25).
 
+A bus changes layer only where it cannot land on an exchange track. The
+east-west exchange wires hold the M4 tracks and the tile's own M6 tracks
+across every vertical channel, so no cut is placed in a vertical channel
+beside a tile row. Buses cross these channels on the layer they arrive on,
+and change layer over the tiles or in the channel crossings. Across a
+horizontal channel the north-south exchange wires take 792 of the M5 tracks
+beside each tile, and a bus that climbs from M2 or M4 to M6 there does so on
+the free M5 tracks between them. The global route stage bars the cuts to
+match (run R21). Without the bars, vias of buses that change track inside the
+vertical channels pushed 79 exchange wires off their tracks in run R19.
+
 Bus relays
 ----------
 

@@ -220,3 +220,27 @@ area in um2. A dash means the stage does not give that figure.
      - 2 router markers (V6); DRC and LVS pass
      - 3,557.4
      - `Release 1.0 <release_1_0.rst>`_
+   * - R21
+     - ac17606
+     - top
+     - GDS from R19's clock tree with the port buses' climbs kept off the
+       exchange tracks; sign-off routing and parasitics; partner pins pass
+     - +63.6 (flow)
+     - 0
+     - +5.6 (flow)
+     - 302 (within free tracks)
+     - 0 router markers after the ECO stage
+     - 3,279.0 (flow)
+     - `Straight tile-to-tile wires <top_partner_pins.rst>`_
+   * - R22
+     - 1385d56 (trial, taken back)
+     - top
+     - GDS from R19's clock tree with the exchange wires drawn before the
+       detailed route; sign-off routing and parasitics; partner pins miss (2)
+     - +65.4 (flow)
+     - 0
+     - +2.2 (flow)
+     - 3 (within free tracks)
+     - 0 router markers after the ECO stage
+     - 3,280.0 (flow)
+     - `Straight tile-to-tile wires <top_partner_pins.rst>`_
