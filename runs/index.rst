@@ -224,10 +224,11 @@ area in um2. A dash means the stage does not give that figure.
      - ac17606
      - top
      - GDS from R19's clock tree with the port buses' climbs kept off the
-       exchange tracks; sign-off routing and parasitics; partner pins pass
-     - +63.6 (flow)
+       exchange tracks; sign-off routing, parasitics, slack and electrical;
+       partner pins pass
+     - +60.9 (sign-off)
      - 0
-     - +5.6 (flow)
+     - +8.2 (sign-off)
      - 302 (within free tracks)
      - 0 router markers after the ECO stage
      - 3,279.0 (flow)

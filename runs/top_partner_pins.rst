@@ -143,8 +143,16 @@ the final layout, ``--only routing,parasitics``::
     PASS  parasitics   3 of 3 items passed, 672 s
     PASS  routing      6 of 6 items passed, 698 s
 
-R21 passes the check with no marker left, setup 3.2 ps better and hold at FF
-0.6 ps worse than R19, so the bars stay in the flow.
+The slack and electrical groups, run on the same layout, give setup +60.9
+ps and hold +8.2 ps (run R18: +55.9 and +8.3 ps)::
+
+    PASS  electrical   13 of 13 items passed, 425 s
+    PASS  slack        39 of 39 items passed, 426 s
+
+R21 passes the check with no marker left, and in the flow's own figures
+setup is 3.2 ps better and hold at FF 0.6 ps worse than in R19, so the bars
+stay in the flow. A rebuild from the global route after R22 was taken back
+gave the same final DEF.
 
 Run R22: exchange wires drawn before the detailed route
 =======================================================
@@ -234,9 +242,9 @@ Not checked
 ===========
 
 Both runs started from R19's clock tree, so the tile, synthesis, placement
-and clock tree are R19's. Sign-off ran the routing and parasitics groups
-only. DRC, LVS, IR drop, slack and the other groups, the flat timing and
-Liberty checks, and the four-state and scan simulations were not run on
-either layout. The obstructions of R21 stay in the final DEF as cut
+and clock tree are R19's. Sign-off ran the routing and parasitics groups on
+both layouts, and slack and electrical on R21's alone. DRC, LVS, IR drop and
+the other groups, the flat timing and Liberty checks, and the four-state and
+scan simulations were not run on either layout. The obstructions of R21 stay in the final DEF as cut
 blockages, and the abstract and hand-off views of the top were not
 rewritten.
