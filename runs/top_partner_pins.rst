@@ -246,5 +246,5 @@ and clock tree are R19's. Sign-off ran the routing and parasitics groups on
 both layouts, and slack and electrical on R21's alone. DRC, LVS, IR drop and
 the other groups, the flat timing and Liberty checks, and the four-state and
 scan simulations were not run on either layout. The obstructions of R21 stay in the final DEF as cut
-blockages, and the abstract and hand-off views of the top were not
-rewritten.
+blockages. The top's abstract, written again from R21's database, does not
+take them in.
