@@ -449,8 +449,9 @@ and change layer over the tiles or in the channel crossings. Across a
 horizontal channel the north-south exchange wires take 792 of the M5 tracks
 beside each tile, and a bus that climbs from M2 or M4 to M6 there does so on
 the free M5 tracks between them. The global route stage bars the cuts to
-match (run R21). Without the bars, vias of buses that change track inside the
-vertical channels pushed 79 exchange wires off their tracks in run R19.
+match (run R21). Without the bars, 79 exchange wires left their tracks in
+the vertical channels of run R19, most of them beside such a via or wire of
+a bus.
 
 Bus relays
 ----------
