@@ -485,6 +485,18 @@ after it. On the placement of run R19 the worst cut is again at x = 105 um
 with 636 wires, 468 of them relayed pieces, which leaves M6, M4 and M2 at 66%
 each.
 
+A bus changes layer only where it cannot land on an exchange track. The
+east-west exchange wires hold the M4 tracks and the tile's own M6 tracks
+across every vertical channel, so no cut is placed in a vertical channel
+beside a tile row. Buses cross these channels on the layer they arrive on,
+and change layer over the tiles or in the channel crossings. Across a
+horizontal channel the north-south exchange wires take 792 of the M5 tracks
+beside each tile, and a bus that climbs from M2 or M4 to M6 there does so on
+the free M5 tracks between them. The global route stage bars the cuts to
+match (run R21). Without the bars, 79 exchange wires left their tracks in
+the vertical channels of run R19, most of them beside such a via or wire of
+a bus.
+
 Bus relays
 ----------
 

@@ -86,7 +86,7 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/cts.tcl flow/top/clock_tree.tcl fl
                   $(TOP_BACKEND_FLOW) $(TOP_LAYOUT_HOOKS)
 	$(top_backend_env) $(call lay_out,flow/top/cts.tcl,$(TOP)/logs/cts.log)
 
-$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/top/global_route.tcl $(TOP_BACKEND_FLOW)
+$(TOP)/7_global_route.odb: $(TOP)/6_cts.odb flow/top/global_route.tcl flow/top/channel_cuts.tcl $(TOP_BACKEND_FLOW)
 	$(top_backend_env) $(call lay_out,flow/top/global_route.tcl,$(TOP)/logs/global_route.log)
 
 $(TOP)/8_route.odb $(TOP)/8_route.spef &: $(TOP)/7_global_route.odb flow/top/route.tcl $(TOP_BACKEND_FLOW)
@@ -107,6 +107,12 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py
 	DEF=$(TOP)/final.def GDS=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SC_GDS="$(SC_GDS)" TILE_LEF=$(TILE_LEF) \
 	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    klayout -zz -r flow/top/stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
+
+# Tile-to-tile nets of the final top that leave their track, and what lies on the track where they leave it
+.PHONY: top-partner-jogs
+top-partner-jogs: $(TOP)/reports/partner_jogs.txt
+$(TOP)/reports/partner_jogs.txt: $(TOP)/final.odb flow/top/partner_jogs.tcl
+	DB=$(TOP)/final.odb OUT=$@ $(call lay_out,flow/top/partner_jogs.tcl,$(TOP)/logs/partner_jogs.log)
 
 # Picture of the routed top for the README
 # The picture names its run, so RUN must be given (make top-routed-picture RUN=R12).
