@@ -33,8 +33,8 @@ repair_design
 # Slow wires into tiles
 # Repair leaves every net on a tile pin unbuffered, and sizes its driver for the wire that placement estimated. Where
 # the router took a detour, often along M2 in a channel, the wire can end near the slew limit. A net whose slew
-# at a pin exceeds 300 ps here gets a driver two sizes larger where the top drives it, and is routed again on M4
-# to M7 where a tile drives it. This extraction reads such wires 10 to 25% slower than sign-off's.
+# at a pin exceeds 285 ps here gets a driver two sizes larger where the top drives it, and is routed again on M4
+# to M7 where a tile drives it.
 proc larger_cell {master steps} {
     if {![regexp {^(.*?x)([p0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> stem size suffix flavour]} {
         return ""
@@ -54,7 +54,7 @@ proc larger_cell {master steps} {
     }
     lindex $sizes [expr {min($index + $steps, [llength $sizes] - 1)}] 1
 }
-set slow_limit 300.0
+set slow_limit 285.0
 set slow_driven {}
 set slow_rerouted {}
 foreach net [$block getNets] {

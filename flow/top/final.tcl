@@ -30,10 +30,10 @@ if {[info commands layout_check_routes] eq ""} {
 }
 layout_check_routes $reports/final_drc.rpt
 
-# Parasitics
+# Parasitics, extracted as sign-off extracts
 set_propagated_clock [all_clocks]
-extract_routes
-write_spef $results/final.spef
+source flow/common/extraction.tcl
+extract_like_signoff $results/final.def $results/final.spef $results/logs/final_extraction.log $::env(TILE_LEF)
 read_spef $results/final.spef
 constrain_to_tree
 

@@ -46,10 +46,13 @@ check_supply
 write_db $::env(RESULTS)/8_route.odb
 
 # Reports
-# Extraction drops the router's patches, so it comes after the database is written. The ECO stage reads these
-# parasitics.
-extract_routes
-write_spef $::env(RESULTS)/8_route.spef
+# The ECO stage reads these parasitics, extracted as sign-off extracts. The layout tool's own extraction read the
+# east clock branch about 10 ps faster, and a layout whose ECO repaired hold against it missed hold at FF in
+# sign-off by 0.6 ps at a bank input register.
+write_def $::env(RESULTS)/8_route.def
+source flow/common/extraction.tcl
+extract_like_signoff $::env(RESULTS)/8_route.def $::env(RESULTS)/8_route.spef \
+    $::env(RESULTS)/logs/route_extraction.log $::env(TILE_LEF)
 read_spef $::env(RESULTS)/8_route.spef
 report_stage $reports/route.txt
 set report [open $reports/route.txt a]
