@@ -78,7 +78,7 @@ $(TILE)/4_scan.odb: $(TILE)/3_pdn.odb flow/tile/scan.tcl $(TILE_FLOW)
 	mkdir -p $(TILE)/scan
 	$(tile_env) $(call lay_out,flow/tile/scan.tcl,$(TILE)/logs/scan.log)
 
-$(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/tile/place.tcl $(TILE_FLOW)
+$(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/tile/place.tcl flow/tile/spares.tcl flow/common/spares.tcl $(TILE_FLOW)
 	$(tile_env) $(call lay_out,flow/tile/place.tcl,$(TILE)/logs/place.log)
 
 $(TILE)/reports/placed.png: $(TILE)/5_place.odb flow/tile/picture.tcl

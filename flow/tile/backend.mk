@@ -55,7 +55,7 @@ $(TILE)/10_fill.odb: $(TILE)/9_eco.odb flow/tile/fill.tcl $(TILE_BACKEND_FLOW)
 # The final stage writes the hand-off netlist, DEF and parasitics beside its database. OpenROAD extracts the
 # parasitics, as sign-off does.
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/10_fill.odb flow/tile/final.tcl \
-        $(TILE_BACKEND_FLOW)
+        flow/common/spares.tcl $(TILE_BACKEND_FLOW)
 	$(tile_env) OPENROAD=$(OPENROAD) $(call lay_out,flow/tile/final.tcl,$(TILE)/logs/final.log)
 
 $(TILE)/final.gds: $(TILE)/final.def flow/tile/stream.py

@@ -15,6 +15,8 @@ set reports $::env(REPORTS)
 check_placement -verbose
 global_connect
 check_supply
+source flow/common/spares.tcl
+report_spares $reports/final_spares.txt
 
 # Database, DEF and netlist
 # The extraction below reads this DEF.

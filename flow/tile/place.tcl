@@ -26,6 +26,7 @@ check_placement -verbose
 global_connect
 check_supply
 check_constraints
+source flow/tile/spares.tcl
 
 # Reports
 set reports $::env(REPORTS)

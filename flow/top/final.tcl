@@ -17,6 +17,8 @@ set reports $::env(REPORTS)
 check_placement -verbose
 global_connect
 check_supply
+source flow/common/spares.tcl
+report_spares $reports/final_spares.txt
 
 # Database, DEF and netlist
 # Extraction drops the router's patches, so these are written first.

@@ -152,6 +152,7 @@ foreach line [split $setup_messages \n] {
 if {[llength $faults]} {
     error "constraints: [join [lrange $faults 0 9] {; }]"
 }
+source flow/top/spares.tcl
 
 # Reports
 set reports $::env(REPORTS)

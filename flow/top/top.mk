@@ -48,7 +48,7 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/top/scan.tcl $(TOP_FLOW)
 	$(top_env) $(call lay_out,flow/top/scan.tcl,$(TOP)/logs/scan.log)
 
 $(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW) flow/common/checks.tcl flow/top/place.tcl flow/top/crossings.tcl \
-                    flow/top/regions.tcl $(TOP_LAYOUT_HOOKS)
+                    flow/top/regions.tcl flow/top/spares.tcl flow/common/spares.tcl $(TOP_LAYOUT_HOOKS)
 	$(top_env) $(call lay_out,flow/top/place.tcl,$(TOP)/logs/place.log)
 
 $(TOP)/reports/placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
@@ -100,7 +100,7 @@ $(TOP)/10_fill.odb: $(TOP)/9_eco.odb flow/top/fill.tcl
 
 # The final stage writes the hand-off netlist, DEF and parasitics beside its database.
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/10_fill.odb flow/top/final.tcl \
-        $(TOP_BACKEND_FLOW)
+        flow/common/spares.tcl $(TOP_BACKEND_FLOW)
 	$(top_backend_env) $(call lay_out,flow/top/final.tcl,$(TOP)/logs/final.log)
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py

@@ -1,0 +1,42 @@
+# Spare groups of the top's port regions
+
+source flow/common/spares.tcl
+
+# The groups go in after the constraint check, since their flops have tied clock pins that the check would call
+# unclocked. Each region gets a column of groups over the height of its registers, close enough that every register
+# is within about 27 um of a centre before legalization moves anything. The configuration agent's STATUS register
+# gets a group of its own beside it, for the status bits that a metal-only change may add.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set sides {west {} east {}}
+set status {}
+foreach inst [registers] {
+    dict lappend sides [expr {[lindex [$inst getLocation] 0] < $middle ? "west" : "east"}] $inst
+    if {[string match u_config_agent.status* [$inst getName]]} {
+        lappend status $inst
+    }
+}
+set centres {}
+set group 0
+foreach side {west east} {
+    foreach {x y} [spare_grid [origin_box [dict get $sides $side]] 27.0 $dbu] {
+        lappend centres $group $x $y
+        incr group
+    }
+}
+
+# STATUS group at the middle of the register's bits
+if {![llength $status]} {
+    error "no STATUS register bits (u_config_agent.status) in the layout"
+}
+lassign [origin_box $status] left bottom right top
+lappend centres status [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+spare_groups $block $centres
+
+# Legalization
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+report_spares $::env(REPORTS)/place_spares.txt
