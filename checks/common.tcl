@@ -183,6 +183,24 @@ proc is_flop {inst} {
     regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
 }
 
+# A spare flop: its clock is tied and its output drives nothing, so no chain could observe it.
+proc is_spare_flop {inst} {
+    if {![is_flop $inst]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    set source [driver [$clock getNet]]
+    expr {$source ne "" && ![is_port $source] && [string match TIE* [[[$source getInst] getMaster] getName]]}
+}
+
 proc signal_input {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -290,7 +308,7 @@ proc clock_port {inst pin} {
 proc check_scan_enable {item block} {
     set pins 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]] || [is_spare_flop $inst]} continue
         lassign [source_of [$inst findITerm SE]] source inversions
         if {$source eq "" || ![is_port $source] || [$source getName] ne "scan_en" || $inversions % 2} {
             set from [expr {$source eq "" ? "nothing" : ([is_port $source] ? [$source getName] : [[$source getInst] getName])}]

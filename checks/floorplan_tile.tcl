@@ -363,7 +363,7 @@ check layers {
 # Scan chains
 # Each chain runs from scan_in[k] through the SI and QN pins of scan flops, through buffers where repair put them,
 # to scan_out[k]. Every flop is on exactly one chain, the chains differ in length by one at most, and each chain
-# starts west of where it ends.
+# starts west of where it ends. Spare flops, with their clocks tied and their outputs open, stay off the chains.
 check chains {
     set chain_count 8
     set on_chain [dict create]
@@ -427,8 +427,13 @@ check chains {
     }
 
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         if {![is_flop $inst]} continue
+        if {[is_spare_flop $inst]} {
+            incr spares
+            continue
+        }
         incr flops
         if {![dict exists $on_chain $inst]} {
             fail chains "[plain [$inst getName]] ([[$inst getMaster] getName]) is on no chain"
@@ -439,7 +444,8 @@ check chains {
         fail chains "chain lengths $lengths differ by $spread"
     }
     set enables [check_scan_enable chains $block]
-    pass chains "$chain_count chains of [join $lengths {, }] flops hold all $flops flops, $enables SE pins on scan_en"
+    pass chains "$chain_count chains of [join $lengths {, }] flops hold all $flops flops, $enables SE pins on scan_en,\
+        $spares spare flops off the chains"
 }
 
 finish

@@ -255,7 +255,7 @@ check abstract {
 # Chains 0 to 31 run on nclk from scan_in[k] through west-region flops, the four tiles of one row from west to east
 # and east-region flops to scan_out[k]. Chain 32 runs on rclk through the ring node. A chain never mixes the clocks
 # and never ends on the first flop of a synchronizer, and every scan flop and every tile chain is on exactly one
-# chain.
+# chain. Spare flops, with their clocks tied and their outputs open, stay off the chains.
 
 # A synchronizer's first flop takes its data from a flop on the other clock, and feeds one flop of its own clock
 # and nothing else.
@@ -408,8 +408,13 @@ check chains {
     }
     set flops 0
     set others {}
+    set spares 0
     foreach inst [$block getInsts] {
         if {![is_flop $inst]} continue
+        if {[is_spare_flop $inst]} {
+            incr spares
+            continue
+        }
         if {[string match SDF* [[$inst getMaster] getName]]} {
             incr flops
             if {![dict exists $on_chain $inst]} {
@@ -436,7 +441,8 @@ check chains {
         incr enables
     }
     pass chains "$chain_count chains ([join $lengths {, }] top flops) hold all $flops scan flops and\
-        [dict size $segments] tile chains, [llength $others] synchronizer flops off the chains, $enables SE pins on scan_en"
+        [dict size $segments] tile chains, [llength $others] synchronizer flops and\
+        $spares spare flops off the chains, $enables SE pins on scan_en"
 }
 
 # Routing layers

@@ -48,7 +48,19 @@ def read_module(path, module):
     for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", body, flags=re.M):
         if cell not in ("module", "input", "output", "inout", "wire", "assign"):
             instances[unescape(name)] = cell
-    return ports, instances
+    return ports, instances, spare_flops(body)
+
+
+def spare_flops(body):
+    """Scan flops whose clock comes straight from a tie cell and whose QN is open: no chain could observe them."""
+    pins = {}
+    for cell, name, connections in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", body,
+                                              flags=re.M | re.S):
+        pins[unescape(name)] = (cell, dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", connections)))
+    tied = {connections.get(pin) for cell, connections in pins.values() if cell.startswith("TIE")
+            for pin in ("L", "H")}
+    return {name for name, (cell, connections) in pins.items()
+            if FLOP_PATTERN.match(cell) and not connections.get("QN") and connections.get("CLK") in tied - {None}}
 
 
 # Chain files
@@ -129,15 +141,15 @@ def main():
 def generate(args):
     if not args.cells.is_file():
         raise CannotRun(f"cell model list {args.cells} does not exist")
-    ports, instances = read_module(args.netlist, args.module)
+    ports, instances, spares = read_module(args.netlist, args.module)
     chains = chain_count(ports)
     faults = []
 
     # Chains of the block, counted on their own
     block_length = {}
     if args.block_module:
-        block_ports, block_instances = read_module(args.block_netlist, args.block_module)
-        block_flops = {name for name, cell in block_instances.items() if FLOP_PATTERN.match(cell)}
+        block_ports, block_instances, block_spares = read_module(args.block_netlist, args.block_module)
+        block_flops = {name for name, cell in block_instances.items() if FLOP_PATTERN.match(cell)} - block_spares
         listed = set()
         for chain in range(chain_count(block_ports)):
             body = read_chain(args.block_chains / f"chain{chain}.txt", chain)
@@ -147,7 +159,7 @@ def generate(args):
         faults += check_plain(args.block_module, block_instances)
 
     # Chains of the level
-    flops = {name for name, cell in instances.items() if FLOP_PATTERN.match(cell)}
+    flops = {name for name, cell in instances.items() if FLOP_PATTERN.match(cell)} - spares
     listed = set()
     lengths = []
     for chain in range(chains):
@@ -182,7 +194,8 @@ def generate(args):
     if args.block_module:
         files.append(str(args.block_netlist.resolve()))
     (args.out / "files.f").write_text("\n".join(files + [f"-f {args.cells.resolve()}"]) + "\n")
-    print(f"{chains} chains of {min(lengths)} to {max(lengths)} flops, testbench {bench}")
+    print(f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(spares)} spare flops off them, "
+          f"testbench {bench}")
 
 
 def check_flops(item, names, flops, listed):
