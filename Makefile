@@ -104,6 +104,16 @@ check-floorplan-top:
 check-floorplan-bad:
 	$(tile_check_env) WORK=$(BUILD)/checks $(OPENROAD) -no_splash -exit checks/damaged_tile.tcl
 
+# The placement and final stages stop on a missing, resized or strayed spare, or a register far from every group.
+# That report must fail on damaged copies of the placed tile.
+.PHONY: check-spares-bad
+
+check-spares-bad:
+	mkdir -p $(BUILD)/checks
+	$(tile_env) DATABASE=$(TILE)/5_place.odb WORK=$(BUILD)/checks/spares_bad \
+	    $(call lay_out,checks/damaged_spares.tcl,$(BUILD)/checks/spares_bad.log)
+	grep -E '^(ok|FAIL) |damaged copies' $(BUILD)/checks/spares_bad.log
+
 include flow/tile/backend.mk
 
 # CI checks of the placed tile
