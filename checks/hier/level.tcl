@@ -31,15 +31,21 @@ set dbu [$tech getDbUnitsPerMicron]
 # Cells
 # Fill and tap cells, which come in every threshold voltage, and the tiles are left out. A hold buffer is a delay cell
 # (HB1 to HB4), which only hold repair may use, or any cell that hold repair inserted under its own name (hold*).
+# Spare cells are left out too, since they would add to the area under the hold buffers' share without being logic.
 set counts [dict create L 0 R 0 SL 0]
 set area 0
 set hold_cells 0
 set hold_area 0
 set left_out 0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
         incr left_out
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
         continue
     }
     set name [$master getName]
@@ -63,6 +69,7 @@ record cell_area_um2 [format %.2f [expr {$area / $square}]]
 record hold_cells $hold_cells
 record hold_area_um2 [format %.2f [expr {$hold_area / $square}]]
 record left_out_cells $left_out
+record spare_cells $spare_cells
 
 # Routing layers
 # Layers of signal wires and vias, layers of supply wires, and, in the tile, signal shapes on the top's M6 tracks.
