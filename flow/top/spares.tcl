@@ -4,8 +4,8 @@ source flow/common/spares.tcl
 
 # The groups go in after the constraint check, since their flops have tied clock pins that the check would call
 # unclocked. Each region gets a column of groups over the height of its registers, close enough that every register
-# is within about 27 um of a centre before legalization moves anything. The configuration agent's STATUS register
-# gets a group of its own beside it, for the status bits that a metal-only change may add.
+# is within about 27 um of a centre before legalization moves anything. The STATUS register gets a group of its own
+# for the status bits that a metal-only change may add.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set middle [expr {[[$block getDieArea] xMax] / 2}]
@@ -13,7 +13,7 @@ set sides {west {} east {}}
 set status {}
 foreach inst [registers] {
     dict lappend sides [expr {[lindex [$inst getLocation] 0] < $middle ? "west" : "east"}] $inst
-    if {[string match u_config_agent.status* [$inst getName]]} {
+    if {[string match u_config_agent.status* [$inst getName]] || [string match u_sequencer.* [$inst getName]]} {
         lappend status $inst
     }
 }
@@ -26,12 +26,17 @@ foreach side {west east} {
     }
 }
 
-# STATUS group at the middle of the register's bits
+# STATUS group
+# The partner-missing bits of STATUS sit beside the tile rows that they serve, over most of the region's height. The
+# marker-error bit and the first lanes' bits gather with the sequencer's registers, where a new status condition of
+# the agent or the sequencer would arise, so the group goes to the median of those registers and the STATUS bits.
 if {![llength $status]} {
-    error "no STATUS register bits (u_config_agent.status) in the layout"
+    error "no STATUS or sequencer registers (u_config_agent.status, u_sequencer) in the layout"
 }
-lassign [origin_box $status] left bottom right top
-lappend centres status [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+set xs [lsort -integer [lmap inst $status {lindex [$inst getLocation] 0}]]
+set ys [lsort -integer [lmap inst $status {lindex [$inst getLocation] 1}]]
+set median [expr {[llength $status] / 2}]
+lappend centres status [lindex $xs $median] [lindex $ys $median]
 spare_groups $block $centres
 
 # Legalization
