@@ -16,6 +16,8 @@ name = "shift"
 sdc = ["constraints/mrx_tile.shift.sdc"]
 
 # Tie outputs
+# The spare cells (spare_*) need no entry: the structure check flags none of them, and an entry that matches no
+# finding fails.
 [[allow]]
 what = "constant_output"
 names = ["tie_hi", "tie_lo"]

@@ -46,6 +46,9 @@ lef = "build/tile/views/mrx_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/mrx_tile_ss.lib", typical = "build/tile/views/mrx_tile_tt.lib", fast = "build/tile/views/mrx_tile_ff.lib" }
 
+# The spare cells (spare_*) need no [[allow]] entry: the structure check flags none of them, and an entry that matches
+# no finding fails.
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, "mrx_tile/scan_in*" = 0 }
