@@ -532,8 +532,9 @@ count inverts its stream.
 
 Each tile puts 340 flops on each of its chains, 339 on its chain 4, and the
 top adds 150 to 156 to each ``nclk`` chain. The chains hold 48,484 flops. The
-only flops left off are the four of the two reset synchronizers. A full load
-of the longest chain takes 1,516 shift cycles (15.2 us).
+only flops left off are the four of the two reset synchronizers and the spare
+flops (see Spare cells). A full load of the longest chain takes 1,516 shift
+cycles (15.2 us).
 
 Hand-off views
 ==============
@@ -584,6 +585,20 @@ that the chip's timer does not have. The hand-off copies name that register
 of the routed layout instead, set the clocks propagated, and give the mean
 arrival at SS and FF in a comment. The register changes with every layout,
 so the SDC, the netlist and the SPEF must come from the same hand-off.
+
+Spare cells
+===========
+
+Every tile holds four groups of spare cells and the top thirteen, one of them
+beside the sequencer and the ``STATUS`` register's marker-error bit, for
+metal-only changes. Each group has 16 gates and flops and five tie cells,
+named ``spare_GROUP_KIND`` (for example ``spare_2_ao22``), with every input
+tied and every output open. They are in the hand-off netlists and GDS like
+any other cell. The three flops of each group have their clocks tied low and
+are on no scan chain, so chip-level timing will list their clock pins as
+unclocked (12 in each tile and 39 in the top), and ATPG will find their faults
+unobservable. The plan's section Spare cells lists the cells and how a change
+uses them.
 
 Known limits
 ============

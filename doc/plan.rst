@@ -263,7 +263,8 @@ uncertainty 8 ps, with 5% on-chip variation on cells and nets, at SS
 (0.63 V, 100 C) for setup and FF for hold. In mode shift both clocks run at
 10 ns with ``scan_en`` held at 1.
 
-Every flip-flop but the four synchronizer flops is a scan flop. ASAP7's scan
+Every flip-flop but the four synchronizer flops and the spare flops (see
+Spare cells) is a scan flop. ASAP7's scan
 flop (SDFH) has no asynchronous reset, so all logic uses synchronous resets,
 and no chain ends on a synchronizer's first stage. A chain never mixes
 ``nclk`` and ``rclk``. Each tile has 8 chains with their scan inputs on its
@@ -631,6 +632,119 @@ measures it.
      - 3%
 
 The levels' drops add, so each level is held to its share.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a
+change after tape-out can be made in metal alone. Every group holds the same
+16 RVT cells: the gates that the logic uses most, a mux made of parts, and
+flops of both kinds that the design has. The gates follow the cell counts of
+the final netlists of run R19, where INVx1 (2,672), BUFx2 (2,219), AO32x1
+(2,130) and AND2x2 (1,433) lead the tile's logic cells.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - Use
+   * - ``inv0``, ``inv1``
+     - INVx1
+     - inversion, and the select of a mux built from ``ao22``
+   * - ``buf``
+     - BUFx2
+     - a repeater or a delay
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - two-input logic
+   * - ``aoi21``, ``oai21``, ``ao21``, ``ao22``, ``ao32``
+     - AOI21x1, OAI21x1, AO21x1, AO22x1, AO32x1
+     - set, clear and select terms (the kit has no MUX2)
+   * - ``xor2``
+     - XOR2x2
+     - comparison and parity
+   * - ``scan_flop0``, ``scan_flop1``
+     - SDFHx1
+     - a register without reset, the registers' own scan flop
+   * - ``reset_flop``
+     - DFFASRHQNx1
+     - a register with asynchronous set and reset, the reset synchronizers'
+       flop
+
+The XOR is the XOR2x2 that synthesis picks, which is also smaller than
+XOR2x1. A cell is named by its group and its use, for example
+``spare_3_nand2`` or ``spare_status_reset_flop``. A group covers 2.57 um2.
+
+Every input is tied and every output is left open. Five tie cells serve each
+group, none with more than 11 pins: three TIELOx1 for the gates, one TIELOx1
+for the data, clock, scan enable and scan inputs of the flops, and one TIEHIx1
+for ``SETN`` and ``RESETN``, so the spare ``reset_flop`` is never held in set
+and reset at once. The limits set no fanout or slew bar and a tie cell has no
+timing arc, so 11 pins is our own figure, chosen to keep each tie net a short
+wire inside its group.
+
+The spare flops' clock pins are tied low, so they are not on the clock tree,
+and they are not on any scan chain, since an open output could not be observed
+there. The gates, their ties and their tie nets are held (``dont_touch``)
+against repair. The flops and their tie nets are left free, because the clock
+tree builder stops on a held flop. The chain checks count a flop whose clock
+comes from a tie cell and whose output is open as a spare.
+
+The groups are created by the placement stage of each level, after global
+placement, repair and the constraint check (the tied clock pins would read as
+unclocked registers there), stacked at their centres for detailed placement
+to spread. The tile has four groups, one at the middle of each quarter of its
+registers. Each port region has a column of six groups over the height of its
+registers. A thirteenth group (``status``) sits in the west region at the
+median of the ``STATUS`` bits and the sequencer's registers. The
+partner-missing bits of ``STATUS`` lie beside the tile rows that they serve,
+but the marker-error bit and the first lanes' bits gather with the sequencer,
+where a new status condition would arise, and the group lands beside them.
+
+The placement and final stages both write the groups to a report
+(``place_spares.txt`` and ``final_spares.txt``). A group's centre is the mean
+of its cells' centres, and a register's distance is taken from its origin to
+the nearest centre. The stage stops if a spare is missing, resized or more
+than 10 um from its group's centre, or if a register lies more than 33 um
+from every centre. Areas below are shares of the level's standard cells
+without taps and fill.
+
+.. list-table:: Spare cells in the final layouts of the spare-cell rebuild of
+   run R19 (tile from placement, top from floorplan)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells, ties included
+     - Area
+     - Share of standard-cell area
+     - Farthest register from a group
+   * - Tile
+     - 4
+     - 84
+     - 10.26 um2
+     - 0.42%
+     - 21.2 um
+   * - Top
+     - 13
+     - 273
+     - 33.36 um2
+     - 0.92%
+     - 26.6 um
+
+A metal-only change takes the nearest group. Its script, run on the final
+database, first clears ``dont_touch`` on the chosen cells and their tie nets,
+which the database otherwise keeps whole, then moves the used inputs from the
+tie nets to the new logic, connects the outputs, and routes only the changed
+nets. A spare flop's clock pin goes to the nearest clock leaf net of its
+domain. For example, a new sticky ``STATUS`` bit with an asynchronous reset
+uses the ``status`` group. ``reset_flop`` holds the bit, with ``RESETN`` on
+the synchronized ``nclk`` reset and ``SETN`` left on its tie. ``ao21`` forms
+its next state as (bit and not clear) or set, with ``inv0`` restoring the bit
+from the flop's ``QN`` and ``inv1`` inverting the clear, the decoded write of
+1. ``ao22`` puts the bit into the read path. Sign-off's ``frozen`` check with
+``base_layers`` then shows that no cell moved.
 
 Budgets
 =======
