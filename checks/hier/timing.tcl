@@ -106,8 +106,9 @@ read_step "read_sdc $::env(SDC)" { read_sdc [need_file $::env(SDC)] }
 record sdc $::env(SDC)
 
 # Annotation
-# A driver without loads needs no parasitics, such as a tile output on the array's outer sides. Every other driver
-# must have its whole net annotated.
+# A driver without loads needs no parasitics, such as a tile output on the array's outer sides or a spare cell's open
+# output. Every other driver must have its whole net annotated. The timer gives NULL for a pin on no net, and crashes
+# when asked for that net's loads.
 report_parasitic_annotation -report_unannotated > $out/annotation.txt
 set missing 0
 set partial 0
@@ -129,7 +130,7 @@ foreach line [split [read [set channel [open $out/annotation.txt]]] \n] {
         error "report_parasitic_annotation names an unknown pin: $line"
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || ![llength [sta::net_load_pins $net]]} {
+    if {$net in {"" NULL} || ![llength [sta::net_load_pins $net]]} {
         incr unloaded
         continue
     }
