@@ -78,7 +78,7 @@ $(TILE)/4_scan.odb: $(TILE)/3_pdn.odb flow/tile/scan.tcl $(TILE_FLOW)
 	mkdir -p $(TILE)/scan
 	$(tile_env) $(call lay_out,flow/tile/scan.tcl,$(TILE)/logs/scan.log)
 
-$(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/tile/place.tcl $(TILE_FLOW)
+$(TILE)/5_place.odb: $(TILE)/4_scan.odb flow/tile/place.tcl flow/tile/spares.tcl flow/common/spares.tcl $(TILE_FLOW)
 	$(tile_env) $(call lay_out,flow/tile/place.tcl,$(TILE)/logs/place.log)
 
 $(TILE)/reports/placed.png: $(TILE)/5_place.odb flow/tile/picture.tcl
@@ -103,6 +103,16 @@ check-floorplan-top:
 # The tile check must fail on damaged copies of the placed tile.
 check-floorplan-bad:
 	$(tile_check_env) WORK=$(BUILD)/checks $(OPENROAD) -no_splash -exit checks/damaged_tile.tcl
+
+# The placement and final stages stop on a missing, resized or strayed spare, or a register far from every group.
+# That report must fail on damaged copies of the placed tile.
+.PHONY: check-spares-bad
+
+check-spares-bad:
+	mkdir -p $(BUILD)/checks
+	$(tile_env) DATABASE=$(TILE)/5_place.odb WORK=$(BUILD)/checks/spares_bad \
+	    $(call lay_out,checks/damaged_spares.tcl,$(BUILD)/checks/spares_bad.log)
+	grep -E '^(ok|FAIL) |damaged copies' $(BUILD)/checks/spares_bad.log
 
 include flow/tile/backend.mk
 
