@@ -183,9 +183,10 @@ proc is_flop {inst} {
     regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
 }
 
-# A spare flop: its clock is tied and its output drives nothing, so no chain could observe it.
+# A spare flop: named as the spare groups name their cells, its clock tied and its output driving nothing, so no
+# chain could observe it. A flop with another name is never excused.
 proc is_spare_flop {inst} {
-    if {![is_flop $inst]} {
+    if {![is_flop $inst] || ![string match spare_* [$inst getName]]} {
         return 0
     }
     foreach iterm [$inst getITerms] {
