@@ -220,3 +220,15 @@ area in um2. A dash means the stage does not give that figure.
      - 2 router markers (V6); DRC and LVS pass
      - 3,557.4
      - `Release 1.0 <release_1_0.rst>`_
+   * - R20
+     - ce3966e
+     - both
+     - ``make signoff`` from a clean checkout: GDS, sign-off of both levels with
+       --record (tile PASS, top PASS), every own check (partner pins miss)
+     - +55.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - \-
+     - 0 router markers after six ECO rounds; DRC and LVS pass
+     - 3,557.4
+     - `Top sign-off <top_signoff.rst>`_

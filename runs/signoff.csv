@@ -31,8 +31,8 @@ mrx_top,exceptions,44
 mrx_top,hold_slack_ns,0.008331
 mrx_top,max_delays_ns,4.937
 mrx_top,period_ns,0.937
-mrx_top,power_mw,298.563
-mrx_top,setup_slack_ns,0.055911
+mrx_top,power_mw,298.554
+mrx_top,setup_slack_ns,0.055928
 mrx_top,synth_cells,10329
 mrx_top,timed_endpoints,50764
-mrx_top,wire_length_um,1.39844e+06
+mrx_top,wire_length_um,1.39817e+06
