@@ -2,7 +2,8 @@
 
 SIMULATOR := poppy
 SIM_THREADS := 4
-SIM_TIME_LIMIT := 300
+# The top's final netlist shifted in 299 s of the 300 s that the limit once gave, in run R23.
+SIM_TIME_LIMIT ?= 1200
 
 # Netlists run in four states from unknown registers, with the cells' functions and without their timing.
 SIM_OPTIONS := --top tb --seed 1 -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
