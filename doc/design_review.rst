@@ -306,9 +306,46 @@ it. The README says which of these checks pass and which are still open.
        two V6 cuts 64 nm apart from the reserved track beside it, which V6's
        spacing forbids (19 markers after the route in run R15).
      - medium
-     - The top's ECO stage routes again the nets at the markers and the other
-       nets on tile pins near them, up to ten rounds.
-     - Sign-off's routing check at the top, which failed on two such markers
-       in run R18 (DRC passed); from the sixth round on the ECO stage now bars
-       each marked cut for a round, which cleared both on R18's routed
-       database (commit bc8e318, no sign-off run of its own yet).
+     - The tile's abstract bars V6 on the reserved track beside each face
+       pin, over the pin's middle column (plan, Tile), so the router cannot
+       place the second cut. The ECO stage's rerouting rounds, with a marked
+       cut barred for a round from the sixth on, stay as a safety net, and
+       the ECO report lists each round.
+     - Sign-off's routing check at the top: failed on two such markers in run
+       R18, passed in run R20 with the rounds alone. With the bars, detailed
+       routing left no marker at a face pin on the trial layout (12 markers
+       elsewhere, against 45 of 65 at face pins before) and in run R23
+       (12 markers after the route, all V6 pairs of one net hopping columns on a reserved track, two of them beside a face pin on other nets).
+   * - 27
+     - ``scan_en`` grew into chains of repair buffers with some 60 loads a
+       net, and its slowest pins came within 4 ps of the 320 ps slew limit
+       (run R18), so any change at the top could break electrical.
+     - medium
+     - A placed tree from the pin: leaves of at most 16 enable pins,
+       branches of at most 8 leaves, two trunks a region (plan, Clocks, modes
+       and test), its nets held against repair. The ECO stage sizes up the
+       drivers of slow wires into tiles and routes slow wires from tiles again
+       on M4 to M7.
+     - Sign-off's electrical check at the top: worst pin 282.4 ps in run R23
+       (316.1 ps in R18, 41 pins over 304 ps there).
+   * - 28
+     - The top's ECO stage repaired hold against the layout tool's own
+       extraction, which read the east clock branch about 10 ps faster than
+       sign-off, and a trial layout with spare cells missed hold at FF in
+       sign-off by 0.6 ps at a bank input register.
+     - medium
+     - The top's routed and final parasitics are extracted with sign-off's
+       settings (the kit's rules and via resistances) before the ECO
+       stage's repair and for the final reports and hand-off SPEF.
+     - Sign-off's slack check at the top: hold +5.1 ps at FF in run R23.
+   * - 29
+     - A metal-only change after tape-out needs spare gates and flops in the
+       base layers near the logic it changes.
+     - medium
+     - Spare-cell groups in every tile (four) and in both port regions (six
+       each, and one beside the STATUS registers), inputs tied, outputs open,
+       flops off the clock tree and the chains (plan, Spare cells).
+     - The placement and final stages' spare reports (no register farther
+       than 21.2 um from a group in the tile and 26.6 um at the top in run
+       R23), ``make check-spares-bad``, and the whole sign-off of both levels
+       with the spares in (run R23).

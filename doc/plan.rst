@@ -785,8 +785,7 @@ than 10 um from its group's centre, or if a register lies more than 33 um
 from every centre. Areas below are shares of the level's standard cells
 without taps and fill.
 
-.. list-table:: Spare cells in the final layouts of the spare-cell rebuild of
-   run R19 (tile from placement, top from floorplan)
+.. list-table:: Spare cells in the final layouts of run R23 (release 1.1)
    :header-rows: 1
 
    * - Level
@@ -805,7 +804,7 @@ without taps and fill.
      - 13
      - 273
      - 33.36 um2
-     - 0.92%
+     - 0.87%
      - 26.6 um
 
 A metal-only change takes the nearest group. Its script, run on the final

@@ -257,3 +257,15 @@ area in um2. A dash means the stage does not give that figure.
      - 0 router markers after the ECO stage
      - 3,280.0 (flow)
      - `Straight tile-to-tile wires <top_partner_pins.rst>`_
+   * - R23
+     - 496ff63
+     - both
+     - ``make signoff`` from a clean checkout: GDS, sign-off of both levels with
+       --record (tile PASS, top PASS), every own check (all pass); release 1.1
+     - +32.0 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - \-
+     - 0 router markers after four ECO rounds; DRC and LVS pass
+     - 3,853.5
+     - `Release 1.1 <release_1_1.rst>`_
