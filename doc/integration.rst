@@ -18,7 +18,7 @@ The block is not signed off yet, and a later run will replace many figures. The 
 Outline and orientation
 =======================
 
-.. list-table:: Outline, run R16
+.. list-table:: Outline, run R23
    :header-rows: 1
 
    * - Item
@@ -80,7 +80,7 @@ Pins
 
 Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
 M4 track (a pitch of 0.096 um). The heights below are pin centres in run
-R16.
+R23.
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +303,15 @@ Every input, the clocks included, was timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output as loaded with 3 fF, about one input
 buffer and 12 um of wire. The chip should place a buffer next to each pin.
 
-Each input pin drives one cell, and ``scan_en`` drives three. The 2,048 data
-inputs of the cluster and bank ports drive an ``HB4xp67`` delay cell, which is
-at once the port buffer and the delay that the input registers need for
-hold. Their valid and last bits also feed other logic, so they keep a plain
-buffer or a smaller delay cell.
+Each input pin drives exactly one cell. The 2,048 data inputs of the cluster
+and bank ports drive an ``HB4xp67`` delay cell, which is at once the port
+buffer and the delay that the input registers need for hold. Their valid and
+last bits also feed other logic, so they keep a plain buffer or a smaller
+delay cell. ``scan_en`` drives the root buffer of its tree (see Test). The
+loads below are the input pin capacitances of the FF libraries, summed over
+the cells that each input pin drives in the final netlist.
 
-.. list-table:: Input loads at FF, cell pins only, run R16
+.. list-table:: Input loads at FF, cell pins only, run R23
    :header-rows: 1
 
    * - Inputs
@@ -320,19 +322,19 @@ buffer or a smaller delay cell.
      - 0.80 fF
    * - Other ``clu_``, ``bank_``, ring, scan and reset inputs
      - one buffer or delay cell
-     - at most 1.45 fF
+     - at most 1.33 fF
    * - ``nclk``
      - ``BUFx16f``
      - 2.83 fF
    * - ``rclk``
-     - ``BUFx10``
-     - 1.45 fF
+     - ``BUFx12f``
+     - 2.83 fF
    * - ``scan_en``
-     - three buffers
-     - 2.21 fF
+     - ``BUFx16f``
+     - 2.60 fF
 
 Most outputs are driven by a ``BUFx2`` or a stronger buffer. Hold repair left
-19 of the ``scan_out`` pins driven by ``HB1xp67`` or ``HB2xp67`` delay cells,
+21 of the ``scan_out`` pins driven by ``HB1xp67`` or ``HB2xp67`` delay cells,
 so their wires to the neighbour should stay as short as the 3 fF load
 assumes.
 
@@ -394,7 +396,7 @@ one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The
 abstract gives every M8 and M9 strap as a pin of its rail, and the chip feeds
 the macro on the M9 straps.
 
-.. list-table:: Mesh straps, run R16
+.. list-table:: Mesh straps, run R23
    :header-rows: 1
 
    * - Rail
@@ -422,7 +424,7 @@ The macro's static drop rests on a bump of each rail every 50 um in both
 directions. Each bump is a 16 um pad that lands on every M9 strap of its rail
 under it. The analysis takes these as ideal sources, at points every 3.6 um
 along each strap over the pad (300 points on ``VDD`` and 252 on ``VSS``, at
-heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
+heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
 ``[power]`` table of ``signoff/mrx_top.toml``.
 
 .. list-table:: Bumps assumed by the analysis
@@ -502,7 +504,36 @@ Test
 
 ``scan_en`` high selects scan shift at 100 MHz on both clocks and opens every
 clock gate. It must be low in functional operation. It enters on the west
-edge next to ``nclk`` and is buffered inside.
+edge next to ``nclk``, and the pin drives a single ``BUFx16f``, the root of
+a buffer tree that the placement stage builds from the placed registers.
+
+The root stands beside the pin. It drives two ``BUFx12f`` trunks, one for
+each half of the west region's height, the launch buffers to the tile rows,
+and the wire round the array through the south margin. At the end of that
+wire a receive buffer drives the east region's two trunks, the upper one
+through a ``BUFx3`` that repair added on the receive buffer's net. Each trunk
+drives ``BUFx6f`` branches, each branch up to eight ``BUFx4f`` leaves, and
+each leaf a group of 8 to 16 scan enable pins. The tiles take ``scan_en``
+from the launch buffers, like their other top-face inputs.
+
+.. list-table:: Scan enable tree, final netlist of run R23
+   :header-rows: 1
+
+   * - Region
+     - Scan enable pins
+     - Leaves
+     - Branches
+     - Trunks
+   * - West
+     - 2,854 (2,833 scan flops, 21 clock gates)
+     - 256
+     - 32
+     - 2
+   * - East
+     - 2,163 (2,147 scan flops, 16 clock gates)
+     - 243
+     - 32
+     - 2
 
 There are 33 chains. Chain 8r+j (r from 0 to 3, j from 0 to 7) runs on
 ``nclk`` from ``scan_in[8r+j]`` through flops of the west region in tile row
@@ -514,7 +545,7 @@ ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
 output, so each flop inverts the data that passes it, and a chain with an odd
 count inverts its stream.
 
-.. list-table:: Chain lengths in flops, run R16
+.. list-table:: Chain lengths in flops, run R23
    :header-rows: 1
 
    * - Chains
@@ -554,8 +585,13 @@ Hand-off views
 ``make handoff`` gathers the views of both levels into
 ``build/handoff/mrx_top`` and ``build/handoff/mrx_tile``. Beside them it
 writes ``MANIFEST.txt``, which lists every file with its size, SHA-256 and
-source, and names the run, the commit and whether the checkout was clean.
-It has not yet been run on the layout of run R16.
+source, and names the run and the commit that the layout was built from. It
+also lists every file of the checkout that differs from that commit, such as
+a run record added after the run, so a hand-off gathered later shows what
+changed since the layout. For run R23 it is gathered with ``make handoff
+RUN=R23 LAYOUT_COMMIT=496ff63`` from a checkout whose ``build/`` holds that
+run's layouts. ``make signoff`` does not gather the hand-off, and R23's
+build folder held none when these notes were written.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +604,7 @@ It has not yet been run on the layout of run R16.
      - ``mrx_tile.gds``
    * - LEF abstract
      - ``mrx_top.lef``, supply pins on the M8 and M9 straps
-     - ``mrx_tile.lef``
+     - ``mrx_tile.lef``, with V6 bars beside the top-face pins
    * - Verilog netlist, final, with scan
      - ``mrx_top.v``, tiles as instances of ``mrx_tile``
      - ``mrx_tile.v``
@@ -586,10 +622,21 @@ There is no Liberty model of ``mrx_top``. The chip times the macro from its
 netlist and SPEF with the tile's Liberty models, or from the port budgets
 above. The tile's netlist and models include its 167 relays
 (``relay_in[j]`` to ``relay_out[j]``), which the top's netlist wires for the
-far columns. Each SPEF is a single extraction that serves every corner. The
-top's comes from the layout tool, and the tile's is extracted with the kit's
-rules as sign-off extracts it. The tile's Liberty models are written from
-that extraction, with the tile's derates in their check arcs.
+far columns. Each SPEF is a single extraction that serves every corner. Both
+are extracted from their level's final DEF as sign-off extracts, with the
+kit's rules and its via resistances, and the top's holds the top's wires
+alone, with each tile as its abstract. The tile's Liberty models are written
+from the tile's extraction, with the tile's derates in their check arcs.
+
+The tile's abstract carries 1,219 V6 obstructions, one beside each pin shape
+on its top face (643 signal pins and 288 supply pieces of each rail). Each
+bar is 24 by 29 nm, on the reserved M6 track next to the pin and over the
+pin's middle M7 column. It keeps the top's router from dropping a V6 cut on
+that track beside the cut that lands on the pin, where the two would stand
+32 nm apart against V6's 34 nm spacing. The bars are in the tile's LEF
+alone. The top's abstract and GDS do not show them, so the chip team meets
+them only where it reads the tile's LEF, for example to route or check the
+top's level again.
 
 The committed constraints take each clock's reference pin, the register
 nearest the mean clock arrival, from a procedure of the sign-off environment
@@ -611,6 +658,32 @@ are on no scan chain, so chip-level timing will list their clock pins as
 unclocked (12 in each tile and 39 in the top), and ATPG will find their faults
 unobservable. The plan's section Spare cells lists the cells and how a change
 uses them.
+
+The tile's four groups sit at the middles of the quarters of its registers.
+The top has a column of six groups in each port region and the ``status``
+group in the west region.
+
+.. list-table:: Spare cells in the final layouts, run R23
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells, ties included
+     - Area
+     - Share of standard-cell area
+     - Farthest register from a group
+   * - Tile
+     - 4
+     - 84
+     - 10.26 um2
+     - 0.42%
+     - 21.2 um
+   * - Top
+     - 13
+     - 273
+     - 33.36 um2
+     - 0.87%
+     - 26.6 um
 
 Known limits
 ============
