@@ -71,9 +71,9 @@ now within the 320 ps limit of the Liberty models at every pin:
    * - R11, before the relays
      - 1,035
      - 858 ps
-   * - R16
+   * - R23
      - 0
-     - 274 ps
+     - 282 ps, at ``cfg_data[0]`` of ``lanes[8]``
 
 Pins
 ====
@@ -220,7 +220,7 @@ Port budgets
 
 The budgets are input and output delays from the mean clock arrival at the
 macro's registers of the same clock. Sign-off held each port to them in run
-R16.
+R23.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +275,7 @@ clock arrival counted from the macro's mean arrival:
   on, plus the 8 ps of hold uncertainty. A neighbour clocked later than the
   mean must cover the difference and its hold time with its own input path.
 
-.. list-table:: Worst port slack in functional mode, sign-off run R16
+.. list-table:: Worst port slack in functional mode, sign-off run R23
    :header-rows: 1
 
    * - Check
@@ -283,21 +283,24 @@ clock arrival counted from the macro's mean arrival:
      - Corner
      - Port
    * - Input setup
-     - +54.9 ps
+     - +32.0 ps
      - SS
      - ``clu_reduce_last[12]``
    * - Input hold
-     - +3.8 ps
+     - +5.1 ps
      - FF
-     - ``clu_reduce_valid[3]``
+     - ``clu_reduce_data[886]``
    * - Output setup
-     - +97.1 ps
+     - +80.0 ps
      - SS
-     - ``bank_reduce_valid[13]``
+     - ``bank_reduce_valid[15]``
    * - Output hold
-     - +48.5 ps
+     - +54.3 ps
      - FF
-     - ``scan_out[5]``
+     - ``bank_reduce_data[192]``
+
+The input rows are also the worst setup and hold slack of the whole macro in
+that mode.
 
 Every input, the clocks included, was timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output as loaded with 3 fF, about one input
@@ -440,49 +443,44 @@ heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
      - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-Power and static drop below come from run R18, the layout of release 1.0
-(``make signoff`` from a clean checkout), which has the relays and the
-margin repeaters.
-
-.. list-table:: Power at TT in the testbench run ``workload``, run R18
+.. list-table:: Power at TT in the testbench run ``workload``, sign-off run R23
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 298.6 mW
+     - 299.7 mW
    * - One tile
-     - 17.37 mW
+     - 17.42 mW
    * - Current per rail at 0.7 V
-     - about 427 mA
+     - about 428 mA
+
+Sign-off counts each tile with the power of the tile's own run, so the 16
+tiles make 278.8 mW of the whole and the top's own cells 20.9 mW.
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
 tile pins, and each tile 1% from its pins to its cells.
 
-.. list-table:: Static drop per rail, from sign-off
+.. list-table:: Static drop per rail, sign-off run R23
    :header-rows: 1
 
    * - Level
      - Share
      - ``VDD``
      - ``VSS``
-     - Run
    * - Top
      - 2%
      - 1.44% (10.1 mV)
-     - 1.55% (10.9 mV)
-     - R18
+     - 1.61% (11.2 mV)
    * - Tile
      - 1%
-     - 0.59% (4.1 mV)
-     - 0.65% (4.6 mV)
-     - R18
+     - 0.61% (4.2 mV)
+     - 0.67% (4.7 mV)
    * - Total
      - 3%
-     - 2.03%
-     - 2.20%
-     - R18
+     - 2.05%
+     - 2.27%
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
