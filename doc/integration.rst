@@ -158,7 +158,7 @@ and columns 2 and 3. Each tile clock pin has its own driver. The registers
 that take input-port data hang on register roots of their own, which the tree
 aims 53 ps ahead of the other registers for their hold (see Port budgets).
 
-.. list-table:: Clock arrival and skew, run R16
+.. list-table:: Clock arrival and skew, run R23
    :header-rows: 1
 
    * - Figure
@@ -167,24 +167,24 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - FF
      - Source
    * - Mean ``nclk`` arrival at the top's registers, from the pin
-     - 439.1 ps
-     - 352.3 ps
-     - 306.9 ps
+     - 464.9 ps
+     - 372.4 ps
+     - 324.1 ps
      - sign-off's clocks check
    * - The same mean in the layout tool's timing
-     - 422.6 ps
+     - 465.0 ps
      -
-     - 291.5 ps
+     - 324.1 ps
      - the flow's final report
    * - Port registers from the sign-off mean, worst (limit 46.9 ps)
-     - 34.3 ps
-     - 24.9 ps
-     - 20.2 ps
+     - 30.6 ps
+     - 22.5 ps
+     - 18.5 ps
      - sign-off's clocks check
    * - Tile clock pins
-     - 342.1 to 358.3 ps
+     - 380.8 to 409.5 ps
      -
-     - 241.8 to 258.8 ps
+     - 275.6 to 297.4 ps
      - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
      - 500.6 ps
@@ -197,23 +197,25 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - 58.6 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
-     - 95.8 ps
+     - 96.8 ps
      - 72.2 ps
-     - 59.9 ps
+     - 59.2 ps
      - sign-off's clocks check
    * - Clock slew at any register (limit 60 ps)
      -
-     - 23.1 ps
+     - 24.2 ps
      -
      - sign-off's clocks check
 
 Every port budget counts from the mean arrival in sign-off's timing (first
 row), so the chip's tree must treat the ``nclk`` pin as a sink with that much
 insertion delay of its own. In other words the edge must reach the pin that
-long before it reaches the neighbours' registers. The layout tool's timer
-puts the same mean earlier (second row), so the figure depends on the timer
-and the extraction. The chip team should take it from its own timing of
-the hand-off netlist and parasitics.
+long before it reaches the neighbours' registers. The layout tool's final
+timing now reads the same extraction as sign-off and gives the same mean
+within 0.1 ps (second row). With its own extraction it had put the mean
+about 17 ps earlier at SS (422.6 against 439.1 ps in run R16), so the figure
+depends on the timer and the extraction. The chip team should take it from
+its own timing of the hand-off netlist and parasitics.
 
 Port budgets
 ============
@@ -623,7 +625,9 @@ above. The tile's netlist and models include its 167 relays
 far columns. Each SPEF is a single extraction that serves every corner. Both
 are extracted from their level's final DEF as sign-off extracts, with the
 kit's rules and its via resistances, and the top's holds the top's wires
-alone, with each tile as its abstract. The tile's Liberty models are written
+alone, with each tile as its abstract. In run R23 both files match sign-off's
+own extraction of the same layout line for line, but for the date in their
+header. The tile's Liberty models are written
 from the tile's extraction, with the tile's derates in their check arcs.
 
 The tile's abstract carries 1,219 V6 obstructions, one beside each pin shape
