@@ -576,8 +576,8 @@ show its own scan input, delayed by the chain's length and inverted once per
 flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
 and ``make check-four-state-final`` resets both final netlists from unknown
 flops and requires every valid, last and status output to be known in every
-cycle after the reset. On the layout of run R19 all three pass, with the chain
-lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
+cycle after the reset. On the layout of run R23 all three pass, with the
+chain lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
 
 Hand-off views
 ==============
