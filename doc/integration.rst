@@ -10,10 +10,14 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-Figures come from run R16 (the layout of commit 69c8a74) unless their table or
-row names another run. Power, static drop and the known limits come from run
-R18, the layout of release 1.0, whose sign-off figures the README gives.
-The block is not signed off yet, and a later run will replace many figures. The README keeps the current status.
+Figures come from run R23, the layout of release 1.1 (commit 496ff63), unless
+their table or row names another run. R23 is ``make signoff`` from a clean
+checkout of that commit into an empty build folder. Its sign-off reports give
+SIGNOFF PASS for both levels: the tile with 27 checks passed and the top with
+29. The project's own checks of the run pass as well: floorplan, scan shift
+and four-state simulation of the final netlists, flat timing, the tile's
+Liberty models against flat timing, partner pins, relays and the targets
+that sign-off does not measure. The README keeps the current status.
 
 Outline and orientation
 =======================
@@ -74,6 +78,34 @@ now within the 320 ps limit of the Liberty models at every pin:
    * - R23
      - 0
      - 282 ps, at ``cfg_data[0]`` of ``lanes[8]``
+
+The tile-to-tile nets of the exchanges and the scan chains have no cell of
+the top either. Each is one straight wire across its channel, on the track
+of its two pins. A relayed piece runs from one driver to one load, the
+served tile's pin or a cell of the region, with no cell of the top on it.
+The project's own checks hold the final layout to both rules, and time the
+array flat against the tile's Liberty models, with which the chip team times
+the macro:
+
+.. list-table:: Checks of the array, run R23
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Tile-to-tile nets, one straight wire across the channel with no cell
+       (``make check-partner-pins``)
+     - 19,104 of 19,104 nets straight, none with a change of layer, pins
+       facing exactly
+   * - Relayed pieces, one driver and one load with no cell of the top over
+       the array (``make check-relays``)
+     - 4,816 of 4,816 pieces, 24 of them ending on several pins of region
+       cells, the longest 291.6 um, and the 264 spare relays tied
+   * - Flat timing of the array, both modes at SS and FF (``make check-flat``)
+     - setup +18.5 ps at SS, hold +5.5 ps at FF
+   * - Tile Liberty models against flat timing, every tile-to-tile path,
+       within 10 ps (``make check-liberty``)
+     - 0 of 30,352 slacks over 10 ps at SS and at FF, the largest
+       difference 8.5 ps (hold at SS)
 
 Pins
 ====
@@ -187,14 +219,14 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - 275.6 to 297.4 ps
      - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
-     - 500.6 ps
+     - 550.0 ps
      -
-     - 351.7 ps
+     - 389.3 ps
      - ``make check-targets``
    * - Skew over all 48,388 ``nclk`` registers (limit 100 ps)
-     - 78.8 ps
+     - 79.7 ps
      -
-     - 58.6 ps
+     - 58.9 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
      - 96.8 ps
@@ -493,7 +525,7 @@ with the real feed points.
 Layers over the macro
 =====================
 
-The macro routes its signals on M2 to M7 and uses M8 and M9 for its mesh.
+The macro routes its signals up to M7 and uses M8 and M9 for its mesh.
 Its abstract obstructs M1 to M7 over the whole outline, but for the edge pins
 and a clearing round them, and M8 and M9 everywhere but on the mesh straps.
 The chip may therefore use only the pad layer above M9 over the macro, for
@@ -690,50 +722,29 @@ group in the west region.
 Known limits
 ============
 
+Three limits of release 1.0 are gone in run R23. Sign-off's routing check
+found no marker on the top, every tile-to-tile net runs straight, and the
+relayed pieces have a check of their own (see Outline and orientation).
+These remain:
+
 .. list-table::
    :header-rows: 1
 
    * - Limit
      - Figure
      - Run or check
-   * - The top is not signed off. Its whole sign-off on the release layout
-       passed every check but routing, which found two V6 cuts 64 nm from a
-       second cut of the same net at tile face pins. A change to the ECO
-       stage after the release cleared them on that routed database, but has
-       had no sign-off run of its own.
-     - 28 checks passed, routing failed on 2 markers
-     - R18, sign-off of the top
-   * - The tile passes its whole sign-off with the relays
-     - SIGNOFF PASS
-     - R18, sign-off of the tile
-   * - Tile-to-tile nets that leave their track in a channel. A trial that
-       drew every such net as one straight wire passed the check but left
-       11,873 router markers, and was not kept.
-     - 82 of 19,104
-     - R18, ``make check-partner-pins``, and trial R17
-   * - The relayed pieces (one driver, one load, no top-level cell) are
-       checked by nothing. The partner-pin check skips pins on the tile's top
-       face, and the track report does not count them (design review, row
-       25).
-     - \-
-     - not covered
-   * - Where relay and bus pins crowd a tile face, the router can land two
-       V6 cuts closer than the spacing rule allows. The ECO stage routes the
-       marked nets and their neighbours again in rounds; the release layout
-       kept two markers, which the stage as changed after the release clears.
-     - 2 V6 markers in the release layout
-     - R18, sign-off's routing check
-   * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
-       outline
-     - 23 nm at the south edge
-     - R16, final DEF
    * - Neither mode times ``scan_en`` itself, and no capture mode is signed
        off
      - \-
      - constraints of both levels
-   * - Sign-off's DRC ran on a sample of the die, and ASAP7 has no LVS deck,
-       so sign-off traced the metal to the cell pins without extracting
+   * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
+       outline
+     - 23 nm at the south edge
+     - R23, final DEF
+   * - Sign-off's DRC ran on a sample of each level, and ASAP7 has no LVS
+       deck, so sign-off traced the metal to the cell pins without extracting
        devices and did not trace inside the tiles at the top
-     - 231 of 1,152 windows checked, and 109,453 markers in 18 rules that
-       stock blocks also break left unjudged
-     - R11, sign-off's drc and lvs checks
+     - Top: 231 of 1,152 windows checked, and 119,100 markers in 18 rules
+       that stock blocks also break left unjudged. Tile: 36 of 49 windows,
+       and 17,963 markers in 14 such rules
+     - R23, sign-off's drc and lvs checks
