@@ -620,10 +620,12 @@ writes ``MANIFEST.txt``, which lists every file with its size, SHA-256 and
 source, and names the run and the commit that the layout was built from. It
 also lists every file of the checkout that differs from that commit, such as
 a run record added after the run, so a hand-off gathered later shows what
-changed since the layout. For run R23 it is gathered with ``make handoff
-RUN=R23 LAYOUT_COMMIT=496ff63`` from a checkout whose ``build/`` holds that
-run's layouts. ``make signoff`` does not gather the hand-off, and R23's
-build folder held none when these notes were written.
+changed since the layout. ``make signoff`` does not gather the hand-off.
+Run R23's hand-off was gathered in the run's build folder after its
+sign-off. Its manifest names run R23 and commit 496ff63, and lists
+``runs/signoff.csv``, to which sign-off added the run's figures, as the one
+file changed since. Gathered again from a later checkout, it takes ``make
+handoff RUN=R23 LAYOUT_COMMIT=496ff63``.
 
 .. list-table::
    :header-rows: 1
