@@ -10,15 +10,19 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-Figures come from run R16 (the layout of commit 69c8a74) unless their table or
-row names another run. Power, static drop and the known limits come from run
-R18, the layout of release 1.0, whose sign-off figures the README gives.
-The block is not signed off yet, and a later run will replace many figures. The README keeps the current status.
+Figures come from run R23, the layout of release 1.1 (commit 496ff63), unless
+their table or row names another run. R23 is ``make signoff`` from a clean
+checkout of that commit into an empty build folder. Its sign-off reports give
+SIGNOFF PASS for both levels: the tile with 27 checks passed and the top with
+29. The project's own checks of the run pass as well: floorplan, scan shift
+and four-state simulation of the final netlists, flat timing, the tile's
+Liberty models against flat timing, partner pins, relays and the targets
+that sign-off does not measure. The README keeps the current status.
 
 Outline and orientation
 =======================
 
-.. list-table:: Outline, run R16
+.. list-table:: Outline, run R23
    :header-rows: 1
 
    * - Item
@@ -71,16 +75,44 @@ now within the 320 ps limit of the Liberty models at every pin:
    * - R11, before the relays
      - 1,035
      - 858 ps
-   * - R16
+   * - R23
      - 0
-     - 274 ps
+     - 282 ps, at ``cfg_data[0]`` of ``lanes[8]``
+
+The tile-to-tile nets of the exchanges and the scan chains have no cell of
+the top either. Each is one straight wire across its channel, on the track
+of its two pins. A relayed piece runs from one driver to one load, the
+served tile's pin or a cell of the region, with no cell of the top on it.
+The project's own checks hold the final layout to both rules, and time the
+array flat against the tile's Liberty models, with which the chip team times
+the macro:
+
+.. list-table:: Checks of the array, run R23
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Tile-to-tile nets, one straight wire across the channel with no cell
+       (``make check-partner-pins``)
+     - 19,104 of 19,104 nets straight, none with a change of layer, pins
+       facing exactly
+   * - Relayed pieces, one driver and one load with no cell of the top over
+       the array (``make check-relays``)
+     - 4,816 of 4,816 pieces, 24 of them ending on several pins of region
+       cells, the longest 291.6 um, and the 264 spare relays tied
+   * - Flat timing of the array, both modes at SS and FF (``make check-flat``)
+     - setup +18.5 ps at SS, hold +5.5 ps at FF
+   * - Tile Liberty models against flat timing, every tile-to-tile path,
+       within 10 ps (``make check-liberty``)
+     - 0 of 30,352 slacks over 10 ps at SS and at FF, the largest
+       difference 8.5 ps (hold at SS)
 
 Pins
 ====
 
 Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
 M4 track (a pitch of 0.096 um). The heights below are pin centres in run
-R16.
+R23.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +190,7 @@ and columns 2 and 3. Each tile clock pin has its own driver. The registers
 that take input-port data hang on register roots of their own, which the tree
 aims 53 ps ahead of the other registers for their hold (see Port budgets).
 
-.. list-table:: Clock arrival and skew, run R16
+.. list-table:: Clock arrival and skew, run R23
    :header-rows: 1
 
    * - Figure
@@ -167,60 +199,62 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - FF
      - Source
    * - Mean ``nclk`` arrival at the top's registers, from the pin
-     - 439.1 ps
-     - 352.3 ps
-     - 306.9 ps
+     - 464.9 ps
+     - 372.4 ps
+     - 324.1 ps
      - sign-off's clocks check
    * - The same mean in the layout tool's timing
-     - 422.6 ps
+     - 465.0 ps
      -
-     - 291.5 ps
+     - 324.1 ps
      - the flow's final report
    * - Port registers from the sign-off mean, worst (limit 46.9 ps)
-     - 34.3 ps
-     - 24.9 ps
-     - 20.2 ps
+     - 30.6 ps
+     - 22.5 ps
+     - 18.5 ps
      - sign-off's clocks check
    * - Tile clock pins
-     - 342.1 to 358.3 ps
+     - 380.8 to 409.5 ps
      -
-     - 241.8 to 258.8 ps
+     - 275.6 to 297.4 ps
      - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
-     - 500.6 ps
+     - 550.0 ps
      -
-     - 351.7 ps
+     - 389.3 ps
      - ``make check-targets``
    * - Skew over all 48,388 ``nclk`` registers (limit 100 ps)
-     - 78.8 ps
+     - 79.7 ps
      -
-     - 58.6 ps
+     - 58.9 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
-     - 95.8 ps
+     - 96.8 ps
      - 72.2 ps
-     - 59.9 ps
+     - 59.2 ps
      - sign-off's clocks check
    * - Clock slew at any register (limit 60 ps)
      -
-     - 23.1 ps
+     - 24.2 ps
      -
      - sign-off's clocks check
 
 Every port budget counts from the mean arrival in sign-off's timing (first
 row), so the chip's tree must treat the ``nclk`` pin as a sink with that much
 insertion delay of its own. In other words the edge must reach the pin that
-long before it reaches the neighbours' registers. The layout tool's timer
-puts the same mean earlier (second row), so the figure depends on the timer
-and the extraction. The chip team should take it from its own timing of
-the hand-off netlist and parasitics.
+long before it reaches the neighbours' registers. The layout tool's final
+timing now reads the same extraction as sign-off and gives the same mean
+within 0.1 ps (second row). With its own extraction it had put the mean
+about 17 ps earlier at SS (422.6 against 439.1 ps in run R16), so the figure
+depends on the timer and the extraction. The chip team should take it from
+its own timing of the hand-off netlist and parasitics.
 
 Port budgets
 ============
 
 The budgets are input and output delays from the mean clock arrival at the
 macro's registers of the same clock. Sign-off held each port to them in run
-R16.
+R23.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +309,7 @@ clock arrival counted from the macro's mean arrival:
   on, plus the 8 ps of hold uncertainty. A neighbour clocked later than the
   mean must cover the difference and its hold time with its own input path.
 
-.. list-table:: Worst port slack in functional mode, sign-off run R16
+.. list-table:: Worst port slack in functional mode, sign-off run R23
    :header-rows: 1
 
    * - Check
@@ -283,33 +317,38 @@ clock arrival counted from the macro's mean arrival:
      - Corner
      - Port
    * - Input setup
-     - +54.9 ps
+     - +32.0 ps
      - SS
      - ``clu_reduce_last[12]``
    * - Input hold
-     - +3.8 ps
+     - +5.1 ps
      - FF
-     - ``clu_reduce_valid[3]``
+     - ``clu_reduce_data[886]``
    * - Output setup
-     - +97.1 ps
+     - +80.0 ps
      - SS
-     - ``bank_reduce_valid[13]``
+     - ``bank_reduce_valid[15]``
    * - Output hold
-     - +48.5 ps
+     - +54.3 ps
      - FF
-     - ``scan_out[5]``
+     - ``bank_reduce_data[192]``
+
+The input rows are also the worst setup and hold slack of the whole macro in
+that mode.
 
 Every input, the clocks included, was timed as driven by a
 ``BUFx4_ASAP7_75t_R``, and every output as loaded with 3 fF, about one input
 buffer and 12 um of wire. The chip should place a buffer next to each pin.
 
-Each input pin drives one cell, and ``scan_en`` drives three. The 2,048 data
-inputs of the cluster and bank ports drive an ``HB4xp67`` delay cell, which is
-at once the port buffer and the delay that the input registers need for
-hold. Their valid and last bits also feed other logic, so they keep a plain
-buffer or a smaller delay cell.
+Each input pin drives exactly one cell. The 2,048 data inputs of the cluster
+and bank ports drive an ``HB4xp67`` delay cell, which is at once the port
+buffer and the delay that the input registers need for hold. Their valid and
+last bits also feed other logic, so they keep a plain buffer or a smaller
+delay cell. ``scan_en`` drives the root buffer of its tree (see Test). The
+loads below are the input pin capacitances of the FF libraries, summed over
+the cells that each input pin drives in the final netlist.
 
-.. list-table:: Input loads at FF, cell pins only, run R16
+.. list-table:: Input loads at FF, cell pins only, run R23
    :header-rows: 1
 
    * - Inputs
@@ -320,19 +359,19 @@ buffer or a smaller delay cell.
      - 0.80 fF
    * - Other ``clu_``, ``bank_``, ring, scan and reset inputs
      - one buffer or delay cell
-     - at most 1.45 fF
+     - at most 1.33 fF
    * - ``nclk``
      - ``BUFx16f``
      - 2.83 fF
    * - ``rclk``
-     - ``BUFx10``
-     - 1.45 fF
+     - ``BUFx12f``
+     - 2.83 fF
    * - ``scan_en``
-     - three buffers
-     - 2.21 fF
+     - ``BUFx16f``
+     - 2.60 fF
 
 Most outputs are driven by a ``BUFx2`` or a stronger buffer. Hold repair left
-19 of the ``scan_out`` pins driven by ``HB1xp67`` or ``HB2xp67`` delay cells,
+21 of the ``scan_out`` pins driven by ``HB1xp67`` or ``HB2xp67`` delay cells,
 so their wires to the neighbour should stay as short as the 3 fF load
 assumes.
 
@@ -394,7 +433,7 @@ one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The
 abstract gives every M8 and M9 strap as a pin of its rail, and the chip feeds
 the macro on the M9 straps.
 
-.. list-table:: Mesh straps, run R16
+.. list-table:: Mesh straps, run R23
    :header-rows: 1
 
    * - Rail
@@ -422,7 +461,7 @@ The macro's static drop rests on a bump of each rail every 50 um in both
 directions. Each bump is a 16 um pad that lands on every M9 strap of its rail
 under it. The analysis takes these as ideal sources, at points every 3.6 um
 along each strap over the pad (300 points on ``VDD`` and 252 on ``VSS``, at
-heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
+heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
 ``[power]`` table of ``signoff/mrx_top.toml``.
 
 .. list-table:: Bumps assumed by the analysis
@@ -438,49 +477,44 @@ heights of 10 to 300 um). ``signoff/power_sources.py`` prints them into the
      - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-Power and static drop below come from run R18, the layout of release 1.0
-(``make signoff`` from a clean checkout), which has the relays and the
-margin repeaters.
-
-.. list-table:: Power at TT in the testbench run ``workload``, run R18
+.. list-table:: Power at TT in the testbench run ``workload``, sign-off run R23
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 298.6 mW
+     - 299.7 mW
    * - One tile
-     - 17.37 mW
+     - 17.42 mW
    * - Current per rail at 0.7 V
-     - about 427 mA
+     - about 428 mA
+
+Sign-off counts each tile with the power of the tile's own run, so the 16
+tiles make 278.8 mW of the whole and the top's own cells 20.9 mW.
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
 tile pins, and each tile 1% from its pins to its cells.
 
-.. list-table:: Static drop per rail, from sign-off
+.. list-table:: Static drop per rail, sign-off run R23
    :header-rows: 1
 
    * - Level
      - Share
      - ``VDD``
      - ``VSS``
-     - Run
    * - Top
      - 2%
      - 1.44% (10.1 mV)
-     - 1.55% (10.9 mV)
-     - R18
+     - 1.61% (11.2 mV)
    * - Tile
      - 1%
-     - 0.59% (4.1 mV)
-     - 0.65% (4.6 mV)
-     - R18
+     - 0.61% (4.2 mV)
+     - 0.67% (4.7 mV)
    * - Total
      - 3%
-     - 2.03%
-     - 2.20%
-     - R18
+     - 2.05%
+     - 2.27%
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -491,7 +525,7 @@ with the real feed points.
 Layers over the macro
 =====================
 
-The macro routes its signals on M2 to M7 and uses M8 and M9 for its mesh.
+The macro routes its signals up to M7 and uses M8 and M9 for its mesh.
 Its abstract obstructs M1 to M7 over the whole outline, but for the edge pins
 and a clearing round them, and M8 and M9 everywhere but on the mesh straps.
 The chip may therefore use only the pad layer above M9 over the macro, for
@@ -502,7 +536,36 @@ Test
 
 ``scan_en`` high selects scan shift at 100 MHz on both clocks and opens every
 clock gate. It must be low in functional operation. It enters on the west
-edge next to ``nclk`` and is buffered inside.
+edge next to ``nclk``, and the pin drives a single ``BUFx16f``, the root of
+a buffer tree that the placement stage builds from the placed registers.
+
+The root stands beside the pin. It drives two ``BUFx12f`` trunks, one for
+each half of the west region's height, the launch buffers to the tile rows,
+and the wire round the array through the south margin. At the end of that
+wire a receive buffer drives the east region's two trunks, the upper one
+through a ``BUFx3`` that repair added on the receive buffer's net. Each trunk
+drives ``BUFx6f`` branches, each branch up to eight ``BUFx4f`` leaves, and
+each leaf a group of 8 to 16 scan enable pins. The tiles take ``scan_en``
+from the launch buffers, like their other top-face inputs.
+
+.. list-table:: Scan enable tree, final netlist of run R23
+   :header-rows: 1
+
+   * - Region
+     - Scan enable pins
+     - Leaves
+     - Branches
+     - Trunks
+   * - West
+     - 2,854 (2,833 scan flops, 21 clock gates)
+     - 256
+     - 32
+     - 2
+   * - East
+     - 2,163 (2,147 scan flops, 16 clock gates)
+     - 243
+     - 32
+     - 2
 
 There are 33 chains. Chain 8r+j (r from 0 to 3, j from 0 to 7) runs on
 ``nclk`` from ``scan_in[8r+j]`` through flops of the west region in tile row
@@ -514,7 +577,7 @@ ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
 output, so each flop inverts the data that passes it, and a chain with an odd
 count inverts its stream.
 
-.. list-table:: Chain lengths in flops, run R16
+.. list-table:: Chain lengths in flops, run R23
    :header-rows: 1
 
    * - Chains
@@ -545,8 +608,8 @@ show its own scan input, delayed by the chain's length and inverted once per
 flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
 and ``make check-four-state-final`` resets both final netlists from unknown
 flops and requires every valid, last and status output to be known in every
-cycle after the reset. On the layout of run R19 all three pass, with the chain
-lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
+cycle after the reset. On the layout of run R23 all three pass, with the
+chain lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
 
 Hand-off views
 ==============
@@ -554,8 +617,15 @@ Hand-off views
 ``make handoff`` gathers the views of both levels into
 ``build/handoff/mrx_top`` and ``build/handoff/mrx_tile``. Beside them it
 writes ``MANIFEST.txt``, which lists every file with its size, SHA-256 and
-source, and names the run, the commit and whether the checkout was clean.
-It has not yet been run on the layout of run R16.
+source, and names the run and the commit that the layout was built from. It
+also lists every file of the checkout that differs from that commit, such as
+a run record added after the run, so a hand-off gathered later shows what
+changed since the layout. ``make signoff`` does not gather the hand-off.
+Run R23's hand-off was gathered in the run's build folder after its
+sign-off. Its manifest names run R23 and commit 496ff63, and lists
+``runs/signoff.csv``, to which sign-off added the run's figures, as the one
+file changed since. Gathered again from a later checkout, it takes ``make
+handoff RUN=R23 LAYOUT_COMMIT=496ff63``.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +638,7 @@ It has not yet been run on the layout of run R16.
      - ``mrx_tile.gds``
    * - LEF abstract
      - ``mrx_top.lef``, supply pins on the M8 and M9 straps
-     - ``mrx_tile.lef``
+     - ``mrx_tile.lef``, with V6 bars beside the top-face pins
    * - Verilog netlist, final, with scan
      - ``mrx_top.v``, tiles as instances of ``mrx_tile``
      - ``mrx_tile.v``
@@ -586,10 +656,23 @@ There is no Liberty model of ``mrx_top``. The chip times the macro from its
 netlist and SPEF with the tile's Liberty models, or from the port budgets
 above. The tile's netlist and models include its 167 relays
 (``relay_in[j]`` to ``relay_out[j]``), which the top's netlist wires for the
-far columns. Each SPEF is a single extraction that serves every corner. The
-top's comes from the layout tool, and the tile's is extracted with the kit's
-rules as sign-off extracts it. The tile's Liberty models are written from
-that extraction, with the tile's derates in their check arcs.
+far columns. Each SPEF is a single extraction that serves every corner. Both
+are extracted from their level's final DEF as sign-off extracts, with the
+kit's rules and its via resistances, and the top's holds the top's wires
+alone, with each tile as its abstract. In run R23 both files match sign-off's
+own extraction of the same layout line for line, but for the date in their
+header. The tile's Liberty models are written
+from the tile's extraction, with the tile's derates in their check arcs.
+
+The tile's abstract carries 1,219 V6 obstructions, one beside each pin shape
+on its top face (643 signal pins and 288 supply pieces of each rail). Each
+bar is 24 by 29 nm, on the reserved M6 track next to the pin and over the
+pin's middle M7 column. It keeps the top's router from dropping a V6 cut on
+that track beside the cut that lands on the pin, where the two would stand
+32 nm apart against V6's 34 nm spacing. The bars are in the tile's LEF
+alone. The top's abstract and GDS do not show them, so the chip team meets
+them only where it reads the tile's LEF, for example to route or check the
+top's level again.
 
 The committed constraints take each clock's reference pin, the register
 nearest the mean clock arrival, from a procedure of the sign-off environment
@@ -612,8 +695,39 @@ unclocked (12 in each tile and 39 in the top), and ATPG will find their faults
 unobservable. The plan's section Spare cells lists the cells and how a change
 uses them.
 
+The tile's four groups sit at the middles of the quarters of its registers.
+The top has a column of six groups in each port region and the ``status``
+group in the west region.
+
+.. list-table:: Spare cells in the final layouts, run R23
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells, ties included
+     - Area
+     - Share of standard-cell area
+     - Farthest register from a group
+   * - Tile
+     - 4
+     - 84
+     - 10.26 um2
+     - 0.42%
+     - 21.2 um
+   * - Top
+     - 13
+     - 273
+     - 33.36 um2
+     - 0.87%
+     - 26.6 um
+
 Known limits
 ============
+
+Three limits of release 1.0 are gone in run R23. Sign-off's routing check
+found no marker on the top, every tile-to-tile net runs straight, and the
+relayed pieces have a check of their own (see Outline and orientation).
+These remain:
 
 .. list-table::
    :header-rows: 1
@@ -621,44 +735,18 @@ Known limits
    * - Limit
      - Figure
      - Run or check
-   * - The top is not signed off. Its whole sign-off on the release layout
-       passed every check but routing, which found two V6 cuts 64 nm from a
-       second cut of the same net at tile face pins. A change to the ECO
-       stage after the release cleared them on that routed database, but has
-       had no sign-off run of its own.
-     - 28 checks passed, routing failed on 2 markers
-     - R18, sign-off of the top
-   * - The tile passes its whole sign-off with the relays
-     - SIGNOFF PASS
-     - R18, sign-off of the tile
-   * - Tile-to-tile nets that leave their track in a channel. A trial that
-       drew every such net as one straight wire passed the check but left
-       11,873 router markers, and was not kept.
-     - 82 of 19,104
-     - R18, ``make check-partner-pins``, and trial R17
-   * - The relayed pieces (one driver, one load, no top-level cell) are
-       checked by nothing. The partner-pin check skips pins on the tile's top
-       face, and the track report does not count them (design review, row
-       25).
-     - \-
-     - not covered
-   * - Where relay and bus pins crowd a tile face, the router can land two
-       V6 cuts closer than the spacing rule allows. The ECO stage routes the
-       marked nets and their neighbours again in rounds; the release layout
-       kept two markers, which the stage as changed after the release clears.
-     - 2 V6 markers in the release layout
-     - R18, sign-off's routing check
-   * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
-       outline
-     - 23 nm at the south edge
-     - R16, final DEF
    * - Neither mode times ``scan_en`` itself, and no capture mode is signed
        off
      - \-
      - constraints of both levels
-   * - Sign-off's DRC ran on a sample of the die, and ASAP7 has no LVS deck,
-       so sign-off traced the metal to the cell pins without extracting
+   * - The ``VSS`` M5 straps and the south ``VSS`` rail reach below the
+       outline
+     - 23 nm at the south edge
+     - R23, final DEF
+   * - Sign-off's DRC ran on a sample of each level, and ASAP7 has no LVS
+       deck, so sign-off traced the metal to the cell pins without extracting
        devices and did not trace inside the tiles at the top
-     - 231 of 1,152 windows checked, and 109,453 markers in 18 rules that
-       stock blocks also break left unjudged
-     - R11, sign-off's drc and lvs checks
+     - Top: 231 of 1,152 windows checked, and 119,100 markers in 18 rules
+       that stock blocks also break left unjudged. Tile: 36 of 49 windows,
+       and 17,963 markers in 14 such rules
+     - R23, sign-off's drc and lvs checks
