@@ -332,6 +332,13 @@ Marker error
   A cycle in which some valid cluster inputs have last high and others have
   it low changes nothing and sets the marker-error bit in ``STATUS``.
 
+Layer changed
+  A marker that acts sets the layer-changed bit in ``STATUS``, whether or not
+  ``NEXT[CTX]`` differs from ``CTX``, so software can poll ``STATUS`` rather
+  than ``CTX`` to learn that a layer has ended. A marker that a ``CTX`` write
+  on the same edge overrides does not act and does not set it, and neither
+  does a marker error. The bit is present from release 1.2.
+
 Lanes with valid low take no part in either rule.
 
 After a reset of ``nclk`` the current context is 0, the next-context table
@@ -464,10 +471,11 @@ ignored on write. Every register returns to its reset value on a reset of
      - next-context table, entry c in bits 2c+1:2c
    * - 0x002
      - ``STATUS``
-     - 16:0
+     - 17:0
      - read, write 1 to clear
      - 0
-     - bit i: partner missing on lane i; bit 16: marker error
+     - bit i: partner missing on lane i; bit 16: marker error; bit 17: layer
+       changed (from release 1.2)
    * - 0x100 + 4l + c
      - ``MODE``
      - 11:0
@@ -494,7 +502,8 @@ The ring keeps one access outstanding, so two ring accesses never meet at a
 register. A write *lands* in cycle W when the register first holds the written
 value in cycle W, which is to say the write acts on the clock edge that starts
 cycle W. A marker in cycle t acts on the edge that starts cycle t+1, and a
-marker error of cycle t shows in ``STATUS`` from cycle t+1. A partner-missing
+marker error of cycle t shows in ``STATUS`` from cycle t+1, as does the
+layer-changed bit of a marker of cycle t that acts. A partner-missing
 event of a stage that reads its mode in cycle c shows in ``STATUS`` from cycle
 c+3, since the tile reports it through two registers. The cases in which a register write meets the datapath are these.
 
@@ -505,11 +514,12 @@ c+3, since the tile reports it through two registers. The cases in which a regis
      - Outcome
    * - A write of ``CTX`` and a marker act on the same edge
      - The written value is the context from that edge on; the marker is
-       ignored.
+       ignored and does not set the layer-changed bit.
    * - A write of ``NEXT`` and a marker act on the same edge
      - The marker uses the table as it was before the write.
    * - A write to ``STATUS`` clears a bit that an event sets on the same edge
-     - The bit stays set.
+     - The bit stays set. For the layer-changed bit the event is a marker
+       that acts.
    * - A write to a ``MODE`` register of a context in use
      - Every stage uses the new modes from the cycle in which the write lands.
        A flit in flight can meet old modes at early stages and new ones at

@@ -812,13 +812,117 @@ database, first clears ``dont_touch`` on the chosen cells and their tie nets,
 which the database otherwise keeps whole, then moves the used inputs from the
 tie nets to the new logic, connects the outputs, and routes only the changed
 nets. A spare flop's clock pin goes to the nearest clock leaf net of its
-domain. For example, a new sticky ``STATUS`` bit with an asynchronous reset
-uses the ``status`` group. ``reset_flop`` holds the bit, with ``RESETN`` on
-the synchronized ``nclk`` reset and ``SETN`` left on its tie. ``ao21`` forms
-its next state as (bit and not clear) or set, with ``inv0`` restoring the bit
-from the flop's ``QN`` and ``inv1`` inverting the clear, the decoded write of
-1. ``ao22`` puts the bit into the read path. Sign-off's ``frozen`` check with
-``base_layers`` then shows that no cell moved.
+domain. Sign-off's ``frozen`` check with ``base_layers`` then shows that no
+cell moved. Release 1.2 is the first such change (see Layer-changed bit).
+
+Layer-changed bit
+=================
+
+Release 1.2 adds bit 17 of ``STATUS``, layer changed, as the Mirfak-MRX
+interface document specifies it. Release 1.1 is the frozen design: its RTL,
+constraints and flow stay as they are, and ``make`` still builds its database
+from them. The change is made in metal on that database, with the ``status``
+spare group.
+
+Logic
+-----
+
+The RTL change is a patch in ``eco/``, which ``make`` applies to a copy of
+the sources in ``build/eco``. That copy, with the bench, model and vectors
+that the patch also changes, is the design of the change's own sign-off, and
+its synthesized netlist is that configuration's synthesized netlist. The
+patch widens three registers to 18 bits and adds one output to the sequencer:
+
+- The sequencer drives ``layer_change``, a marker in a cycle without a ``CTX``
+  write, which is exactly the case in which ``CTX`` takes ``NEXT[CTX]``.
+- The agent's ``status`` gains bit 17, set by ``layer_change`` and cleared by
+  a write of 1, with the same synchronous reset and the same rule (set wins
+  over clear) as the other bits.
+- The agent's ``read_data`` and the ring node's ``hold_data`` grow to 18 bits,
+  since bit 17 must be written and read over the ring. The response already
+  carries 32 data bits.
+
+Spare cells
+-----------
+
+Three new registers need three flops, and the ``status`` group has exactly
+three. Every other net that the new logic needs already exists in the
+routed top: the sequencer's "some lane closes" and "no lane stays open" terms
+(the marker's two halves, on the AO21 that enables the ``CTX`` clock gate),
+the inverted ``CTX`` write on the NAND2 beside it, the inverted ``STATUS``
+write select and the read select on the cells that serve bit 16, and the
+reply select of ``ring_out_data[16]``. The stage finds each of them by
+tracing from the named registers and clock gates, and stops if the structure
+differs.
+
+.. list-table:: Spare cells of the ``status`` group in release 1.2
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``scan_flop0``
+     - ``status[17]``, D = next state, clock on the nearest plain ``nclk``
+       leaf
+   * - ``scan_flop1``
+     - ``read_data[17]``, clock on the nearest leaf of the read gate
+   * - ``reset_flop``
+     - ``hold_data[17]``, D = ``ring_in_data[17]``, clock on the nearest leaf
+       of the ring node's holding-register gate, set and reset left tied high
+   * - ``inv0``, ``inv1``
+     - ``status[17]`` and ``read_data[17]`` from the flops' ``QN``
+   * - ``and2``, ``nand2``
+     - not layer change = NAND(closing, no lane open and no ``CTX`` write)
+   * - ``oai21``
+     - not (bit and not clear), the clear being the write select and
+       ``hold_data[17]``
+   * - ``aoi21``
+     - next state = reset released and (layer change or bit kept)
+   * - ``ao32``
+     - read value = bit and address bit 1 and start, as bit 16's AND3
+   * - ``ao21``
+     - ``ring_out_data[17]``'s D: the forwarded bit, or ``read_data[17]`` in a
+       read response
+
+``nor2``, ``or2``, ``ao22`` and ``xor2`` stay tied, and ``buf`` is the one
+spare delay should the ring input's hold need it. The new flops keep their
+scan enable and scan input on the tie, so they stay off the chains. The
+chains, their lengths and the chain checks are those of release 1.1. The cost
+is that scan neither sets nor observes the three flops: the stuck-at faults
+of the eleven new cells and their pins (about 80 of the top's faults) are
+tested only by the functional bench, which covers every case of the bit.
+
+The new loads sit on the top's worst setup path in release 1.1, from
+``clu_reduce_last`` into the ``CTX`` clock gate's enable (+32.0 ps at SS,
+run R23). The new cells stand 2 to 3 um from the AO21 that ends it, so each
+adds a pin and a short wire to those nets. The stage reports the path's slack
+before and after. The registers of the ring node and the read path lie about
+70 um north of the group, so ``hold_data[17]`` and ``read_data[17]`` each get
+a clock wire of that length from a leaf of their gates, and their data comes
+over wires of the same length. These paths run at 250 MHz (``rclk``) or
+across the handshake, whose crossings the holding registers already qualify.
+
+Stage and sign-off
+------------------
+
+``flow/top/eco_status.tcl`` reads the top's final database, makes the edits,
+destroys the wires of the changed nets and of the tie nets that lost pins,
+routes those nets alone on M2 to M7, extracts and times the result, and
+writes the final database, DEF, netlist, parasitics and GDS of the changed
+top into ``build/top_eco``. Its report names each spare used, the nets cut and
+added, the wire added on each layer and the setup and hold of the new paths.
+No instance is added, removed, resized or moved, and M1, where the cells'
+pins and rails lie, keeps every shape: the tie nets reach their pins from
+M2 through V1, and so do the new nets.
+
+The changed top has its own sign-off configuration with the same limits. Its
+``frozen`` table starts at release 1.1's final DEF and keeps the base layers
+(cells, places and fill), ports, pins, pin order and outline, and every shape
+on M1, V7, M8, V8 and M9. Its own goals hold cells added, removed, resized
+and moved at 0, and record the nets rerouted. The tile is not changed: its
+configuration and views are release 1.1's. ``make signoff`` builds the tile
+and release 1.1's top, applies the change, runs sign-off on the tile, the
+base top and the changed top, and runs every check of the project's own on
+the changed top, which is the released design.
 
 Budgets
 =======
