@@ -1,0 +1,52 @@
+# Release 1.2: the crossbar top with STATUS bit 17 (layer changed), made in metal on release 1.1's routed top
+include = ["signoff/mrx_top.limits.toml", "signoff/mrx_top.common.toml"]
+name = "mrx_top-eco"
+# The release 1.1 sources with the change's patch applied, as make copies them
+design = "build/eco/src/design.json"
+
+[vars]
+top = "build/top_eco"
+
+[files]
+synth = "build/eco/synth/mrx_top.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# Metal-only: release 1.1's cells and places, fill included, and every shape on the layers that the change leaves
+# alone. M1 holds the cells' pins and rails; the new wires reach the pins from M2 through V1, and the signal routes end
+# at M7, below the grid's V7 to M9.
+[frozen]
+start = "build/top/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V7", "M8", "V8", "M9"]
+reason = "release 1.2 changes only the routing of the status spare group and of the nets that it joins"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# The spares that hold the new bit's registers keep their spare names.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_status_reset_flop"]
+reason = "hold_data[17] of the ring node, a holding register like the others: it loads only while the handshake is idle and stays stable while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_status_scan_flop1"]
+reason = "read_data[17] of the configuration agent, loaded with the other read-data bits before the acknowledge rises and stable until the request falls"
