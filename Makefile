@@ -49,6 +49,11 @@ tile_env = NETLIST=$(TILE_SYNTH)/mrx_tile.v SDC_FILE=$(TILE_FUNC_SDC) RESULTS=$(
 # Crossbar top
 include flow/top/top.mk
 
+# Release 1.2 is release 1.1's top changed in metal (see Release 1.2 below). The checks across the hierarchy, the final
+# scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP) takes release 1.1's top instead.
+TOP_ECO := $(BUILD)/top_eco
+RELEASE_TOP ?= $(TOP_ECO)
+
 .PHONY: synth synth-counts floorplan pdn scan place picture
 
 synth: $(TILE_SYNTH)/mrx_tile.v
@@ -153,7 +158,7 @@ SIM_CELLS := $(SIM_WORK)/cells/cells.f
 SIM_TILE_DATABASE ?= $(TILE)/5_place.odb
 SIM_TOP_DATABASE ?= $(SIM_TOP)/5_place.odb
 SIM_TILE_FINAL_DATABASE ?= $(TILE)/final.odb
-SIM_TOP_FINAL_DATABASE ?= $(SIM_TOP)/final.odb
+SIM_TOP_FINAL_DATABASE ?= $(RELEASE_TOP)/final.odb
 SIM_TOP_SYNTH_NETLIST ?= $(SIM_TOP)/synth/mrx_top.v
 SIM_TILE_CHAINS ?= $(TILE)/scan
 SIM_TOP_CHAINS ?= $(SIM_TOP)/scan
@@ -316,14 +321,14 @@ hier_tile_spef = $(TILE)/final.spef
 endif
 hier_tile_lib = $(TILE_VIEWS)/mrx_tile_$(if $(filter SS,$(1)),ss,ff).lib
 
-# Top: its flow's final netlist and parasitics once it is routed. Until then its netlist and parasitics come from its
-# placement, and the timing checks fail on that.
+# Top: the released top's final netlist and parasitics once it is routed. Until then its netlist and parasitics come
+# from the top's placement, and the timing checks fail on that.
 HIER_PLACED_TOP := $(HIER)/placed_top
-ifneq ($(wildcard $(TOP)/final.def),)
+ifneq ($(wildcard $(RELEASE_TOP)/final.def),)
 HIER_TOP_STAGE := routed
-HIER_TOP_DEF := $(TOP)/final.def
-HIER_TOP_NETLIST := $(TOP)/final.v
-HIER_TOP_SPEF := $(TOP)/final.spef
+HIER_TOP_DEF := $(RELEASE_TOP)/final.def
+HIER_TOP_NETLIST := $(RELEASE_TOP)/final.v
+HIER_TOP_SPEF := $(RELEASE_TOP)/final.spef
 else
 HIER_TOP_STAGE := placed
 HIER_TOP_DEF := $(TOP)/5_place.def
@@ -488,23 +493,56 @@ check-hier-bad:
 	    REPORT=$(HIER_BAD)/targets.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets.log,signal wires on M6)
 	@echo "All four bad inputs failed as they should."
 
-# Sign-off of both levels and the hand-off views
-# make signoff rebuilds every level to GDS, runs the sign-off command on the tile and then on the top, and then every
-# check of the project's own. It goes on past a failed step, so that one run shows every miss, and fails at the end
-# if any step failed.
-.PHONY: signoff signoff-tile signoff-top own-checks handoff
+# Release 1.2
+# The change to release 1.1 (STATUS bit 17) is a patch to a copy of the sources: the RTL, bench, model and vectors.
+# The copy is the design of the changed top's sign-off, and its synthesized netlist that configuration's synthesized
+# netlist. The layout change itself is the stage in flow/top/top.mk that works on release 1.1's routed top.
+.PHONY: eco-sources eco-synth
+
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCH := eco/status_layer_changed.patch
+ECO_COPIED := rtl tb model tests design.json
+
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: $(ECO)/synth/mrx_top.v
+
+$(ECO_SOURCES)/design.json: $(ECO_PATCH) eco/relocate_design.py $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -a $(ECO_COPIED) $(ECO_SOURCES)/
+	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/relocate_design.py $(ECO_SOURCES)
+
+$(ECO)/synth/mrx_top.v: $(ECO_SOURCES)/design.json $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT)
+	mkdir -p $(@D) $(ECO)/logs
+	SYNTH_DIR=$(@D) SDC_FILE=$(TOP_FUNC_SDC) RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(TOP_RTL))" \
+	    $(call synthesize,$(TOP_SYNTH_SCRIPT),$(ECO)/logs/synth.log)
+
+# Sign-off of every level and the hand-off views
+# make signoff rebuilds every level to GDS, release 1.2's change included, and runs the sign-off command on the tile,
+# on release 1.1's top and on release 1.2's changed top, and then every check of the project's own on the changed top.
+# It goes on past a failed step, so that one run shows every miss, and fails at the end if any step failed. The tile's
+# sign-off runs beside the top's flow, and the two tops' sign-off beside each other; each sign-off run takes
+# SIGNOFF_THREADS threads.
+.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks handoff release-layouts
 
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile-final check-scan-top-final \
               check-four-state-final check-flat check-liberty check-partner-pins check-relays check-targets
 
 # SIGNOFF_ARGS= leaves a run out of runs/signoff.csv.
 SIGNOFF_ARGS ?= --record
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff-tile: gds views
-	signoff run signoff/mrx_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/mrx_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: top-gds
-	signoff run signoff/mrx_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/mrx_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-eco: eco-synth $(TOP_ECO)/final.gds
+	signoff run signoff/mrx_top-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+release-layouts: top-gds eco-synth $(TOP_ECO)/final.gds
 
 own-checks:
 	failed=""; \
@@ -515,9 +553,9 @@ own-checks:
 
 signoff:
 	failed=""; \
-	for step in signoff-tile signoff-top own-checks; do \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile release-layouts || failed="$$failed tile-or-layouts"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-eco || failed="$$failed top-sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
 # Hand-off views
@@ -532,18 +570,18 @@ RUN ?= unnamed
 # The commit that the layout was built from, when the hand-off is gathered later on a checkout with the run's record
 LAYOUT_COMMIT ?= HEAD
 
-top-views: $(TOP)/views/mrx_top.lef
+top-views: $(RELEASE_TOP)/views/mrx_top.lef
 
-$(TOP)/views/mrx_top.lef: $(TOP)/final.odb flow/top/abstract.tcl
-	mkdir -p $(@D)
-	$(top_env) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
+$(RELEASE_TOP)/views/mrx_top.lef: $(RELEASE_TOP)/final.odb flow/top/abstract.tcl
+	mkdir -p $(@D) $(RELEASE_TOP)/logs
+	$(top_env) RESULTS=$(RELEASE_TOP) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(RELEASE_TOP)/logs/abstract.log)
 
 # Constraints
 # Each level's SDC of each mode, with the reference pins of its routed layout in place of sign-off's SDC
 # procedures.
 # Both corners are timed as in the checks across the hierarchy, so that the registers behind clock gates count.
 TILE_HANDOFF_SDC := $(TILE_VIEWS)/mrx_tile.func.sdc $(TILE_VIEWS)/mrx_tile.shift.sdc
-TOP_HANDOFF_SDC := $(TOP)/views/mrx_top.func.sdc $(TOP)/views/mrx_top.shift.sdc
+TOP_HANDOFF_SDC := $(RELEASE_TOP)/views/mrx_top.func.sdc $(RELEASE_TOP)/views/mrx_top.shift.sdc
 
 # $(call handoff_sdc,DESIGN,NETLIST,SPEF,SS_LIBS,FF_LIBS,LOG): the hand-off copy of the SDC named first
 handoff_sdc = SDC=$< DESIGN=$(1) NETLIST=$(2) SPEF=$(3) SS_LIB_FILES="$(4)" FF_LIB_FILES="$(5)" OUT=$@ \
@@ -557,11 +595,11 @@ $(TILE_VIEWS)/mrx_tile.%.sdc: constraints/mrx_tile.%.sdc $(TILE)/final.odb flow/
 	$(call handoff_sdc,mrx_tile,$(TILE)/final.v,$(TILE)/final.spef,$(HIER_SS_LIBS),$(HIER_FF_LIBS), \
 	    $(TILE)/logs/handoff_$*_sdc.log)
 
-$(TOP)/views/mrx_top.%.sdc: constraints/mrx_top.%.sdc $(TOP)/final.odb flow/common/handoff_sdc.tcl \
+$(RELEASE_TOP)/views/mrx_top.%.sdc: constraints/mrx_top.%.sdc $(RELEASE_TOP)/final.odb flow/common/handoff_sdc.tcl \
         $(HIER_SS_LIBS) $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_ff.lib
 	mkdir -p $(@D)
-	$(call handoff_sdc,mrx_top,$(TOP)/final.v,$(TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \
-	    $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ff.lib,$(TOP)/logs/handoff_$*_sdc.log)
+	$(call handoff_sdc,mrx_top,$(RELEASE_TOP)/final.v,$(RELEASE_TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \
+	    $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ff.lib,$(RELEASE_TOP)/logs/handoff_$*_sdc.log)
 
 # Contents, each as its place in the hand-off and its source
 HANDOFF_FILES := \
@@ -571,13 +609,13 @@ HANDOFF_FILES := \
     mrx_tile/mrx_tile.spef:$(TILE)/final.spef \
     $(foreach corner,ss tt ff,mrx_tile/mrx_tile_$(corner).lib:$(TILE_VIEWS)/mrx_tile_$(corner).lib) \
     $(foreach sdc,$(TILE_HANDOFF_SDC),mrx_tile/$(notdir $(sdc)):$(sdc)) \
-    mrx_top/mrx_top.gds:$(TOP)/final.gds \
-    mrx_top/mrx_top.lef:$(TOP)/views/mrx_top.lef \
-    mrx_top/mrx_top.v:$(TOP)/final.v \
-    mrx_top/mrx_top.spef:$(TOP)/final.spef \
+    mrx_top/mrx_top.gds:$(RELEASE_TOP)/final.gds \
+    mrx_top/mrx_top.lef:$(RELEASE_TOP)/views/mrx_top.lef \
+    mrx_top/mrx_top.v:$(RELEASE_TOP)/final.v \
+    mrx_top/mrx_top.spef:$(RELEASE_TOP)/final.spef \
     $(foreach sdc,$(TOP_HANDOFF_SDC),mrx_top/$(notdir $(sdc)):$(sdc))
 
-handoff: gds views top-gds top-views handoff-constraints
+handoff: gds views $(RELEASE_TOP)/final.gds top-views handoff-constraints
 	@missing=""; \
 	for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || missing="$$missing $${pair#*:}"; done; \
 	test -z "$$missing" || { echo "hand-off inputs missing or empty:$$missing"; exit 1; }
