@@ -183,14 +183,18 @@ python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(1),$(2)
 $(call simulate,$(2)/files.f,$(2)/run.log,SCAN)
 endef
 
-# The top's chains run through the tiles, which are simulated as the tile's own netlist.
-# $(call scan_top,TILE_LEVEL,TOP_LEVEL,FOLDER)
+# The top's chains run through the tiles, which are simulated as the tile's own netlist. Release 1.2's change keeps its
+# two spare scan flops off the chains (see the plan's Layer-changed bit), and the final check of its top names them.
+# $(call scan_top,TILE_LEVEL,TOP_LEVEL,FOLDER[,OFF_CHAIN_FLOPS])
+TOP_OFF_CHAIN := $(if $(filter $(TOP_ECO),$(RELEASE_TOP)),spare_status_scan_flop0 spare_status_scan_flop1)
+
 define scan_top
 $(call prepare_netlist,$(1),$(3),SCAN)
 $(call prepare_netlist,$(2),$(3),SCAN)
 python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(2),$(3)) \
     --module mrx_top --chains $(SIM_TOP_CHAINS) --block-netlist $(call level_netlist,$(1),$(3)) \
-    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(3)
+    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(3) \
+    $(foreach flop,$(4),--off-chain $(flop))
 $(call simulate,$(3)/files.f,$(3)/run.log,SCAN)
 endef
 
@@ -218,7 +222,7 @@ check-scan-top: $(SIM_CELLS)
 	$(call scan_top,TILE,TOP,$(SIM_WORK)/scan_top)
 
 check-scan-top-final: $(SIM_CELLS)
-	$(call scan_top,TILE_FINAL,TOP_FINAL,$(SIM_WORK)/scan_top_final)
+	$(call scan_top,TILE_FINAL,TOP_FINAL,$(SIM_WORK)/scan_top_final,$(TOP_OFF_CHAIN))
 
 check-four-state: $(SIM_CELLS)
 	$(call four_state,TILE,$(SIM_WORK)/four_state,$(SIM_TOP_SYNTH_NETLIST))
@@ -272,7 +276,14 @@ check-sim-bad: $(SIM_CELLS)
 	    $(MAKE) --no-print-directory check-scan-tile-final SIM_WORK=$(SIM_BAD)/final SIM_CELLS=$(SIM_CELLS) \
 	        SIM_TILE_FINAL_DATABASE=$(SIM_BAD)/final/missing.odb, \
 	    $(SIM_BAD)/no_database.txt,no netlist from $(SIM_BAD)/final/missing.odb)
-	@echo "All five bad inputs failed as they should."
+	@echo "Bad input 6: a flop on chain 0 named as off the chains"
+	@$(call expect_failure, \
+	    python3 checks/scan_shift/scan_bench.py --netlist $(bad_tile_netlist) --module mrx_tile \
+	        --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_BAD)/off_chain \
+	        --off-chain "$$(awk '!/^#/ && NF == 2 { print $$2; exit }' $(SIM_TILE_CHAINS)/chain0.txt)" && \
+	    $(call simulate,$(SIM_BAD)/off_chain/files.f,$(SIM_BAD)/off_chain/run.log,SCAN), \
+	    $(SIM_BAD)/off_chain.txt,named as off the chains, is on a chain file)
+	@echo "All six bad inputs failed as they should."
 
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
