@@ -53,6 +53,8 @@ include flow/top/top.mk
 # scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP) takes release 1.1's top instead.
 TOP_ECO := $(BUILD)/top_eco
 RELEASE_TOP ?= $(TOP_ECO)
+# The changed top's functional constraints add the new bit's crossings to release 1.1's.
+release_sdc = constraints/$(if $(and $(filter func,$(1)),$(filter $(TOP_ECO),$(RELEASE_TOP))),mrx_top_eco,mrx_top).$(1).sdc
 
 .PHONY: synth synth-counts floorplan pdn scan place picture
 
@@ -381,7 +383,7 @@ $(HIER)/liberty/%.lib: $(LIB_DIR)/%.lib
 # $(call hier_session,VIEW,MODE,CORNER,FOLDER,SETTINGS): one timing session of the whole array, with the tiles as
 # netlists (flat) or as their timing views (model); its log lies beside its folder.
 hier_session = rm -rf $(4) && mkdir -p $(4) && \
-    VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=constraints/mrx_top.$(2).sdc \
+    VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=$(call release_sdc,$(2)) \
     TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(HIER_TOP_SPEF) TILE_NETLIST=$(HIER_TILE_NETLIST) \
     TILE_SPEF=$(call hier_tile_spef,$(3)) TILE_LIB=$(call hier_tile_lib,$(3)) $(5) \
     timeout $(HIER_TIME_LIMIT) $(STA) -no_splash -threads $(HIER_THREADS) -exit checks/hier/timing.tcl \
@@ -390,7 +392,7 @@ hier_session = rm -rf $(4) && mkdir -p $(4) && \
 hier_mode = $(word 1,$(subst _, ,$(1)))
 hier_corner = $(word 2,$(subst _, ,$(1)))
 HIER_SESSION_INPUTS = $(HIER)/inputs.txt checks/hier/timing.tcl constraints/mrx_top.func.sdc \
-    constraints/mrx_top.shift.sdc $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
+    constraints/mrx_top.shift.sdc $(call release_sdc,func) $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
     $(if $(filter placed,$(HIER_TOP_STAGE)),$(HIER_TOP_NETLIST) $(HIER_TOP_SPEF))
 
 $(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS)
@@ -606,7 +608,10 @@ $(TILE_VIEWS)/mrx_tile.%.sdc: constraints/mrx_tile.%.sdc $(TILE)/final.odb flow/
 	$(call handoff_sdc,mrx_tile,$(TILE)/final.v,$(TILE)/final.spef,$(HIER_SS_LIBS),$(HIER_FF_LIBS), \
 	    $(TILE)/logs/handoff_$*_sdc.log)
 
-$(RELEASE_TOP)/views/mrx_top.%.sdc: constraints/mrx_top.%.sdc $(RELEASE_TOP)/final.odb flow/common/handoff_sdc.tcl \
+# The changed top's functional constraints source release 1.1's, so the hand-off copy is written from them.
+$(RELEASE_TOP)/views/mrx_top.func.sdc: $(call release_sdc,func)
+$(RELEASE_TOP)/views/mrx_top.shift.sdc: $(call release_sdc,shift)
+$(RELEASE_TOP)/views/mrx_top.%.sdc: $(RELEASE_TOP)/final.odb flow/common/handoff_sdc.tcl \
         $(HIER_SS_LIBS) $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_ff.lib
 	mkdir -p $(@D)
 	$(call handoff_sdc,mrx_top,$(RELEASE_TOP)/final.v,$(RELEASE_TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \

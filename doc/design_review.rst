@@ -349,3 +349,59 @@ it. The README says which of these checks pass and which are still open.
        than 21.2 um from a group in the tile and 26.6 um at the top in run
        R23), ``make check-spares-bad``, and the whole sign-off of both levels
        with the spares in (run R23).
+   * - 30
+     - Release 1.2's new registers keep their spare names, which release
+       1.1's crossing bounds do not match, so ``spare_status_reset_flop``
+       (``rclk``) into ``status[17]`` and ``spare_status_scan_flop1``
+       (``nclk``) into ``ring_out_data[17]`` would be timed as one clock: a
+       two-flop model with one inverter gave a 3 ps window and -131.9 ps of
+       setup at SS.
+     - high
+     - The changed top's functional constraints add the same bounds (937 ps,
+       no hold check) for the two spares (plan, Layer-changed bit).
+     - Sign-off's slack, exceptions and crossings checks of the changed top.
+   * - 31
+     - The next-state AOI21 needs the inverted released reset on ``B``. Bit
+       16's AO32 uses the true one, and with that net a marker that acts
+       would give 0, so bit 17 would never set.
+     - medium
+     - The plan names the agent's reset flop's ``QN`` for ``B``, and the
+       stage checks each net's driver before it connects it.
+     - Sign-off's equivalence check of the changed top against the patched
+       RTL, and the bench's layer-changed test on its gate-level netlist.
+   * - 32
+     - ``ring_out_data[17]`` fed from the raw ``ring_in_data[17]`` would put
+       a stray bit into responses and refusals (a write with data bit 17 set
+       refused busy would echo it).
+     - low
+     - The AO21 takes the net that feeds the register today, the AND of the
+       input and the forward select.
+     - Sign-off's equivalence check of the changed top.
+   * - 33
+     - Release 1.1's bench compares the whole STATUS word with a 17-bit model,
+       so it fails on the changed top once a marker has set bit 17, and a
+       clear with 0x1FFFF leaves bit 17 set. Software cannot read which
+       release it has.
+     - low
+     - The change's patch widens the bench's model and checks to 18 bits.
+       The interface says that release 1.1 reads the bit as 0 and that the
+       release is known from the chip's documentation.
+     - The bench of the changed top's sign-off; release 1.1's bench runs
+       unchanged on release 1.1.
+   * - 34
+     - The specification did not say what a STATUS read returns when it
+       starts on the edge on which an event sets a bit.
+     - low
+     - A row of the collision table: the value before the edge, and the bit
+       in the next read.
+     - The bench's layer-changed test (a read started on the edge on which a
+       marker acts).
+   * - 35
+     - The three new flops are off the scan chains, so their cells' stuck-at
+       faults are tested only by functional patterns, and ``read_data[17]``
+       makes ``ring_out_data[17]``'s capture unknown when the reply select is
+       1.
+     - low
+     - The plan states the cost and the masking, and the final scan shift
+       check names the two spare scan flops as off the chains.
+     - ``make check-scan-top-final`` on the changed top.

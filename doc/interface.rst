@@ -337,7 +337,9 @@ Layer changed
   ``NEXT[CTX]`` differs from ``CTX``, so software can poll ``STATUS`` rather
   than ``CTX`` to learn that a layer has ended. A marker that a ``CTX`` write
   on the same edge overrides does not act and does not set it, and neither
-  does a marker error. The bit is present from release 1.2.
+  does a marker error. The bit is present from release 1.2. Release 1.1 reads
+  it as 0 and has no register that names the release, so software learns the
+  release from the chip's documentation, not from the block.
 
 Lanes with valid low take no part in either rule.
 
@@ -520,6 +522,9 @@ c+3, since the tile reports it through two registers. The cases in which a regis
    * - A write to ``STATUS`` clears a bit that an event sets on the same edge
      - The bit stays set. For the layer-changed bit the event is a marker
        that acts.
+   * - A read of ``STATUS`` starts on the edge on which an event sets a bit
+     - The read returns ``STATUS`` as it was before that edge, and the bit
+       shows in the next read.
    * - A write to a ``MODE`` register of a context in use
      - Every stage uses the new modes from the cycle in which the write lands.
        A flit in flight can meet old modes at early stages and new ones at

@@ -876,20 +876,30 @@ differs.
      - not (bit and not clear), the clear being the write select and
        ``hold_data[17]``
    * - ``aoi21``
-     - next state = reset released and (layer change or bit kept)
+     - next state = reset released and (layer change or bit kept), with the
+       agent's reset flop's ``QN`` as the inverted reset on ``B``
    * - ``ao32``
      - read value = bit and address bit 1 and start, as bit 16's AND3
    * - ``ao21``
-     - ``ring_out_data[17]``'s D: the forwarded bit, or ``read_data[17]`` in a
+     - ``ring_out_data[17]``'s D: the net that feeds it today (the AND of
+       ``ring_in_data[17]`` and the forward select), or ``read_data[17]`` in a
        read response
 
-``nor2``, ``or2``, ``ao22`` and ``xor2`` stay tied, and ``buf`` is the one
-spare delay should the ring input's hold need it. The new flops keep their
-scan enable and scan input on the tie, so they stay off the chains. The
-chains, their lengths and the chain checks are those of release 1.1. The cost
-is that scan neither sets nor observes the three flops: the stuck-at faults
-of the eleven new cells and their pins (about 80 of the top's faults) are
-tested only by the functional bench, which covers every case of the bit.
+Every existing ``hold_data`` bit needed a delay cell on its input for hold at
+FF, and ``buf`` (BUFx2, about as slow as the HB1xp67 there) is planned into
+``hold_data[17]``'s input for the same reason. ``nor2``, ``or2``, ``ao22`` and
+``xor2`` stay tied.
+
+The new flops keep their scan enable and scan input on the tie, so they stay
+off the chains. The chains and their lengths are those of release 1.1, and
+the final scan shift check names the two spare scan flops as off the chains
+(it fails if either is on one). The cost is that scan neither sets nor
+observes the three flops. The new cells have 43 pins, about 86 stuck-at
+faults, and these are tested on silicon only by functional patterns on the
+tester. Also, in a scan capture with the reply select at 1, the unscanned
+``read_data[17]`` feeds the scan flop ``ring_out_data[17]``, whose captured
+value is then unknown to pattern generation, which must mask that bit or hold
+the reply select at 0.
 
 The new loads sit on the top's worst setup path in release 1.1, from
 ``clu_reduce_last`` into the ``CTX`` clock gate's enable (+32.0 ps at SS,
@@ -900,6 +910,11 @@ before and after. The registers of the ring node and the read path lie about
 a clock wire of that length from a leaf of their gates, and their data comes
 over wires of the same length. These paths run at 250 MHz (``rclk``) or
 across the handshake, whose crossings the holding registers already qualify.
+The new flops keep their spare names, so the changed top's functional
+constraints add the two crossing bounds of release 1.1 (937 ps, no hold
+check) from ``spare_status_reset_flop`` to ``nclk`` and from
+``spare_status_scan_flop1`` to ``rclk``. Without them the two paths would be
+timed as if both clocks were one.
 
 Stage and sign-off
 ------------------

@@ -1,14 +1,6 @@
-# Crossbar top: modes, ports, the tile's views, scan, crossings and the power feed, shared by the configurations of
+# Crossbar top: ports, the tile's views, scan, crossings and the power feed, shared by the configurations of
 # release 1.1's top (mrx_top) and of release 1.2's changed top (mrx_top-eco)
 patience = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mrx_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mrx_top.shift.sdc"]
 
 # Drivers and loads at every port: a neighbouring block's BUFx4 output and 3 fF of its input and wire
 [[timing.port]]

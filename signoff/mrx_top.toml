@@ -10,3 +10,11 @@ top = "build/top"
 synth = "$top/synth/mrx_top.v"
 def = "$top/final.def"
 gds = "$top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mrx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrx_top.shift.sdc"]

@@ -26,9 +26,26 @@ read_sdc $sdc
 # Our SDCs source sign-off's SDC procedures, whose at_mean_arrival finds the register nearest the mean clock arrival
 # while they are read. A chip team's timer lacks them, so the copy names the pin that it picks here at SS and FF
 # together.
-set source [open $sdc]
-set text [read $source]
-close $source
+# A project SDC that sources another from its own folder, as release 1.2's changed top does, is read with that file
+# in its place.
+proc sdc_text {path} {
+    set source [open $path]
+    set text [read $source]
+    close $source
+    set pattern {^\s*source \[file join \[file dirname \[file normalize \[info script\]\]\] (\S+)\]\s*$}
+    set lines {}
+    foreach line [split [string trimright $text \n] \n] {
+        if {[regexp $pattern $line -> name]} {
+            lappend lines "# From [file join [file dirname $path] $name]"
+            lappend lines [string trimright [sdc_text [file join [file dirname $path] $name]] \n]
+            lappend lines "# End of [file join [file dirname $path] $name]"
+        } else {
+            lappend lines $line
+        }
+    }
+    return [join $lines \n]
+}
+set text [sdc_text $sdc]
 set references [dict create]
 foreach {match clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
     if {[dict exists $references $clock]} continue
