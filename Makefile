@@ -53,8 +53,8 @@ include flow/top/top.mk
 # scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP) takes release 1.1's top instead.
 TOP_ECO := $(BUILD)/top_eco
 RELEASE_TOP ?= $(TOP_ECO)
-# The changed top's functional constraints add the new bit's crossings to release 1.1's.
-release_sdc = constraints/$(if $(and $(filter func,$(1)),$(filter $(TOP_ECO),$(RELEASE_TOP))),mrx_top_eco,mrx_top).$(1).sdc
+# The changed top's constraints of each mode add the new bit's crossings to release 1.1's.
+release_sdc = constraints/$(if $(filter $(TOP_ECO),$(RELEASE_TOP)),mrx_top_eco,mrx_top).$(1).sdc
 
 .PHONY: synth synth-counts floorplan pdn scan place picture
 
@@ -392,7 +392,7 @@ hier_session = rm -rf $(4) && mkdir -p $(4) && \
 hier_mode = $(word 1,$(subst _, ,$(1)))
 hier_corner = $(word 2,$(subst _, ,$(1)))
 HIER_SESSION_INPUTS = $(HIER)/inputs.txt checks/hier/timing.tcl constraints/mrx_top.func.sdc \
-    constraints/mrx_top.shift.sdc $(call release_sdc,func) $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
+    constraints/mrx_top.shift.sdc $(call release_sdc,func) $(call release_sdc,shift) $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
     $(if $(filter placed,$(HIER_TOP_STAGE)),$(HIER_TOP_NETLIST) $(HIER_TOP_SPEF))
 
 $(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS)

@@ -357,8 +357,8 @@ it. The README says which of these checks pass and which are still open.
        two-flop model with one inverter gave a 3 ps window and -131.9 ps of
        setup at SS.
      - high
-     - The changed top's functional constraints add the same bounds (937 ps,
-       no hold check) for the two spares (plan, Layer-changed bit).
+     - The changed top's constraints of both modes add the same bounds
+       (937 ps, no hold check) for the two spares (plan, Layer-changed bit).
      - Sign-off's slack, exceptions and crossings checks of the changed top.
    * - 31
      - The next-state AOI21 needs the inverted released reset on ``B``. Bit

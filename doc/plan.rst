@@ -910,11 +910,13 @@ before and after. The registers of the ring node and the read path lie about
 a clock wire of that length from a leaf of their gates, and their data comes
 over wires of the same length. These paths run at 250 MHz (``rclk``) or
 across the handshake, whose crossings the holding registers already qualify.
-The new flops keep their spare names, so the changed top's functional
-constraints add the two crossing bounds of release 1.1 (937 ps, no hold
+The new flops keep their spare names, so the changed top's constraints of
+both modes add the two crossing bounds of release 1.1 (937 ps, no hold
 check) from ``spare_status_reset_flop`` to ``nclk`` and from
 ``spare_status_scan_flop1`` to ``rclk``. Without them the two paths would be
-timed as if both clocks were one.
+timed as if both clocks were one. In scan shift, where both clocks have the
+same period, that would fail hold from ``hold_data[17]`` into ``status[17]``
+at FF, because the ``rclk`` tree is far shorter than the ``nclk`` tree.
 
 Stage and sign-off
 ------------------

@@ -12,14 +12,14 @@ synth = "build/eco/synth/mrx_top.v"
 def = "$top/final.def"
 gds = "$top/final.gds"
 
-# The new bit's crossings join release 1.1's functional constraints.
+# The new bit's crossings join release 1.1's constraints in both modes.
 [[mode]]
 name = "func"
 sdc = ["constraints/mrx_top_eco.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mrx_top.shift.sdc"]
+sdc = ["constraints/mrx_top_eco.shift.sdc"]
 
 # Metal-only: release 1.1's cells and places, fill included, and every shape on the layers that the change leaves
 # alone. M1 holds the cells' pins and rails; the new wires reach the pins from M2 through V1, and the signal routes end
