@@ -49,9 +49,9 @@ tile_env = NETLIST=$(TILE_SYNTH)/mrx_tile.v SDC_FILE=$(TILE_FUNC_SDC) RESULTS=$(
 # Crossbar top
 include flow/top/top.mk
 
-# Release 1.2 is release 1.1's top changed in metal (see Release 1.2 below). The checks across the hierarchy, the final
-# scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP) takes release 1.1's top instead.
-TOP_ECO := $(BUILD)/top_eco
+# Release 1.2 is release 1.1's top changed in metal (see Release 1.2 below), in $(TOP_ECO) as flow/top/top.mk builds it.
+# The checks across the hierarchy, the final scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP)
+# takes release 1.1's top instead.
 RELEASE_TOP ?= $(TOP_ECO)
 # The changed top's constraints of each mode add the new bit's crossings to release 1.1's.
 release_sdc = constraints/$(if $(filter $(TOP_ECO),$(RELEASE_TOP)),mrx_top_eco,mrx_top).$(1).sdc

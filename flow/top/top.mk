@@ -125,3 +125,28 @@ doc/images/top_routed.png: $(TOP)/final.def $(TILE_LEF) flow/top/routed_picture.
 	DEF=$(TOP)/final.def BLOCK_LEFS=$(TILE_LEF) MARKS=$(TOP)/reports/routed_picture.txt IMAGE=$@ WIDTH=1100 \
 	    klayout -zz -r flow/common/routed_picture.py > $(TOP)/logs/routed_picture_draw.log 2>&1 \
 	    || (tail -20 $(TOP)/logs/routed_picture_draw.log; exit 1)
+
+# Release 1.2: STATUS bit 17, made in metal on the final top with the status spare group
+# The stage reads the final database and parasitics of release 1.1 and writes the changed top's beside them. The
+# changed top's constraints of each mode add the new bit's crossings to release 1.1's.
+TOP_ECO := $(BUILD)/top_eco
+TOP_ECO_FUNC_SDC := constraints/mrx_top_eco.func.sdc
+TOP_ECO_SHIFT_SDC := constraints/mrx_top_eco.shift.sdc
+
+.PHONY: top-eco-status top-eco-gds
+
+top-eco-status: $(TOP_ECO)/final.odb
+top-eco-gds: $(TOP_ECO)/final.gds
+
+$(TOP_ECO)/final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.v $(TOP_ECO)/final.spef &: $(TOP)/final.odb \
+        $(TOP)/final.spef flow/top/eco_status.tcl $(TOP_FUNC_SDC) constraints/mrx_top.shift.sdc $(TOP_ECO_FUNC_SDC) \
+        $(TOP_ECO_SHIFT_SDC) $(TOP_BACKEND_FLOW) $(TOP_LAYOUT_HOOKS)
+	mkdir -p $(TOP_ECO)/reports $(TOP_ECO)/logs
+	$(top_backend_env) BASE_DB=$(TOP)/final.odb BASE_SPEF=$(TOP)/final.spef RESULTS=$(TOP_ECO) \
+	    REPORTS=$(TOP_ECO)/reports SDC_FILE=$(TOP_ECO_FUNC_SDC) SHIFT_SDC_FILE=$(TOP_ECO_SHIFT_SDC) \
+	    $(call lay_out,flow/top/eco_status.tcl,$(TOP_ECO)/logs/eco_status.log)
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stream.py
+	DEF=$(TOP_ECO)/final.def GDS=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SC_GDS="$(SC_GDS)" TILE_LEF=$(TILE_LEF) \
+	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    klayout -zz -r flow/top/stream.py > $(TOP_ECO)/logs/gds.log 2>&1 || (tail -20 $(TOP_ECO)/logs/gds.log; exit 1)
