@@ -289,7 +289,7 @@ check-sim-bad: $(SIM_CELLS)
 
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
-.PHONY: ci-top-function ci-tile-function top-early
+.PHONY: ci-top-function ci-eco-function ci-tile-function top-early
 
 CI_OUT := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -298,6 +298,12 @@ ci-top-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mrx_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(THREADS) \
 	    > $(CI_OUT)/top_function.log 2>&1; status=$$?; cat $(CI_OUT)/top_function.log; exit $$status
+
+# Release 1.2's changed top: its patched sources, bench and mutants
+ci-eco-function: eco-sources
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mrx_top-eco.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/eco_function -j $(THREADS) \
+	    > $(CI_OUT)/eco_function.log 2>&1; status=$$?; cat $(CI_OUT)/eco_function.log; exit $$status
 
 ci-tile-function:
 	mkdir -p $(CI_OUT)
