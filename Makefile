@@ -435,11 +435,11 @@ check-relays-bad:
 	@echo "Both bad inputs failed as they should."
 
 # Cells and routing layers of each level's layout
-$(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+$(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl flow/common/cells.tcl
 	LEVEL=tile DEF=$(TILE)/final.def OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
 	    > $(HIER)/level_tile.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_tile.log; exit 1; }
 
-$(HIER)/level_top.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+$(HIER)/level_top.txt: $(HIER)/inputs.txt checks/hier/level.tcl flow/common/cells.tcl
 	LEVEL=top DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
 	    > $(HIER)/level_top.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_top.log; exit 1; }
 

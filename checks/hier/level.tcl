@@ -2,6 +2,7 @@
 
 source checks/hier/verdict.tcl
 source flow/tile/grid.tcl
+source flow/common/cells.tcl
 
 set level $::env(LEVEL)
 
@@ -28,48 +29,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Cells
-# Fill and tap cells, which come in every threshold voltage, and the tiles are left out. A hold buffer is a delay cell
-# (HB1 to HB4), which only hold repair may use, or any cell that hold repair inserted under its own name (hold*).
-# Spare cells are left out too, since they would add to the area under the hold buffers' share without being logic.
-set counts [dict create L 0 R 0 SL 0]
-set area 0
-set hold_cells 0
-set hold_area 0
-set left_out 0
-set spare_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        incr left_out
-        continue
-    }
-    if {[string match spare_* [$inst getName]]} {
-        incr spare_cells
-        continue
-    }
-    set name [$master getName]
-    if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
-        error "no threshold voltage in the cell name $name"
-    }
-    dict incr counts $flavour
-    set cell_area [expr {[$master getWidth] * [$master getHeight]}]
-    incr area $cell_area
-    if {[string match HB* $name] || [string match hold* [string map {\\ {}} [$inst getName]]]} {
-        incr hold_cells
-        incr hold_area $cell_area
-    }
+# Cells, as the flow's stage reports count them
+set census [level_cells]
+record cells [dict get $census cells]
+foreach {key flavor} {lvt_cells L rvt_cells R slvt_cells SL} {
+    record $key [dict get $census $flavor]
 }
-set square [expr {double($dbu) * $dbu}]
-record cells [tcl::mathop::+ {*}[dict values $counts]]
-record lvt_cells [dict get $counts L]
-record rvt_cells [dict get $counts R]
-record slvt_cells [dict get $counts SL]
-record cell_area_um2 [format %.2f [expr {$area / $square}]]
-record hold_cells $hold_cells
-record hold_area_um2 [format %.2f [expr {$hold_area / $square}]]
-record left_out_cells $left_out
-record spare_cells $spare_cells
+record cell_area_um2 [format %.2f [dict get $census area_um2]]
+record hold_cells [dict get $census hold_cells]
+record hold_area_um2 [format %.2f [dict get $census hold_area_um2]]
 
 # Routing layers
 # Layers of signal wires and vias, layers of supply wires, and, in the tile, signal shapes on the top's M6 tracks.

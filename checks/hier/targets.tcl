@@ -155,19 +155,19 @@ foreach level {tile top} {
         set hold [expr {100.0 * [dict get $values hold_area_um2] / [dict get $values cell_area_um2]}]
         figure ${level}_cells $cells
         figure ${level}_slvt_pct [format %.1f $slvt]
-        figure ${level}_hold_area_pct [format %.1f $hold]
+        figure ${level}_hold_area_pct [format %.2f $hold]
         if {$level eq "top" && $::env(TOP_STAGE) ne "routed"} {
-            fail cells/$level [format "could not run on the routed top: %s gives %.1f%% SLVT and %.1f%% hold buffers" \
+            fail cells/$level [format "could not run on the routed top: %s gives %.1f%% SLVT and %.2f%% hold buffers" \
                 $::env(TOP_STAGE) $slvt $hold]
         }
         if {$slvt > $slvt_limit} {
             fail cells/$level [format "SLVT %.1f%% of %d cells, more than %.0f%%" $slvt $cells $slvt_limit]
         }
         if {$hold >= $hold_limit} {
-            fail cells/$level [format "hold buffers %.1f%% of cell area (%d cells, %s um2), not under %.0f%%" \
+            fail cells/$level [format "hold buffers %.2f%% of cell area (%d cells, %s um2), not under %.0f%%" \
                 $hold [dict get $values hold_cells] [dict get $values hold_area_um2] $hold_limit]
         }
-        pass cells/$level [format "SLVT %.1f%% of %d cells, hold buffers %.1f%% of %s um2 (%d cells)" \
+        pass cells/$level [format "SLVT %.1f%% of %d cells, hold buffers %.2f%% of %s um2 (%d cells)" \
             $slvt $cells $hold [dict get $values cell_area_um2] [dict get $values hold_cells]]
     }
 }

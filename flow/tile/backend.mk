@@ -22,7 +22,7 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 export FAST_LIB_FILES CLOCK_BUFFERS HOLD_CELLS
 
 TILE_VIEWS := $(TILE)/views
-TILE_BACKEND_FLOW := $(TILE_FLOW) flow/tile/corners.tcl flow/tile/reports.tcl flow/tile/repair.tcl
+TILE_BACKEND_FLOW := $(TILE_FLOW) flow/tile/corners.tcl flow/tile/reports.tcl flow/common/cells.tcl flow/tile/repair.tcl
 
 .PHONY: cts global-route route eco fill final gds views routed-picture
 

@@ -1,29 +1,11 @@
 # Figures of a tile stage after the clock tree, in ps and um
 
+source flow/common/cells.tcl
+
 # Slack at both corners, cell area with the hold buffers' share, threshold voltages and the tree's arrivals
-# Hold buffers are the cells that hold repair added and every delay cell, such as those at the feedthrough outputs.
 proc report_stage {file} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set area 0.0
-    set hold_area 0.0
-    set holds 0
-    set cells 0
-    set flavors [dict create L 0 R 0 SL 0]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE"} continue
-        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        set area [expr {$area + $size}]
-        incr cells
-        if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
-            dict incr flavors $flavor
-        }
-        if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
-            set hold_area [expr {$hold_area + $size}]
-            incr holds
-        }
-    }
+    set census [level_cells]
+    set cells [dict get $census cells]
 
     set report [open $file w]
     foreach corner {slow fast} {
@@ -35,11 +17,12 @@ proc report_stage {file} {
     puts $report "setup_failing_endpoints [sta::endpoint_violation_count max]"
     puts $report "hold_failing_endpoints [sta::endpoint_violation_count min]"
     puts $report "cells $cells"
-    puts $report [format "cell_area_um2 %.1f" $area]
-    puts $report "hold_buffers $holds"
-    puts $report [format "hold_buffer_area_pct %.2f" [expr {100 * $hold_area / $area}]]
+    puts $report [format "cell_area_um2 %.1f" [dict get $census area_um2]]
+    puts $report "hold_buffers [dict get $census hold_cells]"
+    puts $report [format "hold_buffer_area_pct %.2f" \
+        [expr {100 * [dict get $census hold_area_um2] / [dict get $census area_um2]}]]
     foreach {flavor name} {L lvt R rvt SL slvt} {
-        puts $report [format "%s_pct %.1f" $name [expr {100.0 * [dict get $flavors $flavor] / $cells}]]
+        puts $report [format "%s_pct %.1f" $name [expr {100.0 * [dict get $census $flavor] / $cells}]]
     }
     dict for {corner pins} [::clock_arrival::sinks nclk] {
         set times [dict values $pins]

@@ -1,5 +1,7 @@
 # Figures of a top stage, in ps and um
 
+source flow/common/cells.tcl
+
 # Tile insertion
 # The mean of the earliest and latest clock arrival at the tile's registers behind its clock pin, from the timing
 # view's clock tree path tables at the pin's slew.
@@ -75,28 +77,8 @@ proc tile_arrivals {corner view} {
 # Slack at both corners, cells and area with the hold buffers' share, threshold voltages, and the clock at the top's
 # registers, at the tile pins and at the tiles' registers. Before the tree, the clock figures are left out.
 proc report_stage {file} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set area 0.0
-    set hold_area 0.0
-    set holds 0
-    set cells 0
-    set flavors [dict create L 0 R 0 SL 0]
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE"} continue
-        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        set area [expr {$area + $size}]
-        incr cells
-        if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
-            dict incr flavors $flavor
-        }
-        # Hold repair also turns port buffers into delay cells, which count as hold buffers too.
-        if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
-            set hold_area [expr {$hold_area + $size}]
-            incr holds
-        }
-    }
+    set census [level_cells]
+    set cells [dict get $census cells]
 
     set report [open $file w]
     foreach corner {slow fast} {
@@ -108,11 +90,12 @@ proc report_stage {file} {
     puts $report "setup_failing_endpoints [sta::endpoint_violation_count max]"
     puts $report "hold_failing_endpoints [sta::endpoint_violation_count min]"
     puts $report "cells $cells"
-    puts $report [format "cell_area_um2 %.1f" $area]
-    puts $report "hold_buffers $holds"
-    puts $report [format "hold_buffer_area_pct %.2f" [expr {100 * $hold_area / $area}]]
+    puts $report [format "cell_area_um2 %.1f" [dict get $census area_um2]]
+    puts $report "hold_buffers [dict get $census hold_cells]"
+    puts $report [format "hold_buffer_area_pct %.2f" \
+        [expr {100 * [dict get $census hold_area_um2] / [dict get $census area_um2]}]]
     foreach {flavor name} {L lvt R rvt SL slvt} {
-        puts $report [format "%s_pct %.1f" $name [expr {100.0 * [dict get $flavors $flavor] / $cells}]]
+        puts $report [format "%s_pct %.1f" $name [expr {100.0 * [dict get $census $flavor] / $cells}]]
     }
     set registers [::clock_arrival::sinks nclk]
     foreach {corner view} [list slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)] {

@@ -66,7 +66,8 @@ TILE_FAST_LIB ?= $(TILE)/views/mrx_tile_ff.lib
 TILE_GDS ?= $(TILE)/final.gds
 TOP_HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-TOP_BACKEND_FLOW := $(TOP_FLOW) flow/common/checks.tcl flow/common/extraction.tcl flow/top/corners.tcl flow/top/reports.tcl
+TOP_BACKEND_FLOW := $(TOP_FLOW) flow/common/checks.tcl flow/common/extraction.tcl flow/top/corners.tcl flow/top/reports.tcl \
+                    flow/common/cells.tcl
 # TOP_KEEP_ROUTE_FAULTS=1 carries a layout whose routes short or open on to its GDS and sign-off.
 TOP_KEEP_ROUTE_FAULTS ?= 0
 top_backend_env = $(top_env) TILE_FAST_LIB=$(TILE_FAST_LIB) HOLD_CELLS="$(TOP_HOLD_CELLS)" \
