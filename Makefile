@@ -457,8 +457,9 @@ check-targets:
 
 # Each check must fail on a damaged input: a tile netlist with nets that its parasitics lack (flat timing at func
 # and SS), one net of the tile's parasitics three times as heavy (at func and SS, against the undamaged flat timing in
-# place of the views, so that no other difference hides it), a top layout with lane 5 moved by two M4 tracks, and a
-# copy of the tile's limits whose top layer is M5.
+# place of the views, so that no other difference hides it), a top layout with lane 5 moved by two M4 tracks, a
+# copy of the tile's limits whose top layer is M5, and a copy of the top's cell figures whose hold buffers reach
+# exactly 8% of its cell area, the first share that the target refuses.
 HIER_BAD := $(HIER)/bad
 
 check-hier-bad:
@@ -470,6 +471,10 @@ check-hier-bad:
 	sed 's/^top_layer = "M6"/top_layer = "M5"/' signoff/mrx_tile.limits.toml > $(HIER_BAD)/mrx_tile.limits.toml
 	grep -q '^top_layer = "M5"' $(HIER_BAD)/mrx_tile.limits.toml
 	-$(MAKE) --no-print-directory -j2 $(HIER)/flat_func_SS/summary.txt $(HIER)/level_tile.txt $(HIER)/level_top.txt
+	awk '$$1 == "cell_area_um2" { area = $$2 } \
+	     $$1 == "hold_area_um2" { hold = area * 8; $$2 = sprintf("%.2f", (int(hold) + (hold > int(hold))) / 100) } \
+	     { print }' $(HIER)/level_top.txt > $(HIER_BAD)/level_top.txt
+	grep -q '^hold_area_um2 [1-9]' $(HIER_BAD)/level_top.txt
 	-$(call hier_session,flat,func,SS,$(HIER_BAD)/unannotated/flat_func_SS,TILE_NETLIST=$(HIER_BAD)/mrx_tile.v) & \
 	    $(call hier_session,flat,func,SS,$(HIER_BAD)/heavy/flat_func_SS,TILE_SPEF=$(HIER_BAD)/mrx_tile_SS.spef); \
 	    wait
@@ -486,7 +491,10 @@ check-hier-bad:
 	@echo "Bad input 4: the tile's limits with M5 as its top layer"
 	@$(call expect_failure,$(hier_targets) TILE_LIMITS=$(HIER_BAD)/mrx_tile.limits.toml \
 	    REPORT=$(HIER_BAD)/targets.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets.log,signal wires on M6)
-	@echo "All four bad inputs failed as they should."
+	@echo "Bad input 5: the top's hold buffers at 8% of its cell area"
+	@$(call expect_failure,$(hier_targets) TOP_LEVEL=$(HIER_BAD)/level_top.txt \
+	    REPORT=$(HIER_BAD)/targets_hold.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets_hold.log,not under 8%)
+	@echo "All five bad inputs failed as they should."
 
 # Sign-off of both levels and the hand-off views
 # make signoff rebuilds every level to GDS, runs the sign-off command on the tile and then on the top, and then every
