@@ -1004,8 +1004,9 @@ The share of delay cells is checked at the top's clock tree stage and on the
 routed top. The cells that hold repair inserts under its own name fall
 steeply with the lead: 8.7% of the top's cell area at about 46 ps, 8.3% at
 47, 7.5% at 54 and 7.4% at 61 (runs R7 to R11). Hold repair also turns port
-buffers into delay cells, and counting those as well, as the targets check
-does, the routed top of run R11 had 10.4% against 8% (15.8% in run R5).
+buffers into delay cells, and counting those as well, as the share does (see
+Other targets), the routed top of run R11 had 10.4% against 8% (15.8% in run
+R5).
 
 Most of that was chains of small delay cells behind a plain port buffer. The
 port buffer of each input whose only loads are register D pins is therefore
@@ -1014,7 +1015,8 @@ itself the delay cell with the most delay per area (HB4xp67, 35 ps at FF for
 of the cluster inputs also feed the sequencer's logic and keep a plain
 buffer. The routed top then has 6.7% (run R12). Since one HB4xp67 covers
 about what an input needs, a few ps less lead adds a cell behind hundreds of
-inputs (run R14, about 8.6% in the flow's count). The balance therefore
+inputs (run R14, about 8.6% in the flow's count, which then left tie cells
+out). The balance therefore
 aims the early trees at 53 ps and, once they are within half a delay buffer,
 makes one buffer of a chain RVT where a tree is still more than a quarter of
 a buffer early; an RVT buffer adds about half a buffer's delay on the blended
@@ -1056,6 +1058,88 @@ Other targets
    * - Routing layers
      - M1 to M7, M8 and M9 for power
      - M1 to M6, every third M6 track left to the top
+
+The SLVT share and the hold-buffer share are taken over the same cells, in the
+flow's stage reports and in the targets check alike. A level's cells are all
+of its standard cells, tie and spare cells included. Fill and tap cells are
+left out, and so are the tiles at the top. A hold buffer is any delay cell
+(HB1 to HB4), whatever placed it, or any cell that hold repair inserted under
+its own name (``hold*``), which can also be a plain buffer. The top's
+data-input port buffers, which are delay cells by design (see Port hold), and
+the tile's feedthrough output buffers therefore count as hold buffers. By this
+count the top of run R23 has 3.2% SLVT cells and the tile 27.7%.
+
+The target weighs what hold fixing costs against the rest of the level. Tie
+and spare cells are placed and powered like the logic, and they stay in the
+netlist, so we count them. The spare cells' share (see Spare cells) is taken
+over the same total. Fill is only the row space that the cells leave, so
+counting it would turn the share into a fraction of the rows. Note that the
+top's share leans on its tie cells. The 6,336 tie-low cells on the array's
+outer inputs are 7.2% of the top's cell area, and without its tie cells the
+top would be at 8.05%. A change that lets one tie cell serve several inputs
+would therefore put the top over the target.
+
+.. list-table:: Hold-buffer share on the final layouts of run R23
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Cells
+     - Share
+     - Flow report before
+     - Targets check before
+   * - Top
+     - 3,328 (287.7 um2)
+     - 24,032 (3,853.5 um2)
+     - 7.47%
+     - 8.05% of 3,573.2 um2
+     - 7.5% of 3,820.1 um2
+   * - Tile
+     - 1,521 (105.0 um2)
+     - 18,089 (2,435.4 um2)
+     - 4.31%
+     - 4.31% of 2,434.4 um2
+     - 4.3% of 2,425.1 um2
+
+Both earlier counts found the same hold buffers but took different totals. The
+flow's stage reports counted only cells of the LEF class ``CORE``, which left
+tie cells (``CORE TIELOW`` and ``CORE TIEHIGH``) out and kept spare cells in.
+The targets check kept tie cells and left spare cells out. At the top the
+totals were 246.9 um2 (6,134 cells) apart, made up as below. In the tile the
+same rules put the check 9.3 um2 lower, from 64 spare logic cells (9.39 um2)
+against two tie cells outside the spare groups (0.09 um2).
+
+.. list-table:: Cells counted differently at the top of run R23
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area
+     - Flow report before
+     - Targets check before
+   * - TIELOx1 on the array's outer tile inputs
+     - 6,336
+     - 277.14 um2
+     - out
+     - in
+   * - TIEHIx1 outside the spare groups
+     - 6
+     - 0.26 um2
+     - out
+     - in
+   * - Spare logic cells (16 in each of 13 groups)
+     - 208
+     - 30.51 um2
+     - in
+     - out
+   * - Spare tie cells (5 in each of 13 groups)
+     - 65
+     - 2.84 um2
+     - out
+     - out
+
+Every row now counts. The old check's total was above the flow's by
+277.14 + 0.26 - 30.51 = 246.89 um2.
 
 Size
 ====
