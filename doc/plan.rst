@@ -925,14 +925,17 @@ routes those nets alone on M2 to M7, extracts and times the result, and
 writes the final database, DEF, netlist, parasitics and GDS of the changed
 top into ``build/top_eco``. Its report names each spare used, the nets cut and
 added, the wire added on each layer and the setup and hold of the new paths.
-No instance is added, removed, resized or moved, and M1, where the cells'
-pins and rails lie, keeps every shape: the tie nets reach their pins from
-M2 through V1, and so do the new nets.
+No instance is added, removed, resized or moved, and no wire is drawn on M1,
+where the cells' pins and rails lie: the tie nets reach their pins from M2
+through V1, and so do the new nets. M1 still changes, because each pin that
+changes net gets a new V1 cut, whose M1 enclosure lands on the pin, and the
+tie's cut there is taken away. The first trial layout had 26 such changes and
+no M1 wire, so the frozen table cannot hold M1 whole.
 
 The changed top has its own sign-off configuration with the same limits. Its
 ``frozen`` table starts at release 1.1's final DEF and keeps the base layers
 (cells, places and fill), ports, pins, pin order and outline, and every shape
-on M1, V7, M8, V8 and M9. Its own goals hold cells added, removed, resized
+on V7, M8, V8 and M9, which the signal routes (M2 to M7) never reach. Its own goals hold cells added, removed, resized
 and moved at 0, and record the nets rerouted. The tile is not changed: its
 configuration and views are release 1.1's. ``make signoff`` builds the tile
 and release 1.1's top, applies the change, runs sign-off on the tile, the

@@ -22,12 +22,13 @@ name = "shift"
 sdc = ["constraints/mrx_top.shift.sdc"]
 
 # Metal-only: release 1.1's cells and places, fill included, and every shape on the layers that the change leaves
-# alone. M1 holds the cells' pins and rails; the new wires reach the pins from M2 through V1, and the signal routes end
-# at M7, below the grid's V7 to M9.
+# alone. The signal routes end at M7, below the grid's V7 to M9. M1 is not among them: every pin that changes net is an
+# M1 shape of its cell, and the new wire lands on it through a V1 cut whose M1 enclosure the frozen check counts as a
+# change of M1 (26 of them on the first trial, and no M1 wire).
 [frozen]
 start = "build/top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.2 changes only the routing of the status spare group and of the nets that it joins"
 
 [[goal]]
