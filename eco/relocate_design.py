@@ -24,6 +24,9 @@ design["model"] = moved(design["model"])
 for key in ("files", "inc", "data"):
     design["bench"][key] = [moved(name) for name in design["bench"][key]]
 
+# The bench runs from the project's root, so each run names the copy's vector folder.
+design["bench"]["plusargs"] = [f"{run} +cases={moved('tests/cases')}" for run in design["bench"]["plusargs"]]
+
 for name in design["files"] + design["bench"]["files"] + [design["model"]]:
     if not os.path.isfile(name):
         raise SystemExit(f"{name} is not in the copy")
