@@ -289,7 +289,7 @@ check-sim-bad: $(SIM_CELLS)
 
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
-.PHONY: ci-top-function ci-tile-function top-early
+.PHONY: ci-top-function ci-eco-function ci-tile-function top-early
 
 CI_OUT := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -298,6 +298,12 @@ ci-top-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mrx_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(THREADS) \
 	    > $(CI_OUT)/top_function.log 2>&1; status=$$?; cat $(CI_OUT)/top_function.log; exit $$status
+
+# Release 1.2's changed top: its patched sources, bench and mutants
+ci-eco-function: eco-sources
+	mkdir -p $(CI_OUT)
+	signoff run signoff/mrx_top-eco.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/eco_function -j $(THREADS) \
+	    > $(CI_OUT)/eco_function.log 2>&1; status=$$?; cat $(CI_OUT)/eco_function.log; exit $$status
 
 ci-tile-function:
 	mkdir -p $(CI_OUT)
@@ -453,11 +459,11 @@ check-relays-bad:
 	@echo "Both bad inputs failed as they should."
 
 # Cells and routing layers of each level's layout
-$(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+$(HIER)/level_tile.txt: $(HIER)/inputs.txt checks/hier/level.tcl flow/common/cells.tcl
 	LEVEL=tile DEF=$(TILE)/final.def OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
 	    > $(HIER)/level_tile.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_tile.log; exit 1; }
 
-$(HIER)/level_top.txt: $(HIER)/inputs.txt checks/hier/level.tcl
+$(HIER)/level_top.txt: $(HIER)/inputs.txt checks/hier/level.tcl flow/common/cells.tcl
 	LEVEL=top DEF=$(HIER_TOP_DEF) TILE_LEF=$(TILE_LEF) OUT=$@ $(OPENROAD) -no_splash -exit checks/hier/level.tcl \
 	    > $(HIER)/level_top.log 2>&1 || { rm -f $@; tail -3 $(HIER)/level_top.log; exit 1; }
 
@@ -475,8 +481,9 @@ check-targets:
 
 # Each check must fail on a damaged input: a tile netlist with nets that its parasitics lack (flat timing at func
 # and SS), one net of the tile's parasitics three times as heavy (at func and SS, against the undamaged flat timing in
-# place of the views, so that no other difference hides it), a top layout with lane 5 moved by two M4 tracks, and a
-# copy of the tile's limits whose top layer is M5.
+# place of the views, so that no other difference hides it), a top layout with lane 5 moved by two M4 tracks, a
+# copy of the tile's limits whose top layer is M5, and a copy of the top's cell figures whose hold buffers reach
+# exactly 8% of its cell area, the first share that the target refuses.
 HIER_BAD := $(HIER)/bad
 
 check-hier-bad:
@@ -488,6 +495,10 @@ check-hier-bad:
 	sed 's/^top_layer = "M6"/top_layer = "M5"/' signoff/mrx_tile.limits.toml > $(HIER_BAD)/mrx_tile.limits.toml
 	grep -q '^top_layer = "M5"' $(HIER_BAD)/mrx_tile.limits.toml
 	-$(MAKE) --no-print-directory -j2 $(HIER)/flat_func_SS/summary.txt $(HIER)/level_tile.txt $(HIER)/level_top.txt
+	awk '$$1 == "cell_area_um2" { area = $$2 } \
+	     $$1 == "hold_area_um2" { hold = area * 8; $$2 = sprintf("%.2f", (int(hold) + (hold > int(hold))) / 100) } \
+	     { print }' $(HIER)/level_top.txt > $(HIER_BAD)/level_top.txt
+	grep -q '^hold_area_um2 [1-9]' $(HIER_BAD)/level_top.txt
 	-$(call hier_session,flat,func,SS,$(HIER_BAD)/unannotated/flat_func_SS,TILE_NETLIST=$(HIER_BAD)/mrx_tile.v) & \
 	    $(call hier_session,flat,func,SS,$(HIER_BAD)/heavy/flat_func_SS,TILE_SPEF=$(HIER_BAD)/mrx_tile_SS.spef); \
 	    wait
@@ -504,7 +515,10 @@ check-hier-bad:
 	@echo "Bad input 4: the tile's limits with M5 as its top layer"
 	@$(call expect_failure,$(hier_targets) TILE_LIMITS=$(HIER_BAD)/mrx_tile.limits.toml \
 	    REPORT=$(HIER_BAD)/targets.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets.log,signal wires on M6)
-	@echo "All four bad inputs failed as they should."
+	@echo "Bad input 5: the top's hold buffers at 8% of its cell area"
+	@$(call expect_failure,$(hier_targets) TOP_LEVEL=$(HIER_BAD)/level_top.txt \
+	    REPORT=$(HIER_BAD)/targets_hold.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets_hold.log,not under 8%)
+	@echo "All five bad inputs failed as they should."
 
 # Release 1.2
 # The change to release 1.1 (STATUS bit 17) is a patch to a copy of the sources: the RTL, bench, model and vectors.
