@@ -923,7 +923,7 @@ Stage and sign-off
 
 ``flow/top/eco_status.tcl`` reads the top's final database, makes the edits,
 destroys the wires of the changed nets and of the tie nets that lost pins,
-routes those nets alone on M2 to M7, extracts and times the result, and
+routes those nets on M2 to M7, extracts and times the result, and
 writes the final database, DEF, netlist, parasitics and GDS of the changed
 top into ``build/top_eco``. Its report names each spare used, the nets cut and
 added, the wire added on each layer and the setup and hold of the new paths.
@@ -932,7 +932,12 @@ where the cells' pins and rails lie: the tie nets reach their pins from M2
 through V1, and so do the new nets. M1 still changes, because each pin that
 changes net gets a new V1 cut, whose M1 enclosure lands on the pin, and the
 tie's cut there is taken away. The first trial layout had 26 such changes and
-no M1 wire, so the frozen table cannot hold M1 whole.
+no M1 wire, so the frozen table cannot hold M1 whole. The router keeps every
+other wire where it can, but may shift a neighbour's wire above M1 to make
+way for a new one (near the ring node's west edge, where ``ring_out_data[17]``
+and its AND2 now each need a via stack). The report names every net outside
+the change whose wire moved. The stage stops on a moved or changed cell and
+on any M1 wire, but not on such a neighbour.
 
 The changed top has its own sign-off configuration with the same limits. Its
 ``frozen`` table starts at release 1.1's final DEF and keeps the base layers
