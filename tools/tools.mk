@@ -20,3 +20,9 @@ STEP_TOOLS := $(SYNTHESIS) $(LAYOUT) poppy eqcheck
 .PHONY: tools-present
 tools-present:
 	@for tool in $(STEP_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# $(call prove_mutant,NAME,FOLDER,TOP,CLOCK,RESET,RESET_EDGES,BUDGET): proves the sources listed in FOLDER/mutant
+# equal at every port to those in FOLDER/design, working in FOLDER/proof; without RESET the unit has no registers
+prove_mutant = NAME=$(strip $(1)) WORK=$(strip $(2))/proof GOLDEN=$(strip $(2))/design/sources.f \
+               CANDIDATE=$(strip $(2))/mutant/sources.f TOP=$(strip $(3)) CLOCK=$(strip $(4)) RESET=$(strip $(5)) \
+               RESET_EDGES=$(strip $(6)) BUDGET=$(strip $(7)) tclsh tools/prove_mutant.tcl
