@@ -488,6 +488,59 @@ check-hier-bad:
 	    REPORT=$(HIER_BAD)/targets.txt tclsh checks/hier/targets.tcl,$(HIER_BAD)/targets.log,signal wires on M6)
 	@echo "All four bad inputs failed as they should."
 
+# Mutants that no test can catch
+# Each proof copies the sources of the smallest unit that hides its mutant, makes the edit in the copy and proves the
+# mutated unit equal to the design at every port. The units with registers take their reset from a request that
+# holds it low for one more edge, because the reset pipeline lets no reset of a single edge through.
+.PHONY: prove-survivors prove-survivors-bad prove-sticky-bit prove-summed-valid prove-result-valid
+
+SURVIVORS := $(BUILD)/survivors
+ADDER_RTL := rtl/mrx_fp32_add.v
+STAGE_RTL := rtl/mrx_fp32_add.v rtl/mrx_reduce_stage.v checks/survivors/proof_reduce_stage.v
+BANK_RTL := rtl/mrx_clock_gate.v rtl/mrx_fp32_add.v rtl/mrx_reduce_stage.v rtl/mrx_bank_ports.v \
+            checks/survivors/proof_stage_bank.v
+
+# $(call prove_survivor,NAME,MUTANT,SOURCES,TOP,CLOCK,RESET,RESET_EDGES,BUDGET,OPTIONS)
+prove_survivor = python3 checks/survivors/mutate.py --out $(SURVIVORS)/$(1)/design $(9) $(3) && \
+                 python3 checks/survivors/mutate.py --out $(SURVIVORS)/$(1)/mutant --mutant $(2) $(9) $(3) && \
+                 $(call prove_mutant,$(1),$(SURVIVORS)/$(1),$(4),$(5),$(6),$(7),$(8))
+
+# Tile mutant 10, on the adder without its two pipeline registers
+prove-sticky-bit:
+	$(call prove_survivor,sticky_bit,adder_sticky,$(ADDER_RTL),mrx_fp32_add,clk,,,300,--combinational)
+
+# Top mutant 109, on one stage
+prove-summed-valid:
+	$(call prove_survivor,summed_valid,summed_valid,$(STAGE_RTL),proof_reduce_stage,clk,reset_request_n,2,300)
+
+# Top mutant 100, on the last stage of lane 9 with the bank ports. The stage sits two reset registers behind the
+# request, so the first reset lasts four edges.
+prove-result-valid:
+	$(call prove_survivor,result_valid,result_valid,$(BANK_RTL),proof_stage_bank,nclk,reset_request_n,4,600)
+
+prove-survivors:
+	failed=""; \
+	for proof in prove-sticky-bit prove-summed-valid prove-result-valid; do \
+	    $(MAKE) --no-print-directory $$proof || failed="$$failed $$proof"; \
+	done; \
+	test -z "$$failed" || { echo "proofs failed:$$failed"; exit 1; }
+
+# The proofs must fail on mutants that do reach a port: the same adder bit inverted in the shifted operand, and
+# exchange_valid without reset, whose input comes from the pins. They must also fail on mutant 109 in a stage whose
+# reset comes straight from a pin, where a reset of one edge lets summed_valid through.
+prove-survivors-bad:
+	mkdir -p $(SURVIVORS)
+	@echo "Bad input 1: small_wide[26] inverted in the shifted operand of the adder"
+	@$(call expect_failure,$(call prove_survivor,shifted_bit,adder_shift,$(ADDER_RTL),mrx_fp32_add,clk,,,300, \
+	    --combinational),$(SURVIVORS)/shifted_bit.log,the designs differ at a port)
+	@echo "Bad input 2: exchange_valid of a stage without reset"
+	@$(call expect_failure,$(call prove_survivor,exchange_valid,exchange_valid,$(STAGE_RTL),proof_reduce_stage,clk, \
+	    reset_request_n,2,300),$(SURVIVORS)/exchange_valid.log,the designs differ at a port)
+	@echo "Bad input 3: summed_valid without reset, in a stage whose reset may last one edge"
+	@$(call expect_failure,$(call prove_survivor,short_reset,summed_valid,$(ADDER_RTL) rtl/mrx_reduce_stage.v, \
+	    mrx_reduce_stage,clk,reset_n,2,300),$(SURVIVORS)/short_reset.log,the designs differ at a port)
+	@echo "All three bad inputs failed as they should."
+
 # Sign-off of both levels and the hand-off views
 # make signoff rebuilds every level to GDS, runs the sign-off command on the tile and then on the top, and then every
 # check of the project's own. It goes on past a failed step, so that one run shows every miss, and fails at the end
