@@ -269,3 +269,7 @@ area in um2. A dash means the stage does not give that figure.
      - 0 router markers after four ECO rounds; DRC and LVS pass
      - 3,853.5
      - `Release 1.1 <release_1_1.rst>`_
+
+Checks that build no layout but decided something have a record of their own:
+`Survivor proofs <survivor_proofs.rst>`_ proves that the three mutants which
+no test catches change no port.
