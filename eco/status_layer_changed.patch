@@ -260,7 +260,7 @@ index adc7368..a96076a 100644
      .cfg_write       (tile_cfg_write),
      .cfg_tile        (tile_cfg_tile),
 diff --git a/tb/README.rst b/tb/README.rst
-index 6b569e5..8415e69 100644
+index 38774ae..9510780 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -68,6 +68,16 @@ the RTL instantiates. For a local run, ``CELLS.v`` stands for any model of
