@@ -602,7 +602,8 @@ $(ECO)/synth/mrx_top.v: $(ECO_SOURCES)/design.json $(TOP_FUNC_SDC) $(TOP_SYNTH_S
 # make signoff rebuilds every level to GDS, release 1.2's change included, and runs the sign-off command on the tile,
 # on release 1.1's top and on release 1.2's changed top, and then every check of the project's own on the changed top.
 # It goes on past a failed step, so that one run shows every miss, and fails at the end if any step failed. The tile's
-# sign-off runs beside the top's flow, and the two tops' sign-off beside each other; each sign-off run takes
+# sign-off runs beside the top's flow, and the two tops' sign-off and the own checks beside each other, once the tile's
+# sign-off has written the netlist and parasitics that the checks across the hierarchy read. Each sign-off run takes
 # SIGNOFF_THREADS threads.
 .PHONY: signoff signoff-tile signoff-top signoff-eco own-checks handoff release-layouts
 
@@ -634,8 +635,7 @@ own-checks:
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile release-layouts || failed="$$failed tile-or-layouts"; \
-	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-eco || failed="$$failed top-sign-off"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-eco own-checks || failed="$$failed tops-and-own-checks"; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
 # Hand-off views
