@@ -1336,3 +1336,10 @@ wires that no top-level driver can bring under it. The tile gains the
 ``relay_in`` and ``relay_out`` ports and the top wires its far columns
 through them. The tile's function is unchanged, but its ports are not, so
 its sign-off is run again.
+
+Release 1.1's RTL is that of commit 496ff63 and stays in ``rtl/`` as it is.
+The third change, STATUS bit 17 for release 1.2 (see Layer-changed bit), is
+not in ``rtl/``. Its reason is a request from software to learn of a layer
+change without reading ``CTX`` on every poll. It is the patch in ``eco/``,
+which ``make`` applies to a copy of the sources, so ``make`` still builds
+release 1.1 from ``rtl/`` and makes release 1.2 from release 1.1's layout.
