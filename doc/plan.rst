@@ -931,7 +931,7 @@ No instance is added, removed, resized or moved, and no wire is drawn on M1,
 where the cells' pins and rails lie: the tie nets reach their pins from M2
 through V1, and so do the new nets. M1 still changes, because each pin that
 changes net gets a new V1 cut, whose M1 enclosure lands on the pin, and the
-tie's cut there is taken away. The first trial layout had 26 such changes and
+tie's cut there is taken away. The layout of run R24 had 26 such changes and
 no M1 wire, so the frozen table cannot hold M1 whole. The router keeps every
 other wire where it can, but may shift a neighbour's wire above M1 to make
 way for a new one (near the ring node's west edge, where ``ring_out_data[17]``

@@ -24,7 +24,7 @@ sdc = ["constraints/mrx_top_eco.shift.sdc"]
 # Metal-only: release 1.1's cells and places, fill included, and every shape on the layers that the change leaves
 # alone. The signal routes end at M7, below the grid's V7 to M9. M1 is not among them: every pin that changes net is an
 # M1 shape of its cell, and the new wire lands on it through a V1 cut whose M1 enclosure the frozen check counts as a
-# change of M1 (26 of them on the first trial, and no M1 wire).
+# change of M1 (26 of them in run R24, and no M1 wire).
 [frozen]
 start = "build/top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
