@@ -36,3 +36,22 @@ mrx_top,setup_slack_ns,0.032045
 mrx_top,synth_cells,10329
 mrx_top,timed_endpoints,50764
 mrx_top,wire_length_um,1.41134e+06
+mrx_top-eco,bench_mcast_gbps,136.6
+mrx_top-eco,bench_mcast_latency_cycles,7
+mrx_top-eco,bench_reduce_gbps,136.6
+mrx_top-eco,bench_reduce_latency_cycles,19
+mrx_top-eco,bench_traffic_end_ns,2798.5
+mrx_top-eco,bench_traffic_start_ns,2236.3
+mrx_top-eco,cell_area_um2,3853.46
+mrx_top-eco,core_area_um2,110181
+mrx_top-eco,die_area_um2,110209
+mrx_top-eco,excepted_endpoints,388
+mrx_top-eco,exceptions,52
+mrx_top-eco,hold_slack_ns,0.005382
+mrx_top-eco,max_delays_ns,4.937
+mrx_top-eco,period_ns,0.937
+mrx_top-eco,power_mw,299.692
+mrx_top-eco,setup_slack_ns,0.014416
+mrx_top-eco,synth_cells,10337
+mrx_top-eco,timed_endpoints,50770
+mrx_top-eco,wire_length_um,1.4118e+06
