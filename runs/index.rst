@@ -269,6 +269,33 @@ area in um2. A dash means the stage does not give that figure.
      - 0 router markers after four ECO rounds; DRC and LVS pass
      - 3,853.5
      - `Release 1.1 <release_1_1.rst>`_
+   * - R24
+     - d0da4e9 (trial)
+     - top
+     - release 1.2's metal-only stage on R23's final top; sign-off of the
+       changed top by parts (all pass once M1 left the frozen table); own
+       scan shift and four-state checks pass
+     - +14.4 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - \-
+     - 0 router markers
+     - 3,853.5
+     - `Release 1.2 <release_1_2.rst>`_
+   * - R25
+     - 8b06ec2
+     - all
+     - ``make signoff`` from a clean checkout: tile and release 1.1's top as
+       in R23, release 1.2's change, sign-off with --record of the tile, the
+       base top and the changed top (all PASS), every own check on the
+       changed top (all pass); release 1.2
+     - +14.4 (sign-off, changed top)
+     - 0
+     - +5.4 (sign-off, changed top)
+     - \-
+     - 0 router markers; DRC and LVS pass
+     - 3,853.5
+     - `Release 1.2 <release_1_2.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the three mutants which
