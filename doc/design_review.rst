@@ -359,7 +359,10 @@ it. The README says which of these checks pass and which are still open.
      - high
      - The changed top's constraints of both modes add the same bounds
        (937 ps, no hold check) for the two spares (plan, Layer-changed bit).
-     - Sign-off's slack, exceptions and crossings checks of the changed top.
+     - Sign-off's slack, exceptions and crossings checks of the changed top,
+       which pass in run R25 (setup +14.4 ps at SS, hold +5.4 ps at FF). The
+       stage's first shift-mode timing in run R24 missed hold by 249.7 ps on
+       the same path, so the shift constraints carry the bounds too.
    * - 31
      - The next-state AOI21 needs the inverted released reset on ``B``. Bit
        16's AO32 uses the true one, and with that net a marker that acts
@@ -367,8 +370,9 @@ it. The README says which of these checks pass and which are still open.
      - medium
      - The plan names the agent's reset flop's ``QN`` for ``B``, and the
        stage checks each net's driver before it connects it.
-     - Sign-off's equivalence check of the changed top against the patched
-       RTL, and the bench's layer-changed test on its gate-level netlist.
+     - Sign-off's equivalence and RTL checks of the changed top against the
+       patched RTL, and the bench's ``layerflag`` test on its final netlist
+       in gatesim: all pass in run R25.
    * - 32
      - ``ring_out_data[17]`` fed from the raw ``ring_in_data[17]`` would put
        a stray bit into responses and refusals (a write with data bit 17 set
@@ -376,7 +380,8 @@ it. The README says which of these checks pass and which are still open.
      - low
      - The AO21 takes the net that feeds the register today, the AND of the
        input and the forward select.
-     - Sign-off's equivalence check of the changed top.
+     - Sign-off's equivalence check of the changed top, which passes in run
+       R25.
    * - 33
      - Release 1.1's bench compares the whole STATUS word with a 17-bit model,
        so it fails on the changed top once a marker has set bit 17, and a
@@ -386,16 +391,16 @@ it. The README says which of these checks pass and which are still open.
      - The change's patch widens the bench's model and checks to 18 bits.
        The interface says that release 1.1 reads the bit as 0 and that the
        release is known from the chip's documentation.
-     - The bench of the changed top's sign-off; release 1.1's bench runs
-       unchanged on release 1.1.
+     - The bench of the changed top's sign-off (16 of 16 items in run R25);
+       release 1.1's bench runs unchanged on release 1.1 (15 of 15).
    * - 34
      - The specification did not say what a STATUS read returns when it
        starts on the edge on which an event sets a bit.
      - low
      - A row of the collision table: the value before the edge, and the bit
        in the next read.
-     - The bench's layer-changed test (a read started on the edge on which a
-       marker acts).
+     - The bench's ``layerflag`` test (reads of ``CTX`` and ``STATUS``
+       started around a marker's edge), which passes in run R25.
    * - 35
      - The three new flops are off the scan chains, so their cells' stuck-at
        faults are tested only by functional patterns, and ``read_data[17]``
@@ -404,4 +409,5 @@ it. The README says which of these checks pass and which are still open.
      - low
      - The plan states the cost and the masking, and the final scan shift
        check names the two spare scan flops as off the chains.
-     - ``make check-scan-top-final`` on the changed top.
+     - ``make check-scan-top-final`` on the changed top, which passes in run
+       R25 with the two spare scan flops off the chains.

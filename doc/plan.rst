@@ -894,7 +894,7 @@ The new flops keep their scan enable and scan input on the tie, so they stay
 off the chains. The chains and their lengths are those of release 1.1, and
 the final scan shift check names the two spare scan flops as off the chains
 (it fails if either is on one). The cost is that scan neither sets nor
-observes the three flops. The new cells have 43 pins, about 86 stuck-at
+observes the three flops. The twelve cells in use have 45 pins, about 90 stuck-at
 faults, and these are tested on silicon only by functional patterns on the
 tester. Also, in a scan capture with the reply select at 1, the unscanned
 ``read_data[17]`` feeds the scan flop ``ring_out_data[17]``, whose captured
