@@ -10,14 +10,84 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-Figures come from run R23, the layout of release 1.1 (commit 496ff63), unless
-their table or row names another run. R23 is ``make signoff`` from a clean
-checkout of that commit into an empty build folder. Its sign-off reports give
-SIGNOFF PASS for both levels: the tile with 27 checks passed and the top with
-29. The project's own checks of the run pass as well: floorplan, scan shift
-and four-state simulation of the final netlists, flat timing, the tile's
-Liberty models against flat timing, partner pins, relays and the targets
-that sign-off does not measure. The README keeps the current status.
+This is release 1.2, the layout of run R25 (commit 8b06ec2). It is release
+1.1 with bit 17 of ``STATUS``, layer changed, added in metal: the tile, its
+views and every cell of the top are release 1.1's, in the same places, and
+only wires inside the top's ``status`` spare group and of the nets that it
+joins changed (see Revisions). R25 is ``make signoff`` from a clean checkout
+of that commit into an empty build folder. Its sign-off reports give SIGNOFF
+PASS for the tile (27 checks passed), release 1.1's top (29) and the changed
+top (30), and the project's own checks pass on the changed top: floorplan,
+scan shift and four-state simulation of the final netlists, flat timing, the
+tile's Liberty models against flat timing, partner pins, relays and the
+targets that sign-off does not measure.
+
+The tables below that name run R23 give release 1.1's layout (commit
+496ff63). Release 1.2 leaves its outline, pins, grid, tile views, drop and
+power as they were, and the table of its timing under Register map gives the
+figures that the change moves, from run R25. The README keeps the current
+status.
+
+Revisions
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit, run
+     - Change
+   * - 1.0
+     - 197c4a7, R18
+     - First hand-off; the tile signed off, the top not
+   * - 1.1
+     - 496ff63, R23
+     - Both levels signed off; spare cells in both levels
+   * - 1.2
+     - 8b06ec2, R25
+     - ``STATUS`` bit 17, layer changed, made in metal with 12 cells of the
+       top's ``status`` spare group; no cell added, removed, resized or moved
+
+Register map
+------------
+
+The registers are those of the Mirfak-MRX interface document, Register map.
+Release 1.2 changes one: ``STATUS`` (0x002) is 18 bits wide, and bit 17 is set
+by every layer marker that moves ``CTX`` and cleared by a write of 1, like
+the other status bits. Release 1.1 reads bit 17 as 0 and ignores it on
+write. The block has no register that names its release, so software that
+polls bit 17 must know from the chip's documentation that it has release 1.2.
+The ring node carries the bit in the 32-bit data field of a response, as it
+carries bits 0 to 16.
+
+.. list-table:: Timing of release 1.2's changed top, sign-off of run R25
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (R23)
+     - Release 1.2 (R25)
+   * - Setup at SS, hold at FF
+     - +32.0 ps, +5.1 ps
+     - +14.4 ps, +5.4 ps
+   * - Worst setup path
+     - ``clu_reduce_last[12]`` to the ``CTX`` clock gate's enable
+     - ``clu_reduce_last[12]`` to ``status[17]``
+   * - Flat setup at SS, hold at FF (``make check-flat``)
+     - +18.5 ps, +5.5 ps
+     - +6.3 ps, +5.8 ps
+   * - Clock skew, clock slew
+     - 55.3 ps, 24.2 ps
+     - 55.8 ps, 33.9 ps
+   * - Port registers against the mean arrival
+     - 30.6 ps
+     - 30.7 ps
+
+The new registers keep their spare names in the netlist:
+``spare_status_scan_flop0`` is ``status[17]``, ``spare_status_scan_flop1`` is
+``read_data[17]`` and ``spare_status_reset_flop`` is ``hold_data[17]``. The
+hand-off SDC of functional and shift mode bounds the last two's crossings like
+release 1.1's holding and read-data registers. They are not on the scan
+chains, so the chain lengths below are unchanged.
 
 Outline and orientation
 =======================
@@ -621,11 +691,13 @@ source, and names the run and the commit that the layout was built from. It
 also lists every file of the checkout that differs from that commit, such as
 a run record added after the run, so a hand-off gathered later shows what
 changed since the layout. ``make signoff`` does not gather the hand-off.
-Run R23's hand-off was gathered in the run's build folder after its
-sign-off. Its manifest names run R23 and commit 496ff63, and lists
-``runs/signoff.csv``, to which sign-off added the run's figures, as the one
-file changed since. Gathered again from a later checkout, it takes ``make
-handoff RUN=R23 LAYOUT_COMMIT=496ff63``.
+Run R25's hand-off, release 1.2's, was gathered in the run's build folder
+after its sign-off, with the changed top's views. Its manifest names run R25
+and commit 8b06ec2, and lists ``runs/signoff.csv``, to which sign-off added
+the run's figures, as the one file changed since. Gathered again from a later
+checkout, it takes ``make handoff RUN=R25 LAYOUT_COMMIT=8b06ec2``. Release
+1.1's hand-off is gathered from commit 496ff63 with ``make handoff RUN=R23
+LAYOUT_COMMIT=496ff63``.
 
 .. list-table::
    :header-rows: 1
