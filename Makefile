@@ -663,8 +663,8 @@ $(RELEASE_TOP)/views/mrx_top.lef: $(RELEASE_TOP)/final.odb flow/top/abstract.tcl
 TILE_HANDOFF_SDC := $(TILE_VIEWS)/mrx_tile.func.sdc $(TILE_VIEWS)/mrx_tile.shift.sdc
 TOP_HANDOFF_SDC := $(RELEASE_TOP)/views/mrx_top.func.sdc $(RELEASE_TOP)/views/mrx_top.shift.sdc
 
-# $(call handoff_sdc,DESIGN,NETLIST,SPEF,SS_LIBS,FF_LIBS,LOG): the hand-off copy of the SDC named first
-handoff_sdc = SDC=$< DESIGN=$(1) NETLIST=$(2) SPEF=$(3) SS_LIB_FILES="$(4)" FF_LIB_FILES="$(5)" OUT=$@ \
+# $(call handoff_sdc,DESIGN,NETLIST,SPEF,SS_LIBS,FF_LIBS,LOG): the hand-off copy of the one SDC among the prerequisites
+handoff_sdc = SDC=$(firstword $(filter %.sdc,$^)) DESIGN=$(1) NETLIST=$(2) SPEF=$(3) SS_LIB_FILES="$(4)" FF_LIB_FILES="$(5)" OUT=$@ \
     $(STA) -no_splash -threads $(THREADS) -exit flow/common/handoff_sdc.tcl > $(6) 2>&1 || { tail -5 $(6); exit 1; }
 
 handoff-constraints: $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
