@@ -693,8 +693,10 @@ a run record added after the run, so a hand-off gathered later shows what
 changed since the layout. ``make signoff`` does not gather the hand-off.
 Run R25's hand-off, release 1.2's, was gathered in the run's build folder
 after its sign-off, with the changed top's views. Its manifest names run R25
-and commit 8b06ec2, and lists ``runs/signoff.csv``, to which sign-off added
-the run's figures, as the one file changed since. Gathered again from a later
+and commit 8b06ec2, and lists two files changed since: ``runs/signoff.csv``,
+to which sign-off added the run's figures, and the ``Makefile``, whose rule
+for the changed top's hand-off SDC took the wrong source at that commit and
+was mended in commit 27c5617 before the views were gathered. Gathered again from a later
 checkout, it takes ``make handoff RUN=R25 LAYOUT_COMMIT=8b06ec2``. Release
 1.1's hand-off is gathered from commit 496ff63 with ``make handoff RUN=R23
 LAYOUT_COMMIT=496ff63``.

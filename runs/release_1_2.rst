@@ -214,7 +214,13 @@ insertion delay 549.6 ps, and the hold-buffer shares 7.47% at the top and
 Not run or left open
 ====================
 
-The changed top's hand-off views are gathered after the run (see the
-README). The drop and power figures are static and from the bench's workload
+The hand-off views were gathered after the run, in its build folder, by
+``make handoff RUN=R25 LAYOUT_COMMIT=8b06ec2``. At that commit the rule for
+the changed top's hand-off SDC passed the final database as the SDC and
+stopped (``invalid command name``), so it was mended (commit 27c5617) and run
+again. The manifest names run R25 and commit 8b06ec2 and lists the
+``Makefile`` and ``runs/signoff.csv`` as changed since. The top's views are
+the changed top's: its GDS (131,510,130 bytes), LEF, netlist, SPEF and the
+SDC of both modes with the two new crossing bounds. The drop and power figures are static and from the bench's workload
 run, as in release 1.1. The three new flops are off the scan chains, so
 their cells are tested only by functional patterns on the tester.
