@@ -151,3 +151,17 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TILE_GDS) $(TILE_LEF) flow/top/stre
 	DEF=$(TOP_ECO)/final.def GDS=$@ TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SC_GDS="$(SC_GDS)" TILE_LEF=$(TILE_LEF) \
 	    TILE_GDS=$(TILE_GDS) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    klayout -zz -r flow/top/stream.py > $(TOP_ECO)/logs/gds.log 2>&1 || (tail -20 $(TOP_ECO)/logs/gds.log; exit 1)
+
+# Picture of release 1.2's change for the README
+# The picture names its run, so RUN must be given (make top-eco-picture RUN=R25).
+.PHONY: top-eco-picture
+top-eco-picture: doc/images/eco_status.png
+doc/images/eco_status.png: $(TOP_ECO)/final.def $(TILE_LEF) flow/top/eco_picture.tcl flow/common/routed_picture.py
+	@test -n "$(RUN)" || { echo "RUN must name the run that the picture is drawn from"; exit 1; }
+	mkdir -p $(TOP_ECO)/reports $(TOP_ECO)/logs
+	DEF=$(TOP_ECO)/final.def TILE_LEF=$(TILE_LEF) MARKS=$(TOP_ECO)/reports/eco_picture.txt RUN=$(RUN) \
+	    $(OPENROAD) -no_splash -exit flow/top/eco_picture.tcl > $(TOP_ECO)/logs/eco_picture.log 2>&1 \
+	    || (tail -20 $(TOP_ECO)/logs/eco_picture.log; exit 1)
+	DEF=$(TOP_ECO)/final.def BLOCK_LEFS=$(TILE_LEF) MARKS=$(TOP_ECO)/reports/eco_picture.txt IMAGE=$@ WIDTH=900 \
+	    klayout -zz -r flow/common/routed_picture.py > $(TOP_ECO)/logs/eco_picture_draw.log 2>&1 \
+	    || (tail -20 $(TOP_ECO)/logs/eco_picture_draw.log; exit 1)
