@@ -49,13 +49,6 @@ tile_env = NETLIST=$(TILE_SYNTH)/mrx_tile.v SDC_FILE=$(TILE_FUNC_SDC) RESULTS=$(
 # Crossbar top
 include flow/top/top.mk
 
-# Release 1.2 is release 1.1's top changed in metal (see Release 1.2 below), in $(TOP_ECO) as flow/top/top.mk builds it.
-# The checks across the hierarchy, the final scan and four-state checks and the hand-off take it; RELEASE_TOP=$(TOP)
-# takes release 1.1's top instead.
-RELEASE_TOP ?= $(TOP_ECO)
-# The changed top's constraints of each mode add the new bit's crossings to release 1.1's.
-release_sdc = constraints/$(if $(filter $(TOP_ECO),$(RELEASE_TOP)),mrx_top_eco,mrx_top).$(1).sdc
-
 .PHONY: synth synth-counts floorplan pdn scan place picture
 
 synth: $(TILE_SYNTH)/mrx_tile.v
@@ -147,7 +140,7 @@ tile-early: $(TILE)/5_place.def
 # Scan shift and four-state simulations
 # Each check writes its netlists from the databases that the flows left, and builds nothing of the flows, so a
 # missing input fails it. The plain targets take the placed databases, and the -final ones each level's final
-# database, so that the chains are also shifted as clock-tree synthesis, hold repair and the ECO stage leave them.
+# database, so that the chains are also shifted as clock-tree synthesis, hold repair and the flows' ECO stages leave them.
 # SIM_TILE_NETLIST or SIM_TOP_NETLIST set to a netlist file is taken as it is by the plain targets.
 include tools/sim.mk
 
@@ -160,7 +153,7 @@ SIM_CELLS := $(SIM_WORK)/cells/cells.f
 SIM_TILE_DATABASE ?= $(TILE)/5_place.odb
 SIM_TOP_DATABASE ?= $(SIM_TOP)/5_place.odb
 SIM_TILE_FINAL_DATABASE ?= $(TILE)/final.odb
-SIM_TOP_FINAL_DATABASE ?= $(RELEASE_TOP)/final.odb
+SIM_TOP_FINAL_DATABASE ?= $(TOP)/final.odb
 SIM_TOP_SYNTH_NETLIST ?= $(SIM_TOP)/synth/mrx_top.v
 SIM_TILE_CHAINS ?= $(TILE)/scan
 SIM_TOP_CHAINS ?= $(SIM_TOP)/scan
@@ -185,18 +178,14 @@ python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(1),$(2)
 $(call simulate,$(2)/files.f,$(2)/run.log,SCAN)
 endef
 
-# The top's chains run through the tiles, which are simulated as the tile's own netlist. Release 1.2's change keeps its
-# two spare scan flops off the chains (see the plan's Layer-changed bit), and the final check of its top names them.
-# $(call scan_top,TILE_LEVEL,TOP_LEVEL,FOLDER[,OFF_CHAIN_FLOPS])
-TOP_OFF_CHAIN := $(if $(filter $(TOP_ECO),$(RELEASE_TOP)),spare_status_scan_flop0 spare_status_scan_flop1)
-
+# The top's chains run through the tiles, which are simulated as the tile's own netlist.
+# $(call scan_top,TILE_LEVEL,TOP_LEVEL,FOLDER)
 define scan_top
 $(call prepare_netlist,$(1),$(3),SCAN)
 $(call prepare_netlist,$(2),$(3),SCAN)
 python3 checks/scan_shift/scan_bench.py --netlist $(call level_netlist,$(2),$(3)) \
     --module mrx_top --chains $(SIM_TOP_CHAINS) --block-netlist $(call level_netlist,$(1),$(3)) \
-    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(3) \
-    $(foreach flop,$(4),--off-chain $(flop))
+    --block-module mrx_tile --block-chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(3)
 $(call simulate,$(3)/files.f,$(3)/run.log,SCAN)
 endef
 
@@ -224,7 +213,7 @@ check-scan-top: $(SIM_CELLS)
 	$(call scan_top,TILE,TOP,$(SIM_WORK)/scan_top)
 
 check-scan-top-final: $(SIM_CELLS)
-	$(call scan_top,TILE_FINAL,TOP_FINAL,$(SIM_WORK)/scan_top_final,$(TOP_OFF_CHAIN))
+	$(call scan_top,TILE_FINAL,TOP_FINAL,$(SIM_WORK)/scan_top_final)
 
 check-four-state: $(SIM_CELLS)
 	$(call four_state,TILE,$(SIM_WORK)/four_state,$(SIM_TOP_SYNTH_NETLIST))
@@ -278,18 +267,11 @@ check-sim-bad: $(SIM_CELLS)
 	    $(MAKE) --no-print-directory check-scan-tile-final SIM_WORK=$(SIM_BAD)/final SIM_CELLS=$(SIM_CELLS) \
 	        SIM_TILE_FINAL_DATABASE=$(SIM_BAD)/final/missing.odb, \
 	    $(SIM_BAD)/no_database.txt,no netlist from $(SIM_BAD)/final/missing.odb)
-	@echo "Bad input 6: a flop on chain 0 named as off the chains"
-	@$(call expect_failure, \
-	    python3 checks/scan_shift/scan_bench.py --netlist $(bad_tile_netlist) --module mrx_tile \
-	        --chains $(SIM_TILE_CHAINS) --cells $(SIM_CELLS) --out $(SIM_BAD)/off_chain \
-	        --off-chain "$$(awk '!/^#/ && NF == 2 { print $$2; exit }' $(SIM_TILE_CHAINS)/chain0.txt)" && \
-	    $(call simulate,$(SIM_BAD)/off_chain/files.f,$(SIM_BAD)/off_chain/run.log,SCAN), \
-	    $(SIM_BAD)/off_chain.txt,named as off the chains, is on a chain file)
-	@echo "All six bad inputs failed as they should."
+	@echo "All five bad inputs failed as they should."
 
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
-.PHONY: ci-top-function ci-eco-function ci-tile-function top-early
+.PHONY: ci-top-function ci-tile-function top-early
 
 CI_OUT := $(BUILD)/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -298,12 +280,6 @@ ci-top-function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mrx_top.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/top_function -j $(THREADS) \
 	    > $(CI_OUT)/top_function.log 2>&1; status=$$?; cat $(CI_OUT)/top_function.log; exit $$status
-
-# Release 1.2's changed top: its patched sources, bench and mutants
-ci-eco-function: eco-sources
-	mkdir -p $(CI_OUT)
-	signoff run signoff/mrx_top-eco.toml --only $(FUNCTION_CHECKS) --out $(CI_OUT)/eco_function -j $(THREADS) \
-	    > $(CI_OUT)/eco_function.log 2>&1; status=$$?; cat $(CI_OUT)/eco_function.log; exit $$status
 
 ci-tile-function:
 	mkdir -p $(CI_OUT)
@@ -343,11 +319,11 @@ hier_tile_lib = $(TILE_VIEWS)/mrx_tile_$(if $(filter SS,$(1)),ss,ff).lib
 # Top: the released top's final netlist and parasitics once it is routed. Until then its netlist and parasitics come
 # from the top's placement, and the timing checks fail on that.
 HIER_PLACED_TOP := $(HIER)/placed_top
-ifneq ($(wildcard $(RELEASE_TOP)/final.def),)
+ifneq ($(wildcard $(TOP)/final.def),)
 HIER_TOP_STAGE := routed
-HIER_TOP_DEF := $(RELEASE_TOP)/final.def
-HIER_TOP_NETLIST := $(RELEASE_TOP)/final.v
-HIER_TOP_SPEF := $(RELEASE_TOP)/final.spef
+HIER_TOP_DEF := $(TOP)/final.def
+HIER_TOP_NETLIST := $(TOP)/final.v
+HIER_TOP_SPEF := $(TOP)/final.spef
 else
 HIER_TOP_STAGE := placed
 HIER_TOP_DEF := $(TOP)/5_place.def
@@ -389,7 +365,7 @@ $(HIER)/liberty/%.lib: $(LIB_DIR)/%.lib
 # $(call hier_session,VIEW,MODE,CORNER,FOLDER,SETTINGS): one timing session of the whole array, with the tiles as
 # netlists (flat) or as their timing views (model); its log lies beside its folder.
 hier_session = rm -rf $(4) && mkdir -p $(4) && \
-    VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=$(call release_sdc,$(2)) \
+    VIEW=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) LIB_FILES="$(HIER_$(3)_LIBS)" SDC=constraints/mrx_top.$(2).sdc \
     TOP_NETLIST=$(HIER_TOP_NETLIST) TOP_SPEF=$(HIER_TOP_SPEF) TILE_NETLIST=$(HIER_TILE_NETLIST) \
     TILE_SPEF=$(call hier_tile_spef,$(3)) TILE_LIB=$(call hier_tile_lib,$(3)) $(5) \
     timeout $(HIER_TIME_LIMIT) $(STA) -no_splash -threads $(HIER_THREADS) -exit checks/hier/timing.tcl \
@@ -398,7 +374,7 @@ hier_session = rm -rf $(4) && mkdir -p $(4) && \
 hier_mode = $(word 1,$(subst _, ,$(1)))
 hier_corner = $(word 2,$(subst _, ,$(1)))
 HIER_SESSION_INPUTS = $(HIER)/inputs.txt checks/hier/timing.tcl constraints/mrx_top.func.sdc \
-    constraints/mrx_top.shift.sdc $(call release_sdc,func) $(call release_sdc,shift) $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
+    constraints/mrx_top.shift.sdc constraints/mrx_top.func.sdc constraints/mrx_top.shift.sdc $(HIER_SS_LIBS) $(HIER_FF_LIBS) \
     $(if $(filter placed,$(HIER_TOP_STAGE)),$(HIER_TOP_NETLIST) $(HIER_TOP_SPEF))
 
 $(HIER)/flat_%/summary.txt: $(HIER_SESSION_INPUTS)
@@ -573,39 +549,13 @@ prove-survivors-bad:
 	    mrx_reduce_stage,clk,reset_n,2,300),$(SURVIVORS)/short_reset.log,the designs differ at a port)
 	@echo "All three bad inputs failed as they should."
 
-# Release 1.2
-# The change to release 1.1 (STATUS bit 17) is a patch to a copy of the sources: the RTL, bench, model and vectors.
-# The copy is the design of the changed top's sign-off, and its synthesized netlist that configuration's synthesized
-# netlist. The layout change itself is the stage in flow/top/top.mk that works on release 1.1's routed top.
-.PHONY: eco-sources eco-synth
-
-ECO := $(BUILD)/eco
-ECO_SOURCES := $(ECO)/src
-ECO_PATCH := eco/status_layer_changed.patch
-ECO_COPIED := rtl tb model tests design.json
-
-eco-sources: $(ECO_SOURCES)/design.json
-eco-synth: $(ECO)/synth/mrx_top.v
-
-$(ECO_SOURCES)/design.json: $(ECO_PATCH) eco/relocate_design.py $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
-	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -a $(ECO_COPIED) $(ECO_SOURCES)/
-	patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/relocate_design.py $(ECO_SOURCES)
-
-$(ECO)/synth/mrx_top.v: $(ECO_SOURCES)/design.json $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT)
-	mkdir -p $(@D) $(ECO)/logs
-	SYNTH_DIR=$(@D) SDC_FILE=$(TOP_FUNC_SDC) RTL_FILES="$(addprefix $(ECO_SOURCES)/,$(TOP_RTL))" \
-	    $(call synthesize,$(TOP_SYNTH_SCRIPT),$(ECO)/logs/synth.log)
-
 # Sign-off of every level and the hand-off views
-# make signoff rebuilds every level to GDS, release 1.2's change included, and runs the sign-off command on the tile,
-# on release 1.1's top and on release 1.2's changed top, and then every check of the project's own on the changed top.
-# It goes on past a failed step, so that one run shows every miss, and fails at the end if any step failed. The tile's
-# sign-off runs beside the top's flow, and the two tops' sign-off and the own checks beside each other, once the tile's
-# sign-off has written the netlist and parasitics that the checks across the hierarchy read. Each sign-off run takes
-# SIGNOFF_THREADS threads.
-.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks handoff release-layouts
+# make signoff rebuilds both levels to GDS, runs the sign-off command on the tile and on the top, and then every check
+# of the project's own. It goes on past a failed step, so that one run shows every miss, and fails at the end if any
+# step failed. The tile's sign-off runs beside the top's flow, and the top's sign-off beside the own checks, once the
+# tile's sign-off has written the netlist and parasitics that the checks across the hierarchy read. Each sign-off run
+# takes SIGNOFF_THREADS threads.
+.PHONY: signoff signoff-tile signoff-top own-checks handoff release-layouts
 
 OWN_CHECKS := check-floorplan-tile check-floorplan-top check-scan-tile-final check-scan-top-final \
               check-four-state-final check-flat check-liberty check-partner-pins check-relays check-targets
@@ -620,10 +570,7 @@ signoff-tile: gds views
 signoff-top: top-gds
 	signoff run signoff/mrx_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-eco: eco-synth $(TOP_ECO)/final.gds
-	signoff run signoff/mrx_top-eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-
-release-layouts: top-gds eco-synth $(TOP_ECO)/final.gds
+release-layouts: top-gds
 
 own-checks:
 	failed=""; \
@@ -635,7 +582,7 @@ own-checks:
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile release-layouts || failed="$$failed tile-or-layouts"; \
-	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-eco own-checks || failed="$$failed tops-and-own-checks"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed tops-and-own-checks"; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
 # Hand-off views
@@ -650,18 +597,18 @@ RUN ?= unnamed
 # The commit that the layout was built from, when the hand-off is gathered later on a checkout with the run's record
 LAYOUT_COMMIT ?= HEAD
 
-top-views: $(RELEASE_TOP)/views/mrx_top.lef
+top-views: $(TOP)/views/mrx_top.lef
 
-$(RELEASE_TOP)/views/mrx_top.lef: $(RELEASE_TOP)/final.odb flow/top/abstract.tcl
-	mkdir -p $(@D) $(RELEASE_TOP)/logs
-	$(top_env) RESULTS=$(RELEASE_TOP) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(RELEASE_TOP)/logs/abstract.log)
+$(TOP)/views/mrx_top.lef: $(TOP)/final.odb flow/top/abstract.tcl
+	mkdir -p $(@D) $(TOP)/logs
+	$(top_env) RESULTS=$(TOP) VIEW=$@ $(call lay_out,flow/top/abstract.tcl,$(TOP)/logs/abstract.log)
 
 # Constraints
 # Each level's SDC of each mode, with the reference pins of its routed layout in place of sign-off's SDC
 # procedures.
 # Both corners are timed as in the checks across the hierarchy, so that the registers behind clock gates count.
 TILE_HANDOFF_SDC := $(TILE_VIEWS)/mrx_tile.func.sdc $(TILE_VIEWS)/mrx_tile.shift.sdc
-TOP_HANDOFF_SDC := $(RELEASE_TOP)/views/mrx_top.func.sdc $(RELEASE_TOP)/views/mrx_top.shift.sdc
+TOP_HANDOFF_SDC := $(TOP)/views/mrx_top.func.sdc $(TOP)/views/mrx_top.shift.sdc
 
 # $(call handoff_sdc,DESIGN,NETLIST,SPEF,SS_LIBS,FF_LIBS,LOG): the hand-off copy of the one SDC among the prerequisites
 handoff_sdc = SDC=$(firstword $(filter %.sdc,$^)) DESIGN=$(1) NETLIST=$(2) SPEF=$(3) SS_LIB_FILES="$(4)" FF_LIB_FILES="$(5)" OUT=$@ \
@@ -675,14 +622,11 @@ $(TILE_VIEWS)/mrx_tile.%.sdc: constraints/mrx_tile.%.sdc $(TILE)/final.odb flow/
 	$(call handoff_sdc,mrx_tile,$(TILE)/final.v,$(TILE)/final.spef,$(HIER_SS_LIBS),$(HIER_FF_LIBS), \
 	    $(TILE)/logs/handoff_$*_sdc.log)
 
-# The changed top's functional constraints source release 1.1's, so the hand-off copy is written from them.
-$(RELEASE_TOP)/views/mrx_top.func.sdc: $(call release_sdc,func)
-$(RELEASE_TOP)/views/mrx_top.shift.sdc: $(call release_sdc,shift)
-$(RELEASE_TOP)/views/mrx_top.%.sdc: $(RELEASE_TOP)/final.odb flow/common/handoff_sdc.tcl \
+$(TOP)/views/mrx_top.%.sdc: constraints/mrx_top.%.sdc $(TOP)/final.odb flow/common/handoff_sdc.tcl \
         $(HIER_SS_LIBS) $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_ff.lib
 	mkdir -p $(@D)
-	$(call handoff_sdc,mrx_top,$(RELEASE_TOP)/final.v,$(RELEASE_TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \
-	    $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ff.lib,$(RELEASE_TOP)/logs/handoff_$*_sdc.log)
+	$(call handoff_sdc,mrx_top,$(TOP)/final.v,$(TOP)/final.spef,$(HIER_SS_LIBS) $(TILE_VIEWS)/mrx_tile_ss.lib, \
+	    $(HIER_FF_LIBS) $(TILE_VIEWS)/mrx_tile_ff.lib,$(TOP)/logs/handoff_$*_sdc.log)
 
 # Contents, each as its place in the hand-off and its source
 HANDOFF_FILES := \
@@ -692,13 +636,13 @@ HANDOFF_FILES := \
     mrx_tile/mrx_tile.spef:$(TILE)/final.spef \
     $(foreach corner,ss tt ff,mrx_tile/mrx_tile_$(corner).lib:$(TILE_VIEWS)/mrx_tile_$(corner).lib) \
     $(foreach sdc,$(TILE_HANDOFF_SDC),mrx_tile/$(notdir $(sdc)):$(sdc)) \
-    mrx_top/mrx_top.gds:$(RELEASE_TOP)/final.gds \
-    mrx_top/mrx_top.lef:$(RELEASE_TOP)/views/mrx_top.lef \
-    mrx_top/mrx_top.v:$(RELEASE_TOP)/final.v \
-    mrx_top/mrx_top.spef:$(RELEASE_TOP)/final.spef \
+    mrx_top/mrx_top.gds:$(TOP)/final.gds \
+    mrx_top/mrx_top.lef:$(TOP)/views/mrx_top.lef \
+    mrx_top/mrx_top.v:$(TOP)/final.v \
+    mrx_top/mrx_top.spef:$(TOP)/final.spef \
     $(foreach sdc,$(TOP_HANDOFF_SDC),mrx_top/$(notdir $(sdc)):$(sdc))
 
-handoff: gds views $(RELEASE_TOP)/final.gds top-views handoff-constraints
+handoff: gds views $(TOP)/final.gds top-views handoff-constraints
 	@missing=""; \
 	for pair in $(HANDOFF_FILES); do test -s $${pair#*:} || missing="$$missing $${pair#*:}"; done; \
 	test -z "$$missing" || { echo "hand-off inputs missing or empty:$$missing"; exit 1; }

@@ -65,7 +65,8 @@
       "+test=missing",
       "+test=active",
       "+test=random",
-      "+test=layers"
+      "+test=layers",
+      "+test=layerflag"
     ]
   },
   "spec": "doc/plan.rst",

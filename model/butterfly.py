@@ -23,11 +23,12 @@ MODE_BASE = 0x100
 
 CTX_MASK = 0x3
 NEXT_MASK = 0xFF
-STATUS_MASK = 0x1FFFF
+STATUS_MASK = 0x3FFFF
 MODE_MASK = 0xFFF
 
 NEXT_RESET = 0xE4
 MARKER_ERROR_BIT = 16
+LAYER_CHANGED_BIT = 17
 
 # Half-switch modes
 REDUCE_KEEP = 0
@@ -125,7 +126,8 @@ class Crossbar:
 
         MODE holds the new value in that cycle. CTX, NEXT and STATUS change at
         its end, so a marker in that cycle still sees the old NEXT, and the
-        written CTX replaces the marker's choice.
+        written CTX replaces the marker's choice and leaves the layer-changed
+        bit alone.
         """
         if not self.is_mapped(address):
             raise ValueError(f"unmapped address 0x{address:03X}")
@@ -178,14 +180,20 @@ class Crossbar:
 
         # CTX, NEXT and STATUS writes take effect in the next cycle
         cleared = 0
+        ctx_written = False
         next_table = self.next_table
         for address, data in writes:
             if address == CTX_ADDRESS:
                 next_ctx = data & CTX_MASK
+                ctx_written = True
             elif address == NEXT_ADDRESS:
                 next_table = data & NEXT_MASK
             elif address == STATUS_ADDRESS:
                 cleared |= data & STATUS_MASK
+
+        # Only a marker that acts reports a layer change
+        if marker and not ctx_written:
+            events |= 1 << LAYER_CHANGED_BIT
 
         self.status = (self.status & ~cleared) | events
         self.next_table = next_table

@@ -420,11 +420,12 @@ def test_register_collisions(results):
     model.step(flits([0] * LANES, last=True), idle())
     results.check("next marker uses the written NEXT", model.read(CTX_ADDRESS) == 3)
 
-    # STATUS clear and a marker error in the same cycle
+    # STATUS clear and a marker error in the same cycle; both markers above changed the layer
     model.step([Flit(True, lane == 0, 0) for lane in range(LANES)], idle())
     model.write(STATUS_ADDRESS, 1 << 16)
     model.step([Flit(True, lane == 0, 0) for lane in range(LANES)], idle())
-    results.check("STATUS bit set and cleared in one cycle stays set", model.read(STATUS_ADDRESS) == 1 << 16)
+    results.check("STATUS bit set and cleared in one cycle stays set",
+                  model.read(STATUS_ADDRESS) == (1 << 16) | (1 << 17), f"STATUS {model.read(STATUS_ADDRESS):05X}")
 
     # MODE write while a flit is in flight: stage 3 reads in cycle t + 14
     for landing, expected_source in ((14, 8), (15, 0)):
@@ -441,6 +442,64 @@ def test_register_collisions(results):
                       f"lane 0 got {flit.data}")
 
     results.check("MODE address of lane 15, context 3", mode_address(15, 3) == MODE_BASE + 63)
+
+
+def test_layer_changed(results):
+    layer_changed = 1 << 17
+    marker = flits([0] * LANES, last=True)
+
+    # A marker sets it from the next cycle, also when NEXT keeps the context
+    model = Crossbar()
+    model.step(flits([0] * LANES), idle())
+    results.check("no layer change without a marker", model.read(STATUS_ADDRESS) == 0)
+    model.step(marker, idle())
+    results.check("marker with NEXT[CTX] equal to CTX sets bit 17",
+                  (model.read(STATUS_ADDRESS), model.read(CTX_ADDRESS)) == (layer_changed, 0))
+
+    # Write 0 and the other bits leave it, write 1 clears it
+    model.write(STATUS_ADDRESS, 0)
+    model.step(idle(), idle())
+    results.check("write of 0 leaves bit 17", model.read(STATUS_ADDRESS) == layer_changed)
+    model.write(STATUS_ADDRESS, 0xFFFDFFFF)
+    model.step(idle(), idle())
+    results.check("write of the other bits leaves bit 17", model.read(STATUS_ADDRESS) == layer_changed)
+    model.write(STATUS_ADDRESS, layer_changed)
+    model.step(idle(), idle())
+    results.check("write of 1 clears bit 17", model.read(STATUS_ADDRESS) == 0)
+
+    # Cycles that are not markers
+    model.step([Flit(True, lane == 3, 0) for lane in range(LANES)], idle())
+    results.check("marker error does not set bit 17", model.read(STATUS_ADDRESS) == 1 << 16)
+    model.step([Flit(False, True, 0)] * LANES, idle())
+    results.check("last without a valid lane does not set bit 17", model.read(STATUS_ADDRESS) == 1 << 16)
+    model.step([Flit(lane in (2, 9), True, 0) for lane in range(LANES)], idle())
+    results.check("marker among idle lanes sets bit 17", model.read(STATUS_ADDRESS) == (1 << 16) | layer_changed)
+
+    # A CTX write on the marker's edge overrides it, a NEXT write does not
+    model = Crossbar()
+    model.write(NEXT_ADDRESS, 0x39)
+    model.step(idle(), idle())
+    model.write(CTX_ADDRESS, 2)
+    model.step(marker, idle())
+    results.check("marker overridden by a CTX write leaves bit 17",
+                  (model.read(STATUS_ADDRESS), model.read(CTX_ADDRESS)) == (0, 2))
+    model.write(NEXT_ADDRESS, 0x00)
+    model.step(marker, idle())
+    results.check("marker beside a NEXT write sets bit 17 and uses the old table",
+                  (model.read(STATUS_ADDRESS), model.read(CTX_ADDRESS)) == (layer_changed, 3))
+
+    # Clear and set on the same edge, then a clear alone
+    model.write(STATUS_ADDRESS, layer_changed)
+    model.step(marker, idle())
+    results.check("bit 17 cleared and set on one edge stays set", model.read(STATUS_ADDRESS) == layer_changed)
+    model.write(STATUS_ADDRESS, 0xFFFFFFFF)
+    model.step(idle(), idle())
+    results.check("bit 17 cleared without a marker", model.read(STATUS_ADDRESS) == 0)
+
+    # Reset
+    model.step(marker, idle())
+    model.reset()
+    results.check("reset clears bit 17", model.read(STATUS_ADDRESS) == 0)
 
 
 def test_output_holds(results):
@@ -515,6 +574,7 @@ def test_layers_file(results):
     group_of_context = [2, 4, 8, 16]
     root_of_context = [(16, 0), (2, 1), (4, 3), (8, 6)]
     previous_ctx = ctx
+    layer_changed = False
     wrong = []
     for cycle, words in enumerate(scenario["inputs"]):
         reduce_inputs = [lane_flit(words, lane, 0)[1] for lane in range(LANES)]
@@ -548,8 +608,10 @@ def test_layers_file(results):
         previous_ctx = ctx
         if any(flit.valid for flit in reduce_inputs) and all(flit.last for flit in reduce_inputs if flit.valid):
             ctx = (next_table >> (2 * ctx)) & 3
+            layer_changed = True
     results.check("butterfly_layers.hex sums and broadcasts", not wrong, ", ".join(wrong[:5]))
-    results.check("butterfly_layers.hex STATUS and CTX", (scenario["status"], scenario["final_ctx"]) == (0, ctx))
+    status = (1 << 17) if layer_changed else 0
+    results.check("butterfly_layers.hex STATUS and CTX", (scenario["status"], scenario["final_ctx"]) == (status, ctx))
 
 
 def test_scenario_files(results):
@@ -608,7 +670,7 @@ def main():
         test_fp32_reference, test_fp32_file,
         test_identity_after_reset, test_group_of_four, test_take_at_stage_two, test_copy_broadcast,
         test_missing_partner, test_marker_switches_context, test_marker_error, test_register_collisions,
-        test_output_holds, test_reset_drops_flits,
+        test_layer_changed, test_output_holds, test_reset_drops_flits,
         test_vectors_up_to_date, test_layers_file, test_scenario_files,
     ]
     for test in tests:

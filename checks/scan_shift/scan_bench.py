@@ -128,8 +128,6 @@ def main():
     parser.add_argument("--block-chains", type=pathlib.Path)
     parser.add_argument("--cells", required=True, type=pathlib.Path, help="file list of the cell models")
     parser.add_argument("--out", required=True, type=pathlib.Path)
-    parser.add_argument("--off-chain", action="append", default=[],
-                        help="a scan flop of the level that stays off the chains by design (a used spare)")
     args = parser.parse_args()
 
     try:
@@ -182,8 +180,7 @@ def generate(args):
                 length += 1
         faults += check_flops(f"chain {chain}", own, flops, listed)
         lengths.append(length)
-    faults += check_off_chain(args.module, args.off_chain, instances, spares, listed)
-    faults += check_unlisted(args.module, flops - set(args.off_chain), listed)
+    faults += check_unlisted(args.module, flops, listed)
     faults += check_plain(args.module, instances)
     extra = sorted(path.name for path in args.chains.glob("chain*.txt")
                    if not re.fullmatch(rf"chain({'|'.join(map(str, range(chains)))})\.txt", path.name))
@@ -197,8 +194,7 @@ def generate(args):
     if args.block_module:
         files.append(str(args.block_netlist.resolve()))
     (args.out / "files.f").write_text("\n".join(files + [f"-f {args.cells.resolve()}"]) + "\n")
-    print(f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(spares)} spare flops and "
-          f"{len(args.off_chain)} used spare flops off them, "
+    print(f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {len(spares)} spare flops off them, "
           f"testbench {bench}")
 
 
@@ -210,19 +206,6 @@ def check_flops(item, names, flops, listed):
         elif name in listed:
             faults.append(f"{item}: {name} is on two chains")
         listed.add(name)
-    return faults
-
-
-def check_off_chain(module, names, instances, spares, listed):
-    """A flop named as off the chains must be a used scan flop of the level, on no chain file."""
-    faults = []
-    for name in names:
-        if not FLOP_PATTERN.match(instances.get(name, "")):
-            faults.append(f"{module}: {name}, named as off the chains, is no scan flop of the netlist")
-        elif name in spares:
-            faults.append(f"{module}: {name}, named as off the chains, is still an unused spare")
-        elif name in listed:
-            faults.append(f"{module}: {name}, named as off the chains, is on a chain file")
     return faults
 
 
