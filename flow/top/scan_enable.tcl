@@ -7,7 +7,7 @@
 # together, a branch buffer for every 8 or fewer leaves, and two trunk buffers in each region, one for each half of
 # its height. The west trunks hang on a root buffer beside the scan_en pin, the east ones on the receive buffer that
 # brings scan_en round the array. The tile and margin launch buffers stay on the root and receive nets. Every tree
-# net is held against repair.
+# net, the receive net too, is held against repair, which otherwise hangs a trunk on a small buffer there.
 
 set scan_leaf_cell BUFx4f_ASAP7_75t_R
 set scan_branch_cell BUFx6f_ASAP7_75t_R
@@ -130,7 +130,9 @@ set scan_receive [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $i
 if {[llength $scan_receive] != 1} {
     error "scan_en has [llength $scan_receive] receive buffers in the east region"
 }
-scan_region_tree [[[$block findInst $scan_receive] findITerm Y] getNet] east
+set scan_receive_net [[[$block findInst $scan_receive] findITerm Y] getNet]
+scan_region_tree $scan_receive_net east
+lappend scan_tree_nets [$scan_receive_net getName]
 
 foreach net $scan_tree_nets {
     set_dont_touch $net
