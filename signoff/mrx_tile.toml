@@ -155,3 +155,9 @@ load_ff = 60
 [[timing.port]]
 name = "nclk"
 driver = "BUFx4_ASAP7_75t_R"
+
+[power]
+# Activity for power: the workload run's sustained traffic, from its first to its last driven cycle
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

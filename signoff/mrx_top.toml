@@ -88,6 +88,10 @@ reason = "loaded before the acknowledge rises and stable until the request falls
 # Each rail has a bump every 50 um in both directions, the VSS array 25 um above the VDD one, and each bump is a
 # 16 um pad that lands on the rail's M9 straps under it, as the integration notes state.
 [power]
+# Activity for power: the workload run's sustained traffic, from its first to its last driven cycle
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 # Feed points, printed by signoff/power_sources.py
 sources.VDD = [
     ["M9", 18.128, 17.8], ["M9", 18.128, 21.4], ["M9", 18.128, 25.0], ["M9", 18.128, 28.6],
