@@ -585,6 +585,22 @@ signoff:
 	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed tops-and-own-checks"; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 
+# Power by unit and kind
+# make power-breakdown sums each level's sign-off power table (build/signoff/NAME/power) by unit and kind, with the
+# tiles at the tile's own sign-off figure, into build/signoff/power_breakdown_LEVEL.txt.
+.PHONY: power-breakdown
+
+POWER_OUT := $(BUILD)/signoff
+
+power-breakdown:
+	python3 flow/common/power_breakdown.py --level tile --power $(POWER_OUT)/mrx_tile/power/instances.tsv \
+	    --netlist $(POWER_OUT)/mrx_tile/layout/final.v > $(POWER_OUT)/power_breakdown_tile.txt
+	python3 flow/common/power_breakdown.py --level top --power $(POWER_OUT)/mrx_top/power/instances.tsv \
+	    --netlist $(POWER_OUT)/mrx_top/layout/final.v \
+	    --tile-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	        $(POWER_OUT)/mrx_tile/report.json) > $(POWER_OUT)/power_breakdown_top.txt
+	cat $(POWER_OUT)/power_breakdown_tile.txt $(POWER_OUT)/power_breakdown_top.txt
+
 # Hand-off views
 # make handoff RUN=NAME LAYOUT_COMMIT=COMMIT gathers the views of both levels into build/handoff, with a manifest of
 # their sources and checksums, the run, the commit that the layout was built from, and every file that differs from

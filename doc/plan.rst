@@ -708,6 +708,115 @@ measures it.
 
 The levels' drops add, so each level is held to its share.
 
+Power
+=====
+
+Power is judged over the workload's sustained traffic: every port carries a
+flit in every cycle for 600 cycles, between the bench's ``traffic_start_ns``
+and ``traffic_end_ns`` figures, at the signed-off period and at TT. Both
+levels' sign-off configurations take that window, so the configuration of
+the 64 contexts over the ring, about four fifths of the run with the datapath
+idle, no longer dilutes the figure. At the top, sign-off counts each of the
+16 tiles at its own run's figure. The workload is an all-reduce over 16 lanes
+with a broadcast on the multicast path, so every reduction stage adds in
+every cycle of the window.
+
+Baseline
+--------
+
+Release 1.2's layout (run R25), judged with the window (run R26), draws
+303.9 mW at the top: 28.0 mW of the top's own cells and 16 tiles of 17.24 mW.
+Release 1.2 was signed off on the whole run's average, 299.7 mW. The tile's
+figure splits into 8.23 mW internal, 8.95 mW switching and 0.06 mW leakage,
+so leakage is not worth work at TT. The breakdown by unit and kind (make
+power-breakdown) shows where a tile's power goes:
+
+.. list-table:: Tile power over the traffic window, release 1.2 (run R26)
+   :header-rows: 1
+
+   * - Unit and kind
+     - mW
+     - Share
+   * - FP32 adder logic, 4 stages
+     - 2.65
+     - 15%
+   * - Port buffers (exchange, bus and scan outputs, inputs)
+     - 2.59
+     - 15%
+   * - Relays
+     - 1.93
+     - 11%
+   * - FP32 adder registers, 4 stages
+     - 1.84
+     - 11%
+   * - Clock tree buffers
+     - 1.54
+     - 9%
+   * - Stage muxes and exchange logic
+     - 1.27
+     - 7%
+   * - Exchange registers, 4 stages
+     - 1.25
+     - 7%
+   * - Bypass registers, 4 stages
+     - 1.07
+     - 6%
+   * - Feedthroughs
+     - 0.89
+     - 5%
+   * - Result and multicast registers, 4 stages each
+     - 1.22
+     - 7%
+   * - Hold buffers and delay cells
+     - 0.51
+     - 3%
+   * - Tile input registers
+     - 0.40
+     - 2%
+
+The top's own 28.0 mW are mostly its port registers (11.3 mW), the port
+logic and bus drivers (7.1 mW) and its clock tree (6.2 mW). Most of the
+tile's port-buffer and relay power is the switching of the 312 top-face
+outputs into the 100 fF that the tile's constraints put on each of them,
+where the top's extracted wires hold 25 fF on average and 42 fF at most. That
+load is the tile's budget for a wire whose resistance it must also drive, and
+it stays as it is: a lighter load would lower the figure without lowering
+the power.
+
+Target and changes
+------------------
+
+Release 1.3 aims at 273.5 mW at the top over the window, 10% below the
+baseline, held as a goal of the top's configuration. The tile's
+configuration records its own figure. Each change below is chosen from the
+breakdown, with its expected saving written here before its run.
+
+1. Kept flits in the adders' registers. A reduction stage carried a flit
+   that it does not add through two bypass registers of 64 bits beside its
+   adders, and clocked both sides in every cycle. In the window every stage
+   adds, so the 512 bypass registers of a tile take loads that nothing uses.
+   Instead, a flit that is not added now rides the adders' own pipeline: the
+   align step takes its own operand as the larger one and an empty smaller
+   one, so the sum register holds the operand's sign, exponent and fraction
+   unchanged, and the result register takes those bits in place of the sum.
+   The stage's outputs are the same in every cycle, valid or not, and the
+   bench's keep, take and add runs cover both sides. Expected: the bypass
+   registers' 1.07 mW and about a fifth of the tile's clock leaves, so about
+   1.2 mW a tile and 19 mW at the top (6%), and some 190 um2 of cell area a
+   tile. No slack is spent: the select gains one OR gate beside the
+   comparison that already drives it.
+
+Margins
+-------
+
+Release 1.2 kept +1.5 ps of setup at SS and +5.6 ps of hold at FF in the
+tile, and +14.4 ps and +5.4 ps at the top (flat timing +6.3 and +5.8 ps).
+Release 1.3 keeps at least 0 ps of setup and +4 ps of hold in the tile, since
+flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone, and
+at least +10 ps of setup and +4 ps of hold at the top. A change that spends
+slack for power says how much, and the release record gives the margins
+before and after.
+
 Spare cells
 -----------
 

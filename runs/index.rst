@@ -296,6 +296,19 @@ area in um2. A dash means the stage does not give that figure.
      - 0 router markers; DRC and LVS pass
      - 3,853.5
      - `Release 1.2 <release_1_2.rst>`_
+   * - R26
+     - 8b06ec2 (R25's layout)
+     - all
+     - sign-off's power and ir checks only, on R25's layouts, with the traffic
+       window; release 1.3's baseline: top 303.9 mW, tile 17.24 mW, drop
+       1.43/1.82% top, 0.56/0.66% tile
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,853.5
+     - `Power baseline <power_baseline.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the three mutants which
