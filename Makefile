@@ -581,7 +581,8 @@ own-checks:
 
 signoff:
 	failed=""; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile release-layouts || failed="$$failed tile-or-layouts"; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile release-layouts \
+	    TOP_PLACE_VIEWS="$(TILE_VIEWS)/mrx_tile_ss.lib $(TILE_VIEWS)/mrx_tile_ff.lib" || failed="$$failed tile-or-layouts"; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top own-checks || failed="$$failed tops-and-own-checks"; \
 	test -z "$$failed" || { echo "sign-off steps failed:$$failed"; exit 1; }
 

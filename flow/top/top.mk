@@ -47,9 +47,13 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb flow/top/scan.tcl $(TOP_FLOW)
 	mkdir -p $(TOP)/scan
 	$(top_env) $(call lay_out,flow/top/scan.tcl,$(TOP)/logs/scan.log)
 
+# Placement times the paths into and out of the tiles only where the tile's timing views exist. A build of every
+# level sets TOP_PLACE_VIEWS to those views, so that the top is never placed before them; CI places the top without.
+TOP_PLACE_VIEWS ?=
+
 $(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_FLOW) flow/common/checks.tcl flow/top/place.tcl flow/top/crossings.tcl \
                     flow/top/scan_enable.tcl flow/top/regions.tcl flow/top/spares.tcl flow/common/spares.tcl \
-                    $(TOP_LAYOUT_HOOKS)
+                    $(TOP_LAYOUT_HOOKS) | $(TOP_PLACE_VIEWS)
 	$(top_env) $(call lay_out,flow/top/place.tcl,$(TOP)/logs/place.log)
 
 $(TOP)/reports/placed.png: $(TOP)/5_place.odb flow/top/picture.tcl
