@@ -108,6 +108,25 @@ proc margin_points {far_side home} {
     return [expr {$home eq "west" ? [lreverse $points] : $points}]
 }
 
+# Tap cells of a row, as {left right} pairs from west to east
+proc row_taps {row} {
+    global block row_tap_cache
+    set name [$row getName]
+    if {![dict exists $row_tap_cache $name]} {
+        set box [$row getBBox]
+        set taps {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+            set tap_box [$inst getBBox]
+            if {[$tap_box yMin] != [$box yMin]} continue
+            lappend taps [list [$tap_box xMin] [$tap_box xMax]]
+        }
+        dict set row_tap_cache $name [lsort -integer -index 0 $taps]
+    }
+    dict get $row_tap_cache $name
+}
+set row_tap_cache {}
+
 # A repeater in the south margin row at x
 proc margin_buffer {cell pins name x} {
     global block dbu margin_group margin_row_y
@@ -123,14 +142,23 @@ proc margin_buffer {cell pins name x} {
             set best_distance $distance
         }
     }
-    # Repeaters of several nets at one point line up along the row.
+    # Repeaters of several nets at one point line up along the row, stepping over the row's tap cells, which are
+    # fixed and which the repeaters, placed firm, would otherwise overlap.
     global margin_used
     set site [[$best getSite] getWidth]
+    set width [[$buffer getMaster] getWidth]
     set key [$best getName]/$x
     set offset [expr {[dict exists $margin_used $key] ? [dict get $margin_used $key] : 0}]
-    dict set margin_used $key [expr {$offset + [[$buffer getMaster] getWidth] + $site}]
+    set left [expr {($x + $offset) / $site * $site}]
+    foreach tap [row_taps $best] {
+        lassign $tap tap_left tap_right
+        if {$left < $tap_right && $left + $width > $tap_left} {
+            set left [expr {($tap_right + $site - 1) / $site * $site}]
+        }
+    }
+    dict set margin_used $key [expr {$left - $x + $width + $site}]
     $buffer setOrient [$best getOrient]
-    $buffer setLocation [expr {($x + $offset) / $site * $site}] [[$best getBBox] yMin]
+    $buffer setLocation $left [[$best getBBox] yMin]
     $buffer setPlacementStatus FIRM
     $margin_group addInst $buffer
     return $buffer
