@@ -21,18 +21,18 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The side is the smallest multiple of the step whose rows hold the cells at 52%. Rows start 1.08 um in, a
-# multiple of the site width, the row height and the M1 pitch, so that cell pins stay on the M1 and M2 tracks.
-set utilization 0.52
+# The side is the one frozen at RTL freeze, 65.088 um, which the top's array, channels and pins are built on. It was
+# then the smallest multiple of the step whose rows held the cells at 52%; a netlist that has shrunk since starts
+# below 52% in it. Rows start 1.08 um in, a multiple of the site width, the row height and the M1 pitch, so that
+# cell pins stay on the M1 and M2 tracks.
+set side 65.088
 set core_margin 1.080
 set site_width 0.054
 set row_height 0.270
-set side [expr {ceil(sqrt($cell_area / $utilization) / $grid_step) * $grid_step}]
-while 1 {
-    set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
-    set sites [expr {int(($side - 2 * $core_margin) / $site_width)}]
-    if {$rows * $row_height * $sites * $site_width * $utilization >= $cell_area} break
-    set side [expr {$side + $grid_step}]
+set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
+set sites [expr {int(($side - 2 * $core_margin) / $site_width)}]
+if {$rows * $row_height * $sites * $site_width < $cell_area} {
+    error "the cells ($cell_area um2) do not fit the rows of the frozen outline"
 }
 set side [format %.3f $side]
 set core_top [expr {$core_margin + $rows * $row_height}]
