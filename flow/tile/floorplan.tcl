@@ -20,26 +20,35 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Outline
+# Outline and rows
 # The side is the one frozen at RTL freeze, 65.088 um, which the top's array, channels and pins are built on. It was
-# then the smallest multiple of the step whose rows held the cells at 52%; a netlist that has shrunk since starts
-# below 52% in it. Rows start 1.08 um in, a multiple of the site width, the row height and the M1 pitch, so that
-# cell pins stay on the M1 and M2 tracks.
+# then the smallest multiple of the step whose rows held the cells at 52%. Rows start 1.08 um in, a multiple of the
+# site width, the row height and the M1 pitch, so that cell pins stay on the M1 and M2 tracks. A netlist that has
+# shrunk since the freeze gives up rows at the south and north edges, two at a time at each, as long as the rest
+# still hold its cells at 52%, so that it starts at the same density. The rows keep their full width, because the
+# supply straps nearest the west edge reach the cells only through the rails.
 set side 65.088
-set core_margin 1.080
+set utilization 0.52
 set site_width 0.054
 set row_height 0.270
-set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
+set core_margin 1.080
 set sites [expr {int(($side - 2 * $core_margin) / $site_width)}]
-if {$rows * $row_height * $sites * $site_width < $cell_area} {
-    error "the cells ($cell_area um2) do not fit the rows of the frozen outline"
+set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
+set row_area [expr {$sites * $site_width * $row_height}]
+if {$rows * $row_area * $utilization < $cell_area} {
+    error "the cells ($cell_area um2) do not fit the rows of the frozen outline at 52%"
+}
+set core_bottom $core_margin
+while {($rows - 4) * $row_area * $utilization >= $cell_area} {
+    set rows [expr {$rows - 4}]
+    set core_bottom [expr {$core_bottom + 2 * $row_height}]
 }
 set side [format %.3f $side]
-set core_top [expr {$core_margin + $rows * $row_height}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
 set core_right [expr {$core_margin + $sites * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $side $side] \
-    -core_area [list $core_margin $core_margin $core_right $core_top]
+    -core_area [list $core_margin $core_bottom $core_right $core_top]
 
 # Tracks
 # The same offsets from the tile's corner as the top uses from its own, so tracks run on across the channels.
