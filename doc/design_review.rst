@@ -411,3 +411,98 @@ it. The README says which of these checks pass and which are still open.
        check names the two spare scan flops as off the chains.
      - ``make check-scan-top-final`` on the changed top, which passes in run
        R25 with the two spare scan flops off the chains.
+   * - 36
+     - Release 1.3's first power change: the survivor proof of the adder's
+       sticky-bit mutant fails on the changed adder, at its new ``kept``
+       port (a = 0xA1800000, b = 0x4002B62C, keep = 0), although ``kept``
+       is unused when keep is 0. The mutant's number in the draw also moved.
+     - medium
+     - The proof is taken on a wrapper that gives what the stage uses, the
+       sum or the kept flit as keep selects. The mutant's number follows the
+       release's draw in the Makefile, the mutation script and the bench's
+       notes.
+     - ``make prove-survivors`` and ``prove-survivors-bad`` on the release's
+       RTL (see the release record).
+   * - 37
+     - Four-state simulation of the top after reset, all modes keep: cluster
+       0 sends a valid flit while the other lanes carry unknown data, and bank
+       0 receives unknown bits, because the adder shifts a cleared operand by
+       an unknown amount.
+     - medium
+     - The cleared smaller operand is zeroed ahead of the shift select
+       (``small_zero`` joins ``small_far``), which is equal for every keep, a
+       and b and leaves no unknown bits.
+     - The reviewer's four-state run of the top; ``make
+       check-four-state-final`` on the release's final netlists.
+   * - 38
+     - The plan's first change cannot reach the 273.5 mW target: 303.9 - 19.2
+       = 284.7 mW estimated, 279.3 mW from the changed tile's measured 15.71
+       mW.
+     - medium
+     - Further changes were planned from the breakdown before their runs
+       (plan, Power).
+     - The top's goal on ``power_mw`` in the release's sign-off.
+   * - 39
+     - The hold margin that the plan kept in the tile rested on a figure that
+       no run of the project shows (flat hold 4 to 6 ps worse than the tile
+       alone); R25 shows +5.6 ps alone and +5.8 ps flat.
+     - medium
+     - The plan holds the tile alone and the flat timing of the array each
+       at 0 ps or more, and the top at +10 ps of setup and +3 ps of hold.
+     - Sign-off slack of both levels and ``make check-flat`` in the release
+       run.
+   * - 40
+     - "No slack is spent" was not shown: the rebuilt tile's flow reported
+       -2.2 ps of setup and +0.1 ps of hold, against -0.6 and +1.0 ps for the
+       base, on unchanged paths; the new select path itself has +123.8 ps.
+     - medium
+     - The release record gives sign-off's margins before and after for
+       both levels.
+     - Tile and top sign-off in the release run.
+   * - 41
+     - In the first cycles after an ``nclk`` reset, the changed stage's
+       result data differs from the old one's while valid is low (add mode,
+       reset of two edges, then 0x3FC00000 in place of 0x3F800000).
+     - low
+     - The plan says that the outputs are equal whenever valid and in every
+       cycle outside a reset; the interface leaves the data of an invalid
+       flit undefined.
+     - The reviewer's stage comparison (1,000,000 cycles without resets, no
+       difference).
+   * - 42
+     - ``& ~keep`` on the adder's subtract bit changes no output for any
+       keep, a and b, so a mutant of it could only survive.
+     - low
+     - The term is removed: with the smaller operand cleared, the subtract
+       bit adds zero modulo the sum's width.
+     - The reviewer's SAT proof; the release's mutant draw.
+   * - 43
+     - A mutant that drops the reset of ``exchange_use_sum`` (or of the two
+       later use-sum bits) now changes result data in reset cycles with valid
+       low, which the fixed bench does not read, so it would survive.
+     - low
+     - None in the RTL: the data of an invalid flit is undefined at the
+       ports. Listed as a weakness; such a mutant, if drawn, counts against
+       the bars.
+     - The release's mutant draw (bars 26 of 30 and 14 of 20).
+   * - 44
+     - The window was said to avoid a dilution by idle configuration cycles,
+       but the whole run was within 2% of the window (the bench drives random
+       data on idle lanes), and stage 3 adds only from about the 15th cycle.
+     - low
+     - The plan gives the window as the requirements' sustained workload.
+     - Run R26.
+   * - 45
+     - The top counts all 16 tiles at the named tile's figure, lane 5, which
+       carries both feedthrough sets while edge tiles carry fewer, so the
+       top's figure is an upper bound by a few mW.
+     - low
+     - The plan states it; sign-off's method is kept.
+     - Not measured by position.
+   * - 46
+     - The plan's pipeline text and units table still described a bypass
+       pipeline in every stage, and did not say that the one-adder variant
+       keeps its own.
+     - low
+     - Both are updated.
+     - Document review.

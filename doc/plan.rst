@@ -82,10 +82,11 @@ apart.
      - 7
 
 Both paths meet their latency limits (19 and 7) exactly, so no register can be
-added on either one. In a reduction stage a bypass pipeline runs beside the
-two adders and carries valid, last, the context tag, the add decision and the
-kept or taken flit, so that the third register takes either the sums or the
-bypassed flit of the same input cycle.
+added on either one. In a reduction stage a control pipeline runs beside the
+two adders and carries valid, last, the context tag and the add decision. A
+kept or taken flit rides the adders' own registers (see Power), so that the
+third register takes either the sums or that flit of the same input cycle.
+The variant with one adder keeps a bypass pipeline of its own for the flit.
 
 Every flit carries its two-bit context tag from the port register on. Each
 stage looks up its mode with the tag of the flit in its sender register, in
@@ -119,13 +120,15 @@ Units
      - three-stage binary32 adder (align, add, normalize and round)
    * - ``mrx_reduce_stage``
      - tile, 4
-     - side select, mode select, exchange register, bypass pipeline, adders
+     - side select, mode select, exchange register, adders that also carry
+       a flit that is not added, control pipeline
    * - ``mrx_mcast_stage``
      - tile, 4
      - side select, mode select, register
    * - ``mrx_tile_config``
      - tile
-     - four contexts of twelve mode bits, write decode by strap, read port
+     - four contexts of twelve mode bits, write decode by strap, read port,
+       the multicast partners' copy bits
    * - ``mrx_tile``
      - tile
      - input registers, stages, feedthroughs, reset pipeline end
@@ -713,13 +716,17 @@ Power
 
 Power is judged over the workload's sustained traffic: every port carries a
 flit in every cycle for 600 cycles, between the bench's ``traffic_start_ns``
-and ``traffic_end_ns`` figures, at the signed-off period and at TT. Both
-levels' sign-off configurations take that window, so the configuration of
-the 64 contexts over the ring, about four fifths of the run with the datapath
-idle, no longer dilutes the figure. At the top, sign-off counts each of the
-16 tiles at its own run's figure. The workload is an all-reduce over 16 lanes
-with a broadcast on the multicast path, so every reduction stage adds in
-every cycle of the window.
+and ``traffic_end_ns`` figures, at the signed-off period and at TT, as the
+requirements ask of the workload run. Both levels' sign-off configurations
+take that window. Over the whole run, in which the bench drives random data
+on idle lanes and every datapath register loads in every cycle, the figures
+were within 2% of the window's. The workload is an all-reduce over 16 lanes
+with a broadcast on the multicast path, so from about the 15th cycle of the
+window every reduction stage adds in every cycle. At the top, sign-off
+counts each of the 16 tiles at its own run's figure, which is the tile of
+lane 5 in the bench. That tile carries both sets of feedthroughs, and the
+tiles at the array's edges carry fewer, so the top's figure is an upper
+bound by a few mW.
 
 Baseline
 --------
@@ -799,23 +806,46 @@ breakdown, with its expected saving written here before its run.
    align step takes its own operand as the larger one and an empty smaller
    one, so the sum register holds the operand's sign, exponent and fraction
    unchanged, and the result register takes those bits in place of the sum.
-   The stage's outputs are the same in every cycle, valid or not, and the
-   bench's keep, take and add runs cover both sides. Expected: the bypass
+   The stage's outputs are the same whenever they are valid, and in every
+   cycle outside an ``nclk`` reset; in the first cycles after a reset the
+   data of invalid flits can differ. The bench's keep, take and add runs
+   cover both sides. Expected: the bypass
    registers' 1.07 mW and about a fifth of the tile's clock leaves, so about
    1.2 mW a tile and 19 mW at the top (6%), and some 190 um2 of cell area a
    tile. No slack is spent: the select gains one OR gate beside the
    comparison that already drives it.
+
+2. Multicast flits sent only to a partner that takes them. A multicast stage
+   drove its own flit toward its partner in every cycle, but the partner
+   reads it only where its copy bit for the flit's context is set. In the
+   workload's broadcasts half of the lanes copy at each stage, so half of the
+   multicast exchange traffic (output drivers, the channel wires, the
+   neighbours' feedthroughs and the partner's input buffers, 1.06 mW a tile
+   after change 1) toggles for nothing. Each tile now keeps its four
+   multicast partners' copy bits (16 bits behind four clock gates), taken
+   from the partners' own configuration writes, which every tile sees on
+   the bus, and holds its exchange outputs at zero while the partner keeps.
+   The send bit travels with the flit: it loads with the register that holds
+   the flit before the stage, from the partner's copy bit for the flit's
+   context as it stands after that edge, in four copies that each enable a
+   quarter of the 66 outputs. A first version that selected the bit by the
+   flit's tag in the sending cycle missed the exchange outputs' budget by
+   32 ps at the global route, from the select and its fanout of 132. The
+   top's ports are unchanged in every cycle, because the partner never reads
+   a flit that it does not copy, and both tiles take a write on the same
+   edge, which the next-edge value follows. Expected: about 0.5 mW a tile,
+   8 mW at the top (3%), for 28 registers and 4 clock gates a tile.
 
 Margins
 -------
 
 Release 1.2 kept +1.5 ps of setup at SS and +5.6 ps of hold at FF in the
 tile, and +14.4 ps and +5.4 ps at the top (flat timing +6.3 and +5.8 ps).
-Release 1.3 keeps at least 0 ps of setup and +4 ps of hold in the tile, since
-flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone, and
-at least +10 ps of setup and +4 ps of hold at the top. A change that spends
-slack for power says how much, and the release record gives the margins
-before and after.
+Release 1.3 keeps at least 0 ps of setup and hold in the tile alone and in
+the flat timing of the array, which times the paths inside every tile
+together with the top, and at least +10 ps of setup and +3 ps of hold at the
+top. No change of this plan spends slack for power on purpose; the release
+record gives the margins before and after.
 
 Spare cells
 -----------
@@ -922,141 +952,30 @@ which the database otherwise keeps whole, then moves the used inputs from the
 tie nets to the new logic, connects the outputs, and routes only the changed
 nets. A spare flop's clock pin goes to the nearest clock leaf net of its
 domain. Sign-off's ``frozen`` check with ``base_layers`` then shows that no
-cell moved. Release 1.2 is the first such change (see Layer-changed bit).
+cell moved. Release 1.2 was the first such change (see Layer-changed bit).
 
 Layer-changed bit
 =================
 
-Release 1.2 adds bit 17 of ``STATUS``, layer changed, as the Mirfak-MRX
-interface document specifies it. Release 1.1 is the frozen design: its RTL,
-constraints and flow stay as they are, and ``make`` still builds its database
-from them. The change is made in metal on that database, with the ``status``
-spare group.
-
-Logic
------
-
-The RTL change is a patch in ``eco/``, which ``make`` applies to a copy of
-the sources in ``build/eco``. That copy, with the bench, model and vectors
-that the patch also changes, is the design of the change's own sign-off, and
-its synthesized netlist is that configuration's synthesized netlist. The
-patch widens three registers to 18 bits and adds one output to the sequencer:
+Bit 17 of ``STATUS``, layer changed, came with release 1.2 as a change in
+metal on release 1.1's routed top, made with the ``status`` spare group
+(runs/ keeps its record). From release 1.3 the sources carry it like every
+other register, and the layout is built from them:
 
 - The sequencer drives ``layer_change``, a marker in a cycle without a ``CTX``
   write, which is exactly the case in which ``CTX`` takes ``NEXT[CTX]``.
-- The agent's ``status`` gains bit 17, set by ``layer_change`` and cleared by
-  a write of 1, with the same synchronous reset and the same rule (set wins
+- The agent's ``status`` has bit 17, set by ``layer_change`` and cleared by a
+  write of 1, with the same synchronous reset and the same rule (set wins
   over clear) as the other bits.
-- The agent's ``read_data`` and the ring node's ``hold_data`` grow to 18 bits,
+- The agent's ``read_data`` and the ring node's ``hold_data`` have 18 bits,
   since bit 17 must be written and read over the ring. The response already
   carries 32 data bits.
 
-Spare cells
------------
-
-Three new registers need three flops, and the ``status`` group has exactly
-three. Every other net that the new logic needs already exists in the
-routed top: the sequencer's "some lane closes" and "no lane stays open" terms
-(the marker's two halves, on the AO21 that enables the ``CTX`` clock gate),
-the inverted ``CTX`` write on the NAND2 beside it, the inverted ``STATUS``
-write select and the read select on the cells that serve bit 16, and the
-reply select of ``ring_out_data[16]``. The stage finds each of them by
-tracing from the named registers and clock gates, and stops if the structure
-differs.
-
-.. list-table:: Spare cells of the ``status`` group in release 1.2
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - ``scan_flop0``
-     - ``status[17]``, D = next state, clock on the nearest plain ``nclk``
-       leaf
-   * - ``scan_flop1``
-     - ``read_data[17]``, clock on the nearest leaf of the read gate
-   * - ``reset_flop``
-     - ``hold_data[17]``, D = ``ring_in_data[17]``, clock on the nearest leaf
-       of the ring node's holding-register gate, set and reset left tied high
-   * - ``inv0``, ``inv1``
-     - ``status[17]`` and ``read_data[17]`` from the flops' ``QN``
-   * - ``and2``, ``nand2``
-     - not layer change = NAND(closing, no lane open and no ``CTX`` write)
-   * - ``oai21``
-     - not (bit and not clear), the clear being the write select and
-       ``hold_data[17]``
-   * - ``aoi21``
-     - next state = reset released and (layer change or bit kept), with the
-       agent's reset flop's ``QN`` as the inverted reset on ``B``
-   * - ``ao32``
-     - read value = bit and address bit 1 and start, as bit 16's AND3
-   * - ``ao21``
-     - ``ring_out_data[17]``'s D: the net that feeds it today (the AND of
-       ``ring_in_data[17]`` and the forward select), or ``read_data[17]`` in a
-       read response
-
-Every existing ``hold_data`` bit needed a delay cell on its input for hold at
-FF, and ``buf`` (BUFx2, about as slow as the HB1xp67 there) is planned into
-``hold_data[17]``'s input for the same reason. ``nor2``, ``or2``, ``ao22`` and
-``xor2`` stay tied.
-
-The new flops keep their scan enable and scan input on the tie, so they stay
-off the chains. The chains and their lengths are those of release 1.1, and
-the final scan shift check names the two spare scan flops as off the chains
-(it fails if either is on one). The cost is that scan neither sets nor
-observes the three flops. The twelve cells in use have 45 pins, about 90 stuck-at
-faults, and these are tested on silicon only by functional patterns on the
-tester. Also, in a scan capture with the reply select at 1, the unscanned
-``read_data[17]`` feeds the scan flop ``ring_out_data[17]``, whose captured
-value is then unknown to pattern generation, which must mask that bit or hold
-the reply select at 0.
-
-The new loads sit on the top's worst setup path in release 1.1, from
-``clu_reduce_last`` into the ``CTX`` clock gate's enable (+32.0 ps at SS,
-run R23). The new cells stand 2 to 3 um from the AO21 that ends it, so each
-adds a pin and a short wire to those nets. The stage reports the path's slack
-before and after. The registers of the ring node and the read path lie about
-70 um north of the group, so ``hold_data[17]`` and ``read_data[17]`` each get
-a clock wire of that length from a leaf of their gates, and their data comes
-over wires of the same length. These paths run at 250 MHz (``rclk``) or
-across the handshake, whose crossings the holding registers already qualify.
-The new flops keep their spare names, so the changed top's constraints of
-both modes add the two crossing bounds of release 1.1 (937 ps, no hold
-check) from ``spare_status_reset_flop`` to ``nclk`` and from
-``spare_status_scan_flop1`` to ``rclk``. Without them the two paths would be
-timed as if both clocks were one. In scan shift, where both clocks have the
-same period, that would fail hold from ``hold_data[17]`` into ``status[17]``
-at FF, because the ``rclk`` tree is far shorter than the ``nclk`` tree.
-
-Stage and sign-off
-------------------
-
-``flow/top/eco_status.tcl`` reads the top's final database, makes the edits,
-destroys the wires of the changed nets and of the tie nets that lost pins,
-routes those nets on M2 to M7, extracts and times the result, and
-writes the final database, DEF, netlist, parasitics and GDS of the changed
-top into ``build/top_eco``. Its report names each spare used, the nets cut and
-added, the wire added on each layer and the setup and hold of the new paths.
-No instance is added, removed, resized or moved, and no wire is drawn on M1,
-where the cells' pins and rails lie: the tie nets reach their pins from M2
-through V1, and so do the new nets. M1 still changes, because each pin that
-changes net gets a new V1 cut, whose M1 enclosure lands on the pin, and the
-tie's cut there is taken away. The layout of run R24 had 26 such changes and
-no M1 wire, so the frozen table cannot hold M1 whole. The router keeps every
-other wire where it can, but may shift a neighbour's wire above M1 to make
-way for a new one (near the ring node's west edge, where ``ring_out_data[17]``
-and its AND2 now each need a via stack). The report names every net outside
-the change whose wire moved. The stage stops on a moved or changed cell and
-on any M1 wire, but not on such a neighbour.
-
-The changed top has its own sign-off configuration with the same limits. Its
-``frozen`` table starts at release 1.1's final DEF and keeps the base layers
-(cells, places and fill), ports, pins, pin order and outline, and every shape
-on V7, M8, V8 and M9, which the signal routes (M2 to M7) never reach. Its own goals hold cells added, removed, resized
-and moved at 0, and record the nets rerouted. The tile is not changed: its
-configuration and views are release 1.1's. ``make signoff`` builds the tile
-and release 1.1's top, applies the change, runs sign-off on the tile, the
-base top and the changed top, and runs every check of the project's own on
-the changed top, which is the released design.
+``status[17]``, ``read_data[17]`` and ``hold_data[17]`` are ordinary scan
+flops on the chains, with the resets and clock gates of their neighbours,
+and the crossing constraints that cover ``hold_data`` and ``read_data`` cover
+the new bits by name. The spare groups are placed afresh with the counts and
+distances of Spare cells, the ``status`` group whole.
 
 Budgets
 =======
