@@ -312,9 +312,21 @@ The tile is square and starts at 52% utilization. Its outline and the tile
 step (tile plus channel) are multiples of 0.192 um, the common pitch of M4 to
 M7 (0.048 and 0.064 um), and the tile's track offsets equal the top's, so
 every tile's pins and reserved tracks lie on the top's grid. The first
-synthesis set the side at 65.088 um and the step at 75.072 um (see Size).
-The reserved M6 tracks are those at y = 0.016 + 0.192 m um, every third
+synthesis set the side at 65.088 um and the step at 75.072 um (see Size),
+and both are frozen: the top's array, channels, pins and grid are built on
+them. The reserved M6 tracks are those at y = 0.016 + 0.192 m um, every third
 track of the 0.064 um grid.
+
+Release 1.3's netlist is some 190 um2 smaller than release 1.2's (see
+Power), so the frozen outline's rows would start it at about 47.7%. The
+floorplan therefore leaves a square at the tile's centre without rows, on
+whole rows and sites, as large as still holds the cells at 52%: 16.74 um on
+a side, which starts the netlist at 51.8%. The rows along the edges stay
+whole for the boundary registers and the feedthrough buffers beside the
+pins, and the supply straps cross the square to the rails around it. Giving
+up rows along the south and north edges instead put the feedthrough buffers
+of the corner pins a few um further from their pins and cost those
+feedthroughs 3.5 ps.
 
 The tile routes on M1 to M6. Every third M6 track is left to the top: the
 tile's router is blocked from it, and the tile's abstract leaves it and M7
@@ -835,6 +847,33 @@ breakdown, with its expected saving written here before its run.
    a flit that it does not copy, and both tiles take a write on the same
    edge, which the next-edge value follows. Expected: about 0.5 mW a tile,
    8 mW at the top (3%), for 28 registers and 4 clock gates a tile.
+
+3. The top's clock leaves and spare slack. With changes 1 and 2 the top
+   measured 274.5 mW (run R28), 1.0 mW over the target. The top's register
+   trees put a BUFx12f on most leaves of 13 to 15 registers, and their
+   internal power alone was 3.8 mW in run R26. The register trees took
+   buffers up to BUFx10 only, and after hold repair at the global route the
+   cells on paths with more than 20 ps of setup slack at SS gave it up for
+   smaller sizes and higher thresholds, keeping the top's +10 ps margin. In
+   the tile the same recovery was tried at the global route and on the
+   routed database, and the repair took itself back both times, since the
+   tile's worst paths sit at 0 ps there. Expected: about 1 mW from the
+   leaves and up to 0.5 mW from the recovery, at the top only.
+
+   Run R29 measured 274.4 mW. The recovery saved about 0.6 mW (bus
+   drivers, input registers and delay cells), but the smaller leaf buffers
+   took 551 clock buffers where run R28 had 438, and the tree drew 0.5 mW
+   more. The release keeps the recovery and not the limit on the leaves.
+
+None of the three attempts reached 273.5 mW; the best, run R29, is 9.7%
+below the baseline. What limited them: in the window every stage adds and
+every port carries a flit, so the registers and adders that remain all do
+work. About a third of a tile's power is its ports and relays switching the
+100 fF that the tile's constraints put on each top-face output, which a
+lighter load would only hide, and the clock tree and the registers' clock
+pins draw the rest of what no enable can stop while every flit is valid.
+The goal stays in the top's configuration, and if the release's own run
+misses it, its figure and this cause stand as an open item.
 
 Margins
 -------
@@ -1365,9 +1404,11 @@ wires that no top-level driver can bring under it. The tile gains the
 through them. The tile's function is unchanged, but its ports are not, so
 its sign-off is run again.
 
-Release 1.1's RTL is that of commit 496ff63 and stays in ``rtl/`` as it is.
-The third change, STATUS bit 17 for release 1.2 (see Layer-changed bit), is
-not in ``rtl/``. Its reason is a request from software to learn of a layer
-change without reading ``CTX`` on every poll. It is the patch in ``eco/``,
-which ``make`` applies to a copy of the sources, so ``make`` still builds
-release 1.1 from ``rtl/`` and makes release 1.2 from release 1.1's layout.
+Release 1.1's RTL is that of commit 496ff63. The third change, STATUS bit
+17 for release 1.2 (see Layer-changed bit), came as a patch to a copy of the
+sources, since release 1.2 was made in metal. Its reason is a request from
+software to learn of a layer change without reading ``CTX`` on every poll.
+Release 1.3, a base release, brings it into ``rtl/`` (commit 67adbd9), and
+adds the two power changes of Power, whose reason is release 1.3's power
+target and the breakdown of run R26. Releases 1.0, 1.1 and 1.2 are rebuilt
+from their own commits.
