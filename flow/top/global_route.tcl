@@ -43,6 +43,11 @@ repair_timing -setup -setup_margin 5
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 0 -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
+
+# Power recovery
+# Cells on paths with more than 20 ps of setup slack at SS give it up for smaller sizes and higher thresholds. The
+# 20 ps cover the change from these estimates to the routed parasitics and keep the top's +10 ps margin.
+repair_timing -recover_power 100 -setup_margin 20
 detailed_placement
 route_globally -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 check_placement -verbose
