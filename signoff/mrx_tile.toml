@@ -156,6 +156,11 @@ load_ff = 60
 name = "nclk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# The tile's power over the traffic window, held at or below release 1.2's 17.24 mW (run R26)
+[[goal]]
+figure = "power_mw"
+max = 17.24
+
 [power]
 # Activity for power: the workload run's sustained traffic, from its first to its last driven cycle
 workload = "test=workload"

@@ -85,6 +85,12 @@ from = ["u_config_agent.read_data"]
 reason = "loaded before the acknowledge rises and stable until the request falls; the ring node takes it only after its acknowledge synchronizer has seen the acknowledge"
 
 # Power feed
+# Release 1.3's power target: 10% below release 1.2's 303.9 mW over the same window (runs R25 and R26), the tiles
+# counted at their own run's figure
+[[goal]]
+figure = "power_mw"
+max = 273.5
+
 # Each rail has a bump every 50 um in both directions, the VSS array 25 um above the VDD one, and each bump is a
 # 16 um pad that lands on the rail's M9 straps under it, as the integration notes state.
 [power]
