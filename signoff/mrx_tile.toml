@@ -23,6 +23,22 @@ what = "constant_output"
 names = ["tie_hi", "tie_lo"]
 reason = "tie-high and tie-low outputs beside the strap pins, from which the top ties each tile's position"
 
+# Multicast sends
+# The top's ports never show what a tile drives toward a partner that keeps, so this bench checks the exchange
+# outputs of the tile alone, at straps with both values of every bit.
+[[extra_bench]]
+top = "mrx_tile_send_tb"
+files = [
+  "rtl/mrx_clock_gate.v",
+  "rtl/mrx_fp32_add.v",
+  "rtl/mrx_reduce_stage.v",
+  "rtl/mrx_mcast_stage.v",
+  "rtl/mrx_tile_config.v",
+  "rtl/mrx_tile.v",
+  "tb/mrx_tile_send_tb.sv",
+]
+plusargs = ["+pos=5", "+pos=10", "+pos=3"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
