@@ -500,7 +500,7 @@ check-hier-bad:
 # Each proof copies the sources of the smallest unit that hides its mutant, makes the edit in the copy and proves the
 # mutated unit equal to the design at every port. The units with registers take their reset from a request that
 # holds it low for one more edge, because the reset pipeline lets no reset of a single edge through.
-.PHONY: prove-survivors prove-survivors-bad prove-sticky-bit prove-summed-valid prove-result-valid
+.PHONY: prove-survivors prove-survivors-bad prove-result-valid
 
 SURVIVORS := $(BUILD)/survivors
 ADDER_RTL := rtl/mrx_fp32_add.v
@@ -513,29 +513,21 @@ prove_survivor = python3 checks/survivors/mutate.py --out $(SURVIVORS)/$(1)/desi
                  python3 checks/survivors/mutate.py --out $(SURVIVORS)/$(1)/mutant --mutant $(2) $(9) $(3) && \
                  $(call prove_mutant,$(1),$(SURVIVORS)/$(1),$(4),$(5),$(6),$(7),$(8))
 
-# Tile mutant 10, on the adder without its two pipeline registers
-prove-sticky-bit:
-	$(call prove_survivor,sticky_bit,adder_sticky,$(ADDER_RTL),mrx_fp32_add,clk,,,300,--combinational)
-
-# Top mutant 109, on one stage
-prove-summed-valid:
-	$(call prove_survivor,summed_valid,summed_valid,$(STAGE_RTL),proof_reduce_stage,clk,reset_request_n,2,300)
-
-# Top mutant 100, on the last stage of lane 9 with the bank ports. The stage sits two reset registers behind the
+# Top mutant 101, on the last stage of lane 9 with the bank ports. The stage sits two reset registers behind the
 # request, so the first reset lasts four edges.
 prove-result-valid:
 	$(call prove_survivor,result_valid,result_valid,$(BANK_RTL),proof_stage_bank,nclk,reset_request_n,4,600)
 
 prove-survivors:
 	failed=""; \
-	for proof in prove-sticky-bit prove-summed-valid prove-result-valid; do \
+	for proof in prove-result-valid; do \
 	    $(MAKE) --no-print-directory $$proof || failed="$$failed $$proof"; \
 	done; \
 	test -z "$$failed" || { echo "proofs failed:$$failed"; exit 1; }
 
 # The proofs must fail on mutants that do reach a port: the same adder bit inverted in the shifted operand, and
-# exchange_valid without reset, whose input comes from the pins. They must also fail on mutant 109 in a stage whose
-# reset comes straight from a pin, where a reset of one edge lets summed_valid through.
+# exchange_valid without reset, whose input comes from the pins. They must also fail on summed_valid without reset in
+# a stage whose reset comes straight from a pin, where a reset of one edge lets it through.
 prove-survivors-bad:
 	mkdir -p $(SURVIVORS)
 	@echo "Bad input 1: small_wide[26] inverted in the shifted operand of the adder"

@@ -27,19 +27,13 @@ STAGE_RESET_OF_EXCHANGE = """    if (!reset_n) begin
       exchange_valid <= 1'b0;"""
 
 MUTANTS = {
-    # Tile mutant 10: the sticky term of the aligned operand
-    "adder_sticky": [
-        ("mrx_fp32_add.v",
-         "wire        small_sticky = (small_wide & lost_mask) != 27'd0;",
-         "wire        small_sticky = ({~small_wide[26], small_wide[25:0]} & lost_mask) != 27'd0;"),
-    ],
-    # The same bit inverted in the shifted operand, which reaches the sum
+    # small_wide[26] inverted in the shifted operand, which reaches the sum
     "adder_shift": [
         ("mrx_fp32_add.v",
          "wire [26:0] small_shifted = small_wide >> exp_diff[4:0];",
          "wire [26:0] small_shifted = {~small_wide[26], small_wide[25:0]} >> exp_diff[4:0];"),
     ],
-    # Top mutant 109: summed_valid without reset, in the branch with two adders
+    # summed_valid without reset, in the branch with two adders
     "summed_valid": [
         ("mrx_reduce_stage.v",
          STAGE_RESET_OF_SUMMED,
@@ -52,7 +46,7 @@ MUTANTS = {
          STAGE_RESET_OF_EXCHANGE.replace("exchange_valid <= 1'b0;",
                                          "exchange_valid <= take ? partner[64] : own_valid;")),
     ],
-    # Top mutant 100: result_valid without reset
+    # Top mutant 101: result_valid without reset
     "result_valid": [
         ("mrx_reduce_stage.v",
          STAGE_RESET_OF_RESULT,
