@@ -106,8 +106,8 @@ proc walk {flops start} {
     return $order
 }
 
-# A chain must not end on the first flop of a synchronizer, whose output may be metastable in shift. The last
-# flop that is no such first stage moves to the end.
+# A chain, or its part before a tile's scan input, must not end on the first flop of a synchronizer, whose output
+# may be metastable in shift. The last flop that is no such first stage moves to the end.
 proc guard_end {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         if {![string match *first_stage* [[lindex $order $index] getName]]} {
@@ -262,7 +262,7 @@ for {set row 0} {$row < 4} {incr row} {
         lassign [split_early [lindex $west_slices $bit]] west_early west_rest
         set west_order [walk $west_early [port_center scan_in\[$chain\]]]
         set west_start [expr {[llength $west_order] ? [center [lindex $west_order end]] : [port_center scan_in\[$chain\]]}]
-        lappend west_order {*}[walk $west_rest $west_start]
+        lappend west_order {*}[guard_end [walk $west_rest $west_start]]
         set from [thread $west_order $from]
         $tile_in connect $from
 
