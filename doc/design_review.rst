@@ -506,3 +506,53 @@ it. The README says which of these checks pass and which are still open.
      - low
      - Both are updated.
      - Document review.
+   * - 47
+     - Release 1.3's second power change: mutants that only waste power pass
+       the fixed bench, since the top's ports are unchanged. Sign-off's draw
+       at the tile leaves three in the copy bits' clock gates (the reset term
+       of an enable, one context's enable stuck at 0), and of 34 hand-made
+       mutants of the new logic 10 drive the exchange outputs toward a
+       partner that keeps (send stuck at 1, a side left ungated, send
+       registers reset to 1, copy bits not cleared by ``nrst_n``).
+     - medium
+     - The tile's own bench ``tb/mrx_tile_send_tb.sv`` checks every
+       multicast exchange output against the partner's copy bits, after
+       reset, for every stage and context, at straps with both values of
+       every bit, and after a reset in mid-traffic.
+     - The tile's mutant check with that bench (the three drawn survivors
+       caught); the reviewer's lockstep harness flagged all ten hand-made
+       ones.
+   * - 48
+     - With ``write_request`` stuck at 1 in the partner-write decode, a
+       ``MODE`` read whose packet data field differs from the register
+       reloads the partner's copy bits from that field, and flits are lost
+       (MODE of lane 2, context 0 = 0x200, then a read with data 0). The
+       fixed bench always puts the expected value in a read's data field.
+     - medium
+     - None in the RTL, which decodes writes only. Listed as a weakness of
+       the bench: no test reads a ``MODE`` register with a differing data
+       field and then sends copy traffic in that context.
+     - Not covered by a test of the project; the reviewer's directed run
+       fails with the mutant and passes without it.
+   * - 49
+     - The ``reset_n`` term of the next-edge copy bits and the resets of
+       the 16 send registers do the same job: removing either changes no
+       exchange output and no port over 55 ``nrst_n`` pulses.
+     - low
+     - Kept in release 1.3, whose layout was built; such mutants count
+       against the bars if drawn.
+     - The release's mutant draw.
+   * - 50
+     - The plan counted 28 registers for change 2; synthesis adds 32 and 4
+       clock gates, 35 um2 of synthesized area.
+     - low
+     - The plan states 32 registers and the area.
+     - The tile's synthesis cell count.
+   * - 51
+     - Change 2 saved 0.36 mW a tile (15.81 to 15.45 mW), not 0.5, and the
+       tile that sign-off measures, lane 5, now sends a fifth fewer exchange
+       flits than the array's mean and receives a fifth more.
+     - low
+     - The plan records the measured saving and the bias; the effect in mW
+       was not measured by position.
+     - Run R28; the reviewer's toggle count by lane.

@@ -846,7 +846,13 @@ breakdown, with its expected saving written here before its run.
    top's ports are unchanged in every cycle, because the partner never reads
    a flit that it does not copy, and both tiles take a write on the same
    edge, which the next-edge value follows. Expected: about 0.5 mW a tile,
-   8 mW at the top (3%), for 28 registers and 4 clock gates a tile.
+   8 mW at the top (3%), for 32 registers (16 copy bits, 16 send bits) and
+   4 clock gates a tile, about 35 um2 of synthesized area. Measured: the
+   multicast exchange cells fell from 1.06 to 0.57 mW a tile (run R28), and
+   the tile from 15.81 mW with change 1 alone on the same outline (a review
+   run) to 15.45 mW, 0.36 mW, 5.8 mW at the top. In the workload's
+   broadcasts lane 5, whose tile sign-off measures, now sends about a fifth
+   fewer exchange flits than the array's mean and receives a fifth more.
 
 3. The top's clock leaves and spare slack. With changes 1 and 2 the top
    measured 274.5 mW (run R28), 1.0 mW over the target. The top's register

@@ -309,6 +309,43 @@ area in um2. A dash means the stage does not give that figure.
      - \-
      - 3,853.5
      - `Power baseline <power_baseline.rst>`_
+   * - R27
+     - d1450e2 (trial)
+     - tile
+     - power change 1 with the tile sized from its netlist (62.2 um): tile to
+       GDS and sign-off's power on it, 15.71 mW; the top on that array left
+       about 100 router markers and was stopped
+     - -2.2 (flow)
+     - \-
+     - +0.1 (flow)
+     - \-
+     - \-
+     - 2,243.9
+     - `Power attempts <power_attempts.rst>`_
+   * - R28
+     - 4757e12 (trial)
+     - all
+     - power changes 1 and 2 on the frozen outline: both levels to GDS;
+       sign-off's slack, power and ir: tile 15.45 mW, top 274.5 mW
+     - +1.0 tile, +53.6 top (sign-off)
+     - 0
+     - +2.9 tile, +3.7 top (sign-off)
+     - \-
+     - 0 router markers
+     - 2,313.6 tile, 3,821.5 top
+     - `Power attempts <power_attempts.rst>`_
+   * - R29
+     - bd75bdc (trial, with the leaf limit)
+     - top
+     - power change 3 on R28's tile: top to GDS; sign-off's slack, electrical
+       and power: 274.4 mW
+     - +21.9 (flow)
+     - 0
+     - +4.9 (flow)
+     - \-
+     - \-
+     - 3,699.0
+     - `Power attempts <power_attempts.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the three mutants which
