@@ -30,7 +30,7 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
 
-# Slow wires into tiles
+# Slow wires into and out of tiles
 # Repair leaves every net on a tile pin unbuffered, and sizes its driver for the wire that placement estimated. Where
 # the router took a detour, often along M2 in a channel, the wire can end near the slew limit. A net whose slew
 # at a pin exceeds 285 ps here gets a driver two sizes larger where the top drives it, and is routed again on M4
@@ -68,7 +68,7 @@ foreach net [$block getNets] {
             set tile_load 1
         }
     }
-    if {$driver eq "" || !$tile_load} continue
+    if {$driver eq "" || !($tile_load || [[[$driver getInst] getMaster] isBlock])} continue
     set worst 0.0
     foreach iterm [$net getITerms] {
         set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
