@@ -878,8 +878,10 @@ work. About a third of a tile's power is its ports and relays switching the
 100 fF that the tile's constraints put on each top-face output, which a
 lighter load would only hide, and the clock tree and the registers' clock
 pins draw the rest of what no enable can stop while every flit is valid.
-The goal stays in the top's configuration, and if the release's own run
-misses it, its figure and this cause stand as an open item.
+The goal stays in the top's configuration. The release run R32, with
+changes 1 and 2 and the recovery of change 3, measured 274.1 mW, 9.8% below
+the baseline, so the goal stands with that figure and this cause as an open
+item of the pending list.
 
 Margins
 -------

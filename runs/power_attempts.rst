@@ -113,5 +113,6 @@ whose flit is valid. About a third of a tile's power is its ports, relays
 and feedthroughs, and most of that is the switching of the 100 fF that the
 tile's constraints put on each of its 312 top-face outputs, which a lighter
 load would only hide. The clock tree and the registers' clock pins draw most
-of the rest. The best figure, 274.4 mW, stands as the open item
-``mrx_top:goals:power_mw``.
+of the rest. The release run R32 (`Release 1.3 <release_1_3.rst>`_), with
+changes 1 and 2 and change 3's recovery, measured 274.1 mW, which stands as
+the open item ``mrx_top:goals:power_mw``.

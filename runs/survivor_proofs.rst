@@ -170,9 +170,8 @@ its draw leaves one of these mutants at the top, as mutant 101: lane 9's
 ``result_valid`` without reset, mutant 100 above. ``make prove-result-valid``
 on the release's RTL (commit 476ac99) proved it again, the netlist equal to
 the mutant register by register in 62 s and then to the design at every
-port in 201 s.
-The sticky-bit mutant is now caught by the bench (a flit that is not added
+port in 201 s. The sticky-bit mutant is now caught by the bench (a flit that is not added
 rides the adder), so its proof left the project, and release 1.3's draw does
 not hold mutant 109, whose proof left as well; its edit still serves the
-third bad input. ``make prove-survivors-bad`` was not run again on release
-1.3's RTL.
+third bad input. ``make prove-survivors-bad`` on the same RTL failed on all
+three bad inputs, as it should.
