@@ -10,22 +10,20 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-This is release 1.2, the layout of run R25 (commit 8b06ec2). It is release
-1.1 with bit 17 of ``STATUS``, layer changed, added in metal: the tile, its
-views and every cell of the top are release 1.1's, in the same places, and
-only wires inside the top's ``status`` spare group and of the nets that it
-joins changed (see Revisions). R25 is ``make signoff`` from a clean checkout
-of that commit into an empty build folder. Its sign-off reports give SIGNOFF
-PASS for the tile (27 checks passed), release 1.1's top (29) and the changed
-top (30), and the project's own checks pass on the changed top: floorplan,
-scan shift and four-state simulation of the final netlists, flat timing, the
-tile's Liberty models against flat timing, partner pins, relays and the
-targets that sign-off does not measure.
+This is release 1.3, the layout of run R32 (commit 2ca2188). It is a base
+release with release 1.2's function: ``STATUS`` bit 17 is built from the
+sources like every other register, and the tiles draw less power over
+sustained traffic (see Revisions and Power). R32 is ``make signoff`` from a
+clean checkout of that commit into an empty build folder. The tile gave
+SIGNOFF PASS. The top gave SIGNOFF OPEN on one goal, its power over the
+traffic window (274.1 mW against release 1.3's target of 273.5 mW), with
+every other check passing, so release 1.3's top is not signed off on that
+goal. Every own check passed. Run R33 repeated R32 on the same commit with
+the same figures, and the hand-off views come from it.
 
-The tables below that name run R23 give release 1.1's layout (commit
-496ff63). Release 1.2 leaves its outline, pins, grid, tile views, drop and
-power as they were, and the table of its timing under Register map gives the
-figures that the change moves, from run R25. The README keeps the current
+The outline, pins, mesh and bump pattern are those of releases 1.1 and 1.2:
+the top's pins and die in run R32 are the same as in run R23, so the tables
+below that name run R23 hold for release 1.3. The README keeps the current
 status.
 
 Revisions
@@ -47,47 +45,52 @@ Revisions
      - 8b06ec2, R25
      - ``STATUS`` bit 17, layer changed, made in metal with 12 cells of the
        top's ``status`` spare group; no cell added, removed, resized or moved
+   * - 1.3
+     - 2ca2188, R32
+     - Base release: ``STATUS`` bit 17 in the sources, its three registers on
+       the scan chains; lower power over sustained traffic (a flit that is
+       not added rides the adders' registers, multicast flits go only to a
+       partner that copies them, spare setup slack at the top given to
+       power); the tile's rows leave a square at its centre free; new cells
+       in both levels
 
 Register map
 ------------
 
-The registers are those of the Mirfak-MRX interface document, Register map.
-Release 1.2 changes one: ``STATUS`` (0x002) is 18 bits wide, and bit 17 is set
-by every layer marker that moves ``CTX`` and cleared by a write of 1, like
-the other status bits. Release 1.1 reads bit 17 as 0 and ignores it on
-write. The block has no register that names its release, so software that
-polls bit 17 must know from the chip's documentation that it has release 1.2.
-The ring node carries the bit in the 32-bit data field of a response, as it
-carries bits 0 to 16.
+The registers are those of the Mirfak-MRX interface document, Register map,
+as release 1.2 left them: ``STATUS`` (0x002) is 18 bits wide, and bit 17 is
+set by every layer marker that moves ``CTX`` and cleared by a write of 1,
+like the other status bits. Release 1.3 changes no register. Release 1.1
+reads bit 17 as 0 and ignores it on write, and the block has no register
+that names its release, so software that polls bit 17 must know from the
+chip's documentation that it has release 1.2 or later. The ring node carries
+the bit in the 32-bit data field of a response, as it carries bits 0 to 16.
 
-.. list-table:: Timing of release 1.2's changed top, sign-off of run R25
+In release 1.3 ``status[17]``, ``read_data[17]`` and ``hold_data[17]`` are
+ordinary scan flops under their own names, and the hand-off SDC bounds the
+crossings of the last two like the other holding and read-data registers.
+
+.. list-table:: Timing of release 1.3 against release 1.2, sign-off
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (R23)
      - Release 1.2 (R25)
-   * - Setup at SS, hold at FF
-     - +32.0 ps, +5.1 ps
+     - Release 1.3 (R32)
+   * - Top setup at SS, hold at FF
      - +14.4 ps, +5.4 ps
-   * - Worst setup path
-     - ``clu_reduce_last[12]`` to the ``CTX`` clock gate's enable
-     - ``clu_reduce_last[12]`` to ``status[17]``
+     - +41.8 ps, +4.3 ps
+   * - Tile setup at SS, hold at FF
+     - +1.5 ps, +5.6 ps
+     - +1.0 ps, +2.9 ps
    * - Flat setup at SS, hold at FF (``make check-flat``)
-     - +18.5 ps, +5.5 ps
      - +6.3 ps, +5.8 ps
-   * - Clock skew, clock slew
-     - 55.3 ps, 24.2 ps
-     - 55.8 ps, 33.9 ps
+     - +15.3 ps, +5.0 ps
+   * - Skew over all ``nclk`` registers at SS, insertion at SS
+     - 79.8 ps, 549.6 ps
+     - 71.4 ps, 523.8 ps
    * - Port registers against the mean arrival
-     - 30.6 ps
      - 30.7 ps
-
-The new registers keep their spare names in the netlist:
-``spare_status_scan_flop0`` is ``status[17]``, ``spare_status_scan_flop1`` is
-``read_data[17]`` and ``spare_status_reset_flop`` is ``hold_data[17]``. The
-hand-off SDC of functional and shift mode bounds the last two's crossings like
-release 1.1's holding and read-data registers. They are not on the scan
-chains, so the chain lengths below are unchanged.
+     - 36.7 ps
 
 Outline and orientation
 =======================
@@ -547,26 +550,32 @@ heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
      - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-.. list-table:: Power at TT in the testbench run ``workload``, sign-off run R23
+.. list-table:: Power at TT over the workload's traffic window, sign-off run R32
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 299.7 mW
+     - 274.1 mW
    * - One tile
-     - 17.42 mW
+     - 15.45 mW
    * - Current per rail at 0.7 V
-     - about 428 mA
+     - about 392 mA
 
-Sign-off counts each tile with the power of the tile's own run, so the 16
-tiles make 278.8 mW of the whole and the top's own cells 20.9 mW.
+The window is the 600 cycles of the testbench run ``workload`` (2,236.3 to
+2,798.5 ns) in which every cluster and bank port carries a flit in every
+cycle: an all-reduce over the 16 lanes on the reduction path and a broadcast
+from a root bank on the multicast path, at the signed-off period. Sign-off
+counts each tile with the power of the tile's own run, so the 16 tiles make
+247.2 mW of the whole and the top's own cells 26.9 mW. Release 1.2 drew
+303.9 mW over the same window (299.7 mW over the whole run, as its notes
+gave).
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
 tile pins, and each tile 1% from its pins to its cells.
 
-.. list-table:: Static drop per rail, sign-off run R23
+.. list-table:: Static drop per rail over the traffic window, sign-off run R32
    :header-rows: 1
 
    * - Level
@@ -575,16 +584,16 @@ tile pins, and each tile 1% from its pins to its cells.
      - ``VSS``
    * - Top
      - 2%
-     - 1.44% (10.1 mV)
-     - 1.61% (11.2 mV)
+     - 1.51% (10.5 mV)
+     - 1.67% (11.7 mV)
    * - Tile
      - 1%
-     - 0.61% (4.2 mV)
-     - 0.67% (4.7 mV)
+     - 0.75% (5.3 mV)
+     - 0.88% (6.2 mV)
    * - Total
      - 3%
-     - 2.05%
-     - 2.27%
+     - 2.26%
+     - 2.55%
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -612,8 +621,8 @@ a buffer tree that the placement stage builds from the placed registers.
 The root stands beside the pin. It drives two ``BUFx12f`` trunks, one for
 each half of the west region's height, the launch buffers to the tile rows,
 and the wire round the array through the south margin. At the end of that
-wire a receive buffer drives the east region's two trunks, the upper one
-through a ``BUFx3`` that repair added on the receive buffer's net. Each trunk
+wire a receive buffer drives the east region's two trunks directly, since
+release 1.3 holds its net against repair like the tree's own. Each trunk
 drives ``BUFx6f`` branches, each branch up to eight ``BUFx4f`` leaves, and
 each leaf a group of 8 to 16 scan enable pins. The tiles take ``scan_en``
 from the launch buffers, like their other top-face inputs.
@@ -647,27 +656,28 @@ ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
 output, so each flop inverts the data that passes it, and a chain with an odd
 count inverts its stream.
 
-.. list-table:: Chain lengths in flops, run R23
+.. list-table:: Chain lengths in flops, run R32
    :header-rows: 1
 
    * - Chains
      - Lengths, in chain order
    * - 0 to 7
-     - 1,512, 1,514, 1,512, 1,514, 1,508, 1,512, 1,514, 1,512
+     - 1,272, 1,274, 1,272, 1,273, 1,268, 1,273, 1,273, 1,272
    * - 8 to 15
-     - 1,516, 1,516, 1,516, 1,516, 1,512, 1,516, 1,516, 1,516
+     - 1,276, 1,277, 1,276, 1,277, 1,272, 1,276, 1,277, 1,276
    * - 16 to 23
-     - 1,512, 1,511, 1,512, 1,511, 1,508, 1,511, 1,512, 1,511
+     - 1,272, 1,271, 1,272, 1,271, 1,268, 1,271, 1,272, 1,271
    * - 24 to 31
-     - 1,510, 1,510, 1,510, 1,510, 1,506, 1,510, 1,510, 1,510
+     - 1,270, 1,270, 1,270, 1,270, 1,266, 1,270, 1,270, 1,270
    * - 32
-     - 98
+     - 99
 
-Each tile puts 340 flops on each of its chains, 339 on its chain 4, and the
-top adds 150 to 156 to each ``nclk`` chain. The chains hold 48,484 flops. The
-only flops left off are the four of the two reset synchronizers and the spare
-flops (see Spare cells). A full load of the longest chain takes 1,516 shift
-cycles (15.2 us).
+Each tile puts 280 flops on each of its chains, 279 on its chain 4, and the
+top adds 150 to 157 to each ``nclk`` chain, among them ``status[17]``,
+``read_data[17]`` and, on chain 32, ``hold_data[17]``. The chains hold 40,807
+flops. The only flops left off are the four of the two reset synchronizers and
+the spare flops (see Spare cells). A full load of the longest chain takes
+1,277 shift cycles (12.8 us).
 
 The chains are shifted on the hand-off netlists, as clock-tree synthesis, hold
 repair and the ECO stage leave them. ``make check-scan-top-final`` writes the
@@ -678,8 +688,8 @@ show its own scan input, delayed by the chain's length and inverted once per
 flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
 and ``make check-four-state-final`` resets both final netlists from unknown
 flops and requires every valid, last and status output to be known in every
-cycle after the reset. On the layout of run R23 all three pass, with the
-chain lengths above (48,484 flops in the top's chains, 2,719 in the tile's).
+cycle after the reset. On the layout of run R32 all three pass, with the
+chain lengths above (40,807 flops in the top's chains, 2,239 in the tile's).
 
 Hand-off views
 ==============
@@ -691,15 +701,11 @@ source, and names the run and the commit that the layout was built from. It
 also lists every file of the checkout that differs from that commit, such as
 a run record added after the run, so a hand-off gathered later shows what
 changed since the layout. ``make signoff`` does not gather the hand-off.
-Run R25's hand-off, release 1.2's, was gathered in the run's build folder
-after its sign-off, with the changed top's views. Its manifest names run R25
-and commit 8b06ec2, and lists two files changed since: ``runs/signoff.csv``,
-to which sign-off added the run's figures, and the ``Makefile``, whose rule
-for the changed top's hand-off SDC took the wrong source at that commit and
-was mended in commit 27c5617 before the views were gathered. Gathered again from a later
-checkout, it takes ``make handoff RUN=R25 LAYOUT_COMMIT=8b06ec2``. Release
-1.1's hand-off is gathered from commit 496ff63 with ``make handoff RUN=R23
-LAYOUT_COMMIT=496ff63``.
+Release 1.3's hand-off was gathered from the release commit in run R33's
+build folder after its sign-off (``make handoff RUN=R33``); its manifest
+names run R33 and commit 2ca2188, and lists ``runs/signoff.csv``,
+to which sign-off added the run's figures, as changed since. Releases 1.1 and
+1.2 are gathered from their own commits, as the README says.
 
 .. list-table::
    :header-rows: 1

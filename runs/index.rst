@@ -346,7 +346,63 @@ area in um2. A dash means the stage does not give that figure.
      - \-
      - 3,699.0
      - `Power attempts <power_attempts.rst>`_
+   * - R30
+     - 106bdea
+     - all
+     - ``make signoff`` from a clean checkout, release candidate: tile SIGNOFF
+       PASS; the top's crossing check failed (a west chain segment ended on
+       the request synchronizer's first stage before lane 4's scan input);
+       run stopped after the tile's sign-off and the own checks
+     - +1.0 tile, top not signed off
+     - 0
+     - +2.9 tile
+     - \-
+     - 0 router markers
+     - 2,313.6 tile, 3,732.6 top
+     - `Release 1.3 <release_1_3.rst>`_
+   * - R31
+     - 571f95b
+     - all
+     - ``make signoff`` from a clean checkout, release candidate: tile SIGNOFF
+       PASS, the top's crossings passed, its electrical check failed on one
+       pin (lane 12's ``reduce_out_data[39]`` at its bank port register,
+       330.6 ps against 320 ps); run stopped
+     - +1.0 tile, top not signed off
+     - 0
+     - +2.9 tile
+     - \-
+     - 0 router markers
+     - 2,313.6 tile, 3,624.7 top
+     - `Release 1.3 <release_1_3.rst>`_
+   * - R32
+     - 2ca2188
+     - all
+     - ``make signoff`` from a clean checkout, release 1.3: tile SIGNOFF
+       PASS, top SIGNOFF OPEN on its power goal alone (274.1 mW against
+       273.5), every own check passing, 87 min; the build folder was lost
+       with its machine before the record and hand-off were kept
+     - +1.0 tile, +41.8 top (sign-off)
+     - 0
+     - +2.9 tile, +4.3 top (sign-off)
+     - \-
+     - 0 (sign-off); 4 router markers before the top's ECO stage, 0 after
+     - 2,313.6 tile, 3,624.7 top
+     - `Release 1.3 <release_1_3.rst>`_
+   * - R33
+     - 2ca2188
+     - all
+     - R32 repeated on a new clean checkout into an empty build folder: the
+       same verdicts and figures, 84 min; ``runs/signoff.csv`` recorded and
+       the hand-off gathered (``make handoff RUN=R33``)
+     - +1.0 tile, +41.8 top (sign-off)
+     - 0
+     - +2.9 tile, +4.3 top (sign-off)
+     - \-
+     - 0 (sign-off); 4 router markers before the top's ECO stage, 0 after
+     - 2,313.6 tile, 3,624.7 top
+     - `Release 1.3 <release_1_3.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
-`Survivor proofs <survivor_proofs.rst>`_ proves that the three mutants which
-no test catches change no port.
+`Survivor proofs <survivor_proofs.rst>`_ proves that the mutants which no
+test catches change no port: three up to release 1.2, and in release 1.3 the
+top's mutant 101 alone.
