@@ -269,6 +269,42 @@ check-sim-bad: $(SIM_CELLS)
 	    $(SIM_BAD)/no_database.txt,no netlist from $(SIM_BAD)/final/missing.odb)
 	@echo "All five bad inputs failed as they should."
 
+# MODE reads with a differing data field
+# check-mode-read runs tb/mrx_mode_read_tb.sv on the RTL in the simulator. check-mode-read-bad runs the same bench on
+# a copy of the RTL whose partner-write decode in the tile configuration ignores write_request, and passes only when
+# the bench fails there with its own verdict.
+.PHONY: check-mode-read check-mode-read-bad
+
+MODE_READ := $(BUILD)/mode_read
+MODE_READ_RTL := $(sort $(TILE_RTL) $(TOP_RTL))
+MODE_READ_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MODE_READ_BENCH := tb/mrx_tb_pkg.sv tb/mrx_mode_read_tb.sv
+MODE_READ_ARGS := +seed=1 +period_ns=0.937
+MODE_READ_MUTANT := $(MODE_READ)/mutant/rtl/mrx_tile_config.v
+
+# $(call mode_read_files,FOLDER,RTL): the file list of one run
+mode_read_files = mkdir -p $(1) && printf '%s\n' $(2) $(MODE_READ_CELLS) $(MODE_READ_BENCH) +incdir+tb > $(1)/files.f
+
+check-mode-read:
+	@$(call mode_read_files,$(MODE_READ)/design,$(MODE_READ_RTL))
+	$(call simulate_bench,$(MODE_READ)/design/files.f,mrx_mode_read_tb,$(MODE_READ)/design/run.log,$(MODE_READ_ARGS))
+
+check-mode-read-bad:
+	rm -rf $(MODE_READ)/mutant
+	mkdir -p $(MODE_READ)/mutant/rtl
+	cp $(MODE_READ_RTL) $(MODE_READ)/mutant/rtl/
+	sed -i "/assign partner_write\[s\] = write_request &/ s/write_request &/1'b1 \&/" $(MODE_READ_MUTANT)
+	@grep -q "assign partner_write\[s\] = 1'b1 &" $(MODE_READ_MUTANT) || \
+	    { echo "FAIL bad input: the partner-write line of $(MODE_READ_MUTANT) was not edited"; exit 1; }
+	@$(call mode_read_files,$(MODE_READ)/mutant,$(addprefix $(MODE_READ)/mutant/,$(MODE_READ_RTL)))
+	@echo "Bad input: write_request stuck at 1 in the partner-write decode"
+	@$(call expect_failure, \
+	    $(call simulate_bench,$(MODE_READ)/mutant/files.f,mrx_mode_read_tb,$(MODE_READ)/mutant/run.log,$(MODE_READ_ARGS)), \
+	    $(MODE_READ)/mutant.txt,BENCH FAIL)
+	@grep -q '^BENCH FAIL: [0-9]* failed checks' $(MODE_READ)/mutant/run.log || \
+	    { echo "FAIL bad input: no verdict of the bench in $(MODE_READ)/mutant/run.log"; exit 1; }
+	@echo "The bench failed on the mutant as it should."
+
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
 .PHONY: ci-top-function ci-tile-function top-early

@@ -529,11 +529,15 @@ it. The README says which of these checks pass and which are still open.
        (MODE of lane 2, context 0 = 0x200, then a read with data 0). The
        fixed bench always puts the expected value in a read's data field.
      - medium
-     - None in the RTL, which decodes writes only. Listed as a weakness of
-       the bench: no test reads a ``MODE`` register with a differing data
-       field and then sends copy traffic in that context.
-     - Not covered by a test of the project; the reviewer's directed run
-       fails with the mutant and passes without it.
+     - None in the RTL, which decodes writes only. The fixed bench had no
+       test that reads a ``MODE`` register with a differing data field and
+       then sends copy traffic in that context, so release 1.4 adds one.
+     - The bench ``tb/mrx_mode_read_tb.sv`` (release 1.4): ``MODE`` reads
+       with data fields of zero, the complement and random values, then copy
+       traffic in that context. It passes on the RTL and fails on the
+       mutant (``make check-mode-read`` and ``make check-mode-read-bad``,
+       both in CI), and sign-off counts it in its coverage and mutant
+       checks.
    * - 49
      - The ``reset_n`` term of the next-edge copy bits and the resets of
        the 16 send registers do the same job: removing either changes no

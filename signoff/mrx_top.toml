@@ -49,6 +49,32 @@ lib = { slow = "build/tile/views/mrx_tile_ss.lib", typical = "build/tile/views/m
 # The spare cells (spare_*) need no [[allow]] entry: the structure check flags none of them, and an entry that matches
 # no finding fails.
 
+# MODE reads with differing data
+# The main bench passes with a partner-write decode that takes a MODE read for a write. This bench reads the registers
+# with data fields that differ from them and sends copy traffic behind the reads.
+[[extra_bench]]
+top = "mrx_mode_read_tb"
+files = [
+  "rtl/mrx_clock_gate.v",
+  "rtl/mrx_sync.v",
+  "rtl/mrx_reset_sync.v",
+  "rtl/mrx_fp32_add.v",
+  "rtl/mrx_reduce_stage.v",
+  "rtl/mrx_mcast_stage.v",
+  "rtl/mrx_tile_config.v",
+  "rtl/mrx_tile.v",
+  "rtl/mrx_cluster_ports.v",
+  "rtl/mrx_bank_ports.v",
+  "rtl/mrx_sequencer.v",
+  "rtl/mrx_ring_node.v",
+  "rtl/mrx_config_agent.v",
+  "rtl/mrx_top.v",
+  "tb/mrx_tb_pkg.sv",
+  "tb/mrx_mode_read_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, "mrx_tile/scan_in*" = 0 }
