@@ -311,22 +311,30 @@ Tile
 The tile is square and starts at 52% utilization. Its outline and the tile
 step (tile plus channel) are multiples of 0.192 um, the common pitch of M4 to
 M7 (0.048 and 0.064 um), and the tile's track offsets equal the top's, so
-every tile's pins and reserved tracks lie on the top's grid. The first
-synthesis set the side at 65.088 um and the step at 75.072 um (see Size),
-and both are frozen: the top's array, channels, pins and grid are built on
-them. The reserved M6 tracks are those at y = 0.016 + 0.192 m um, every third
-track of the 0.064 um grid.
+every tile's pins and reserved tracks lie on the top's grid. The reserved M6
+tracks are those at y = 0.016 + 0.192 m um, every third track of the 0.064
+um grid.
 
-Release 1.3's netlist is some 190 um2 smaller than release 1.2's (see
-Power), so the frozen outline's rows would start it at about 47.7%. The
-floorplan therefore leaves a square at the tile's centre without rows, on
-whole rows and sites, as large as still holds the cells at 52%: 16.74 um on
-a side, which starts the netlist at 51.8%. The rows along the edges stay
-whole for the boundary registers and the feedthrough buffers beside the
-pins, and the supply straps cross the square to the rails around it. Giving
-up rows along the south and north edges instead put the feedthrough buffers
-of the corner pins a few um further from their pins and cost those
-feedthroughs 3.5 ps.
+The side is derived from the netlist at the floorplan stage: it is the
+smallest multiple of 0.192 um whose rows, 1.08 um inside the outline, hold
+the cells at 52% or less, with every plain flop counted as the scan flop that
+replaces it. Release 1.3's netlist covers 1,904.3 um2 that way, so the tile
+is 62.784 um square (327 steps) and its rows, 60.588 by 60.480 um, start at
+51.97%. One step less, 62.592 um, would start at 52.34%, and 62.208 um at
+52.91%. Run R27's trial of the same outline, on the netlist of release
+1.3's first power change alone, gave 62.208 um; the second change added 35
+um2 (see Power), which puts that side over 52%. With a channel of 9.984 um the tile step is 72.768 um (379 steps).
+The tile covers 3,941.8 um2, 7.0% less than the 4,236.5 um2 of releases 1.0
+to 1.3.
+
+Those releases kept the 65.088 um side that the first synthesis had set
+(see Size), since the top's array, channels, pins and grid were built on it.
+Release 1.3's smaller netlist started there at 48.1%, and its floorplan left
+a 16.74 um square at the centre without rows to start at 51.8%. Release 1.4
+fits the outline to the netlist instead, with every row whole. The
+outline is then release 1.4's: the die goals in both sign-off configurations,
+the bump pattern and the integration notes name it, so a netlist that moves
+the side makes a new outline and they are redone with it.
 
 The tile routes on M1 to M6. Every third M6 track is left to the top: the
 tile's router is blocked from it, and the tile's abstract leaves it and M7
@@ -394,6 +402,17 @@ pin is at its centre. The tie-high and tie-low pins sit beside the strap pins,
 so the top ties the strap with short wires. The relay pins take the free
 columns in the middle of the face (see Bus relays).
 
+The configuration inputs (``cfg_write``, ``cfg_tile``, ``cfg_ctx``,
+``cfg_data``) lie in a band 1 to 9 um below the north edge, and the status
+outputs (``cfg_read_data``, ``partner_missing``) in a band 1 to 9 um above
+the south edge, from 30% of the side eastwards. Their relays lie in bands of
+16 um along the same edges. Up to release 1.3 all of them sat around the
+centre of the face, where their top wires doubled the wires that cross a
+vertical channel on the reserved tracks (see Port-bus tracks). Near the edges
+these wires can take the channel beside them, the inputs the one to the
+north and the outputs the one to the south, so neither channel carries all of
+them.
+
 Top
 ---
 
@@ -404,22 +423,27 @@ Top
      - Width
      - Content
    * - west region
-     - 25 um
+     - 24.96 um
      - cluster port registers at the height of their rows, ring node,
        sequencer, configuration agent, reset logic, clock root at mid height
    * - east region
-     - 20 um
+     - 19.968 um
      - bank port registers at the height of their rows, multicast context
    * - gap to the array
-     - 10 um each side
+     - 9.984 um each side
      - top wires only
    * - array
-     - 4 tile steps less one channel
+     - 4 tile steps less one channel (281.088 um)
      - 16 tiles in R0, channels of at most 10 um with no cells
    * - north and south margins
-     - 10 um each
+     - 9.984 um each
      - tie cells, the clock spine's margin buffers, the repeaters of the nets
        between the regions, and top-level wires
+
+With the 72.768 um step the array is 281.088 um square and the die 345.984
+by 301.056 um, or 104,160.6 um2, 5.5% less than the 355.2 by 310.272 um
+(110,209 um2) of releases 1.0 to 1.3. The regions, gaps and margins keep their
+widths, since what they hold did not change.
 
 The 6,336 tile inputs on the array's outer sides (396 on each outer side of an
 edge tile) are driven by tie-low cells of the top, placed in the west and east
@@ -512,6 +536,55 @@ the free M5 tracks between them. The global route stage bars the cuts to
 match (run R21). Without the bars, 79 exchange wires left their tracks in
 the vertical channels of run R19, most of them beside such a via or wire of
 a bus.
+
+The tile of release 1.4 is 2.3 um smaller, so a row has 327 reserved tracks
+rather than 339, and each tile is 2.304 um nearer its neighbours. On the
+placement of run R34, the derived outline with release 1.3's flow, the worst
+cut is again at the first vertical channel (x = 102.7 um) with 636 wires, 468
+of them relayed pieces, and the table leaves every layer at 67%. Its global
+route still overflowed on 463 gcell edges, all on M6 where the reserved
+tracks cross a vertical channel beside a tile row, and most of them in the
+middle 24 um of the row's height. Release 1.3's route had 305 such edges.
+Two causes showed, and each became a change of the plan.
+
+The table counts a row's reserved tracks and channel tracks as one supply,
+but a wire takes the channel only where that costs it little. Every wire
+across a vertical channel beside a row must pass it on a reserved track, and
+a wire whose tile pin lies deep inside the row would need a long M7 drop at
+each end to take the channel instead. ``make top-tracks`` therefore gives a
+second table, the wires across each cut by the height of their tile pin, in
+bands of 8 um, per reserved track in the band. On run R34 the bands held 1.5
+to 1.7 wires per track, and the two in the middle of the row 3.0 and 2.7:
+the configuration bus, status and their relays sat there. With those pins
+near the tile's north and south edges (see Tile) the middle bands hold 1.6
+to 1.7, and the bands next to the channels, where a wire takes the channel
+for a short drop, 1.8 to 2.5 (run R38). Rows 0 and 3 also have the south and
+north margins, which carry the clock spine at double width and spacing and
+the repeaters of the nets between the regions as well, so the table's
+credit of a full channel to a margin is generous.
+Moving the bus relays to bands along the edges as well (run R35) did not
+help: a relayed piece also ends at its served tile's pin, at the bit's own
+height, so the router kept it on the reserved tracks there, and the route
+overflowed on 572 edges.
+
+The second cause is the global router's reserve. A gcell holds two or three
+reserved tracks, and a 15% reserve rounds to a whole track there, a third of
+the capacity rather than 15%. The route then called a gcell full where one of
+its three tracks was still free. The reserved tracks carry only straight
+wires between the tile's blocked tracks, which jog on M7, so the global route
+keeps no reserve on M6 over the tile rows and the vertical channels beside
+them, and 15% on M6 everywhere else and on the other layers as before. A gcell on the edge of two reserve areas lost
+its share twice, which left 14 edges over at the channels' west mouths (run
+R37), so the areas are kept 2 um apart. The detailed route starts only on a
+global route with no overflow at all, which run R38 reached. The reserve
+change alone, with the pins of release 1.3, left 17 edges over at the same
+mouths (run R36).
+
+The detailed route of run R38 left 6 markers, all V6 cut spacing at tile
+face pins, and the ECO stage's marker rounds took them to none in three
+rounds. The horizontal channels carry few wires across them: the table's
+last part counts 125 to 209 wires that cross the middle of a channel, by
+their pins, against about 19,000 vertical tracks of M3, M5 and M7 along it.
 
 Bus relays
 ----------
@@ -689,6 +762,23 @@ placement had left small and packed against the regions' inner edges, and
 R11's had sized up and spread (see the second pass's record). The drop thus
 depends on where placement puts those drivers, and each layout's sign-off
 measures it.
+
+Release 1.4 derives the grid again for its smaller die from release 1.3's
+power over the traffic window (runs R32 and R33): 274.1 mW, or 392 mA a
+rail at 0.7 V, of which each tile draws 22 mA. The straps keep their widths
+and pitches, since a strap of the mesh or of a tile still feeds the same
+current per um of its length. The tile keeps its supply pins at the 5.376 um
+pitch, which its smaller outline reduces in number, so each pin carries
+about a tenth more of a tile's current. The bumps stay on a pitch of 50 um
+for each rail, 42 a rail, with each 16 um pad on the M9 straps under it, and
+the pattern is centred on the new die: columns at x = 22.992 + 50 i um (i =
+0 to 6), VDD rows at y = 13.028 + 50 j um and VSS rows 25 um above them (j =
+0 to 5). A bump then carries 9.3 mA as before and serves 2,480 um2 of die
+rather than 2,624 um2. The old pattern, with its last VSS row at y = 300 um,
+would have left that row's pads over the new die's north edge. The M9
+straps run from about 10 um above the die's south edge to 10 um below its
+north edge, so the bottom VDD row and the top VSS row feed through 3 of a
+pad's 5 rows of points, and sign-off's drop analysis counts only those.
 
 .. list-table:: Grid dimensions
    :header-rows: 1

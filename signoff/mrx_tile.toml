@@ -172,10 +172,15 @@ load_ff = 60
 name = "nclk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# The tile's power over the traffic window, held at or below release 1.2's 17.24 mW (run R26)
+# The tile's power over the traffic window, held at or below release 1.3's 15.45 mW (runs R32 and R33)
 [[goal]]
 figure = "power_mw"
-max = 17.24
+max = 15.45
+
+# Release 1.4's outline, fitted to release 1.3's netlist: 62.784 um square
+[[goal]]
+figure = "die_area_um2"
+max = 3941.9
 
 [power]
 # Activity for power: the workload run's sustained traffic, from its first to its last driven cycle

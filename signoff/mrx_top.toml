@@ -117,8 +117,14 @@ reason = "loaded before the acknowledge rises and stable until the request falls
 figure = "power_mw"
 max = 273.5
 
-# Each rail has a bump every 50 um in both directions, the VSS array 25 um above the VDD one, and each bump is a
-# 16 um pad that lands on the rail's M9 straps under it, as the integration notes state.
+# Release 1.4's die: the array of 62.784 um tiles on a 72.768 um step, with the port regions and margins of release
+# 1.3, 345.984 by 301.056 um
+[[goal]]
+figure = "die_area_um2"
+max = 104160.6
+
+# Each rail has a bump every 50 um in both directions, the VSS array 25 um above the VDD one and the pattern centred
+# on the die, and each bump is a 16 um pad that lands on the rail's M9 straps under it, as the integration notes state.
 [power]
 # Activity for power: the workload run's sustained traffic, from its first to its last driven cycle
 workload = "test=workload"
@@ -126,144 +132,139 @@ from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 # Feed points, printed by signoff/power_sources.py
 sources.VDD = [
-    ["M9", 18.128, 17.8], ["M9", 18.128, 21.4], ["M9", 18.128, 25.0], ["M9", 18.128, 28.6],
-    ["M9", 18.128, 32.2], ["M9", 28.880, 17.8], ["M9", 28.880, 21.4], ["M9", 28.880, 25.0],
-    ["M9", 28.880, 28.6], ["M9", 28.880, 32.2], ["M9", 71.888, 17.8], ["M9", 71.888, 21.4],
-    ["M9", 71.888, 25.0], ["M9", 71.888, 28.6], ["M9", 71.888, 32.2], ["M9", 125.648, 17.8],
-    ["M9", 125.648, 21.4], ["M9", 125.648, 25.0], ["M9", 125.648, 28.6], ["M9", 125.648, 32.2],
-    ["M9", 168.656, 17.8], ["M9", 168.656, 21.4], ["M9", 168.656, 25.0], ["M9", 168.656, 28.6],
-    ["M9", 168.656, 32.2], ["M9", 179.408, 17.8], ["M9", 179.408, 21.4], ["M9", 179.408, 25.0],
-    ["M9", 179.408, 28.6], ["M9", 179.408, 32.2], ["M9", 222.416, 17.8], ["M9", 222.416, 21.4],
-    ["M9", 222.416, 25.0], ["M9", 222.416, 28.6], ["M9", 222.416, 32.2], ["M9", 276.176, 17.8],
-    ["M9", 276.176, 21.4], ["M9", 276.176, 25.0], ["M9", 276.176, 28.6], ["M9", 276.176, 32.2],
-    ["M9", 319.184, 17.8], ["M9", 319.184, 21.4], ["M9", 319.184, 25.0], ["M9", 319.184, 28.6],
-    ["M9", 319.184, 32.2], ["M9", 329.936, 17.8], ["M9", 329.936, 21.4], ["M9", 329.936, 25.0],
-    ["M9", 329.936, 28.6], ["M9", 329.936, 32.2], ["M9", 18.128, 67.8], ["M9", 18.128, 71.4],
-    ["M9", 18.128, 75.0], ["M9", 18.128, 78.6], ["M9", 18.128, 82.2], ["M9", 28.880, 67.8],
-    ["M9", 28.880, 71.4], ["M9", 28.880, 75.0], ["M9", 28.880, 78.6], ["M9", 28.880, 82.2],
-    ["M9", 71.888, 67.8], ["M9", 71.888, 71.4], ["M9", 71.888, 75.0], ["M9", 71.888, 78.6],
-    ["M9", 71.888, 82.2], ["M9", 125.648, 67.8], ["M9", 125.648, 71.4], ["M9", 125.648, 75.0],
-    ["M9", 125.648, 78.6], ["M9", 125.648, 82.2], ["M9", 168.656, 67.8], ["M9", 168.656, 71.4],
-    ["M9", 168.656, 75.0], ["M9", 168.656, 78.6], ["M9", 168.656, 82.2], ["M9", 179.408, 67.8],
-    ["M9", 179.408, 71.4], ["M9", 179.408, 75.0], ["M9", 179.408, 78.6], ["M9", 179.408, 82.2],
-    ["M9", 222.416, 67.8], ["M9", 222.416, 71.4], ["M9", 222.416, 75.0], ["M9", 222.416, 78.6],
-    ["M9", 222.416, 82.2], ["M9", 276.176, 67.8], ["M9", 276.176, 71.4], ["M9", 276.176, 75.0],
-    ["M9", 276.176, 78.6], ["M9", 276.176, 82.2], ["M9", 319.184, 67.8], ["M9", 319.184, 71.4],
-    ["M9", 319.184, 75.0], ["M9", 319.184, 78.6], ["M9", 319.184, 82.2], ["M9", 329.936, 67.8],
-    ["M9", 329.936, 71.4], ["M9", 329.936, 75.0], ["M9", 329.936, 78.6], ["M9", 329.936, 82.2],
-    ["M9", 18.128, 117.8], ["M9", 18.128, 121.4], ["M9", 18.128, 125.0], ["M9", 18.128, 128.6],
-    ["M9", 18.128, 132.2], ["M9", 28.880, 117.8], ["M9", 28.880, 121.4], ["M9", 28.880, 125.0],
-    ["M9", 28.880, 128.6], ["M9", 28.880, 132.2], ["M9", 71.888, 117.8], ["M9", 71.888, 121.4],
-    ["M9", 71.888, 125.0], ["M9", 71.888, 128.6], ["M9", 71.888, 132.2], ["M9", 125.648, 117.8],
-    ["M9", 125.648, 121.4], ["M9", 125.648, 125.0], ["M9", 125.648, 128.6], ["M9", 125.648, 132.2],
-    ["M9", 168.656, 117.8], ["M9", 168.656, 121.4], ["M9", 168.656, 125.0], ["M9", 168.656, 128.6],
-    ["M9", 168.656, 132.2], ["M9", 179.408, 117.8], ["M9", 179.408, 121.4], ["M9", 179.408, 125.0],
-    ["M9", 179.408, 128.6], ["M9", 179.408, 132.2], ["M9", 222.416, 117.8], ["M9", 222.416, 121.4],
-    ["M9", 222.416, 125.0], ["M9", 222.416, 128.6], ["M9", 222.416, 132.2], ["M9", 276.176, 117.8],
-    ["M9", 276.176, 121.4], ["M9", 276.176, 125.0], ["M9", 276.176, 128.6], ["M9", 276.176, 132.2],
-    ["M9", 319.184, 117.8], ["M9", 319.184, 121.4], ["M9", 319.184, 125.0], ["M9", 319.184, 128.6],
-    ["M9", 319.184, 132.2], ["M9", 329.936, 117.8], ["M9", 329.936, 121.4], ["M9", 329.936, 125.0],
-    ["M9", 329.936, 128.6], ["M9", 329.936, 132.2], ["M9", 18.128, 167.8], ["M9", 18.128, 171.4],
-    ["M9", 18.128, 175.0], ["M9", 18.128, 178.6], ["M9", 18.128, 182.2], ["M9", 28.880, 167.8],
-    ["M9", 28.880, 171.4], ["M9", 28.880, 175.0], ["M9", 28.880, 178.6], ["M9", 28.880, 182.2],
-    ["M9", 71.888, 167.8], ["M9", 71.888, 171.4], ["M9", 71.888, 175.0], ["M9", 71.888, 178.6],
-    ["M9", 71.888, 182.2], ["M9", 125.648, 167.8], ["M9", 125.648, 171.4], ["M9", 125.648, 175.0],
-    ["M9", 125.648, 178.6], ["M9", 125.648, 182.2], ["M9", 168.656, 167.8], ["M9", 168.656, 171.4],
-    ["M9", 168.656, 175.0], ["M9", 168.656, 178.6], ["M9", 168.656, 182.2], ["M9", 179.408, 167.8],
-    ["M9", 179.408, 171.4], ["M9", 179.408, 175.0], ["M9", 179.408, 178.6], ["M9", 179.408, 182.2],
-    ["M9", 222.416, 167.8], ["M9", 222.416, 171.4], ["M9", 222.416, 175.0], ["M9", 222.416, 178.6],
-    ["M9", 222.416, 182.2], ["M9", 276.176, 167.8], ["M9", 276.176, 171.4], ["M9", 276.176, 175.0],
-    ["M9", 276.176, 178.6], ["M9", 276.176, 182.2], ["M9", 319.184, 167.8], ["M9", 319.184, 171.4],
-    ["M9", 319.184, 175.0], ["M9", 319.184, 178.6], ["M9", 319.184, 182.2], ["M9", 329.936, 167.8],
-    ["M9", 329.936, 171.4], ["M9", 329.936, 175.0], ["M9", 329.936, 178.6], ["M9", 329.936, 182.2],
-    ["M9", 18.128, 217.8], ["M9", 18.128, 221.4], ["M9", 18.128, 225.0], ["M9", 18.128, 228.6],
-    ["M9", 18.128, 232.2], ["M9", 28.880, 217.8], ["M9", 28.880, 221.4], ["M9", 28.880, 225.0],
-    ["M9", 28.880, 228.6], ["M9", 28.880, 232.2], ["M9", 71.888, 217.8], ["M9", 71.888, 221.4],
-    ["M9", 71.888, 225.0], ["M9", 71.888, 228.6], ["M9", 71.888, 232.2], ["M9", 125.648, 217.8],
-    ["M9", 125.648, 221.4], ["M9", 125.648, 225.0], ["M9", 125.648, 228.6], ["M9", 125.648, 232.2],
-    ["M9", 168.656, 217.8], ["M9", 168.656, 221.4], ["M9", 168.656, 225.0], ["M9", 168.656, 228.6],
-    ["M9", 168.656, 232.2], ["M9", 179.408, 217.8], ["M9", 179.408, 221.4], ["M9", 179.408, 225.0],
-    ["M9", 179.408, 228.6], ["M9", 179.408, 232.2], ["M9", 222.416, 217.8], ["M9", 222.416, 221.4],
-    ["M9", 222.416, 225.0], ["M9", 222.416, 228.6], ["M9", 222.416, 232.2], ["M9", 276.176, 217.8],
-    ["M9", 276.176, 221.4], ["M9", 276.176, 225.0], ["M9", 276.176, 228.6], ["M9", 276.176, 232.2],
-    ["M9", 319.184, 217.8], ["M9", 319.184, 221.4], ["M9", 319.184, 225.0], ["M9", 319.184, 228.6],
-    ["M9", 319.184, 232.2], ["M9", 329.936, 217.8], ["M9", 329.936, 221.4], ["M9", 329.936, 225.0],
-    ["M9", 329.936, 228.6], ["M9", 329.936, 232.2], ["M9", 18.128, 267.8], ["M9", 18.128, 271.4],
-    ["M9", 18.128, 275.0], ["M9", 18.128, 278.6], ["M9", 18.128, 282.2], ["M9", 28.880, 267.8],
-    ["M9", 28.880, 271.4], ["M9", 28.880, 275.0], ["M9", 28.880, 278.6], ["M9", 28.880, 282.2],
-    ["M9", 71.888, 267.8], ["M9", 71.888, 271.4], ["M9", 71.888, 275.0], ["M9", 71.888, 278.6],
-    ["M9", 71.888, 282.2], ["M9", 125.648, 267.8], ["M9", 125.648, 271.4], ["M9", 125.648, 275.0],
-    ["M9", 125.648, 278.6], ["M9", 125.648, 282.2], ["M9", 168.656, 267.8], ["M9", 168.656, 271.4],
-    ["M9", 168.656, 275.0], ["M9", 168.656, 278.6], ["M9", 168.656, 282.2], ["M9", 179.408, 267.8],
-    ["M9", 179.408, 271.4], ["M9", 179.408, 275.0], ["M9", 179.408, 278.6], ["M9", 179.408, 282.2],
-    ["M9", 222.416, 267.8], ["M9", 222.416, 271.4], ["M9", 222.416, 275.0], ["M9", 222.416, 278.6],
-    ["M9", 222.416, 282.2], ["M9", 276.176, 267.8], ["M9", 276.176, 271.4], ["M9", 276.176, 275.0],
-    ["M9", 276.176, 278.6], ["M9", 276.176, 282.2], ["M9", 319.184, 267.8], ["M9", 319.184, 271.4],
-    ["M9", 319.184, 275.0], ["M9", 319.184, 278.6], ["M9", 319.184, 282.2], ["M9", 329.936, 267.8],
-    ["M9", 329.936, 271.4], ["M9", 329.936, 275.0], ["M9", 329.936, 278.6], ["M9", 329.936, 282.2],
+    ["M9", 18.128, 13.0], ["M9", 18.128, 16.6], ["M9", 18.128, 20.2], ["M9", 28.880, 13.0],
+    ["M9", 28.880, 16.6], ["M9", 28.880, 20.2], ["M9", 71.888, 13.0], ["M9", 71.888, 16.6],
+    ["M9", 71.888, 20.2], ["M9", 125.648, 13.0], ["M9", 125.648, 16.6], ["M9", 125.648, 20.2],
+    ["M9", 168.656, 13.0], ["M9", 168.656, 16.6], ["M9", 168.656, 20.2], ["M9", 179.408, 13.0],
+    ["M9", 179.408, 16.6], ["M9", 179.408, 20.2], ["M9", 222.416, 13.0], ["M9", 222.416, 16.6],
+    ["M9", 222.416, 20.2], ["M9", 276.176, 13.0], ["M9", 276.176, 16.6], ["M9", 276.176, 20.2],
+    ["M9", 319.184, 13.0], ["M9", 319.184, 16.6], ["M9", 319.184, 20.2], ["M9", 329.936, 13.0],
+    ["M9", 329.936, 16.6], ["M9", 329.936, 20.2], ["M9", 18.128, 55.8], ["M9", 18.128, 59.4],
+    ["M9", 18.128, 63.0], ["M9", 18.128, 66.6], ["M9", 18.128, 70.2], ["M9", 28.880, 55.8],
+    ["M9", 28.880, 59.4], ["M9", 28.880, 63.0], ["M9", 28.880, 66.6], ["M9", 28.880, 70.2],
+    ["M9", 71.888, 55.8], ["M9", 71.888, 59.4], ["M9", 71.888, 63.0], ["M9", 71.888, 66.6],
+    ["M9", 71.888, 70.2], ["M9", 125.648, 55.8], ["M9", 125.648, 59.4], ["M9", 125.648, 63.0],
+    ["M9", 125.648, 66.6], ["M9", 125.648, 70.2], ["M9", 168.656, 55.8], ["M9", 168.656, 59.4],
+    ["M9", 168.656, 63.0], ["M9", 168.656, 66.6], ["M9", 168.656, 70.2], ["M9", 179.408, 55.8],
+    ["M9", 179.408, 59.4], ["M9", 179.408, 63.0], ["M9", 179.408, 66.6], ["M9", 179.408, 70.2],
+    ["M9", 222.416, 55.8], ["M9", 222.416, 59.4], ["M9", 222.416, 63.0], ["M9", 222.416, 66.6],
+    ["M9", 222.416, 70.2], ["M9", 276.176, 55.8], ["M9", 276.176, 59.4], ["M9", 276.176, 63.0],
+    ["M9", 276.176, 66.6], ["M9", 276.176, 70.2], ["M9", 319.184, 55.8], ["M9", 319.184, 59.4],
+    ["M9", 319.184, 63.0], ["M9", 319.184, 66.6], ["M9", 319.184, 70.2], ["M9", 329.936, 55.8],
+    ["M9", 329.936, 59.4], ["M9", 329.936, 63.0], ["M9", 329.936, 66.6], ["M9", 329.936, 70.2],
+    ["M9", 18.128, 105.8], ["M9", 18.128, 109.4], ["M9", 18.128, 113.0], ["M9", 18.128, 116.6],
+    ["M9", 18.128, 120.2], ["M9", 28.880, 105.8], ["M9", 28.880, 109.4], ["M9", 28.880, 113.0],
+    ["M9", 28.880, 116.6], ["M9", 28.880, 120.2], ["M9", 71.888, 105.8], ["M9", 71.888, 109.4],
+    ["M9", 71.888, 113.0], ["M9", 71.888, 116.6], ["M9", 71.888, 120.2], ["M9", 125.648, 105.8],
+    ["M9", 125.648, 109.4], ["M9", 125.648, 113.0], ["M9", 125.648, 116.6], ["M9", 125.648, 120.2],
+    ["M9", 168.656, 105.8], ["M9", 168.656, 109.4], ["M9", 168.656, 113.0], ["M9", 168.656, 116.6],
+    ["M9", 168.656, 120.2], ["M9", 179.408, 105.8], ["M9", 179.408, 109.4], ["M9", 179.408, 113.0],
+    ["M9", 179.408, 116.6], ["M9", 179.408, 120.2], ["M9", 222.416, 105.8], ["M9", 222.416, 109.4],
+    ["M9", 222.416, 113.0], ["M9", 222.416, 116.6], ["M9", 222.416, 120.2], ["M9", 276.176, 105.8],
+    ["M9", 276.176, 109.4], ["M9", 276.176, 113.0], ["M9", 276.176, 116.6], ["M9", 276.176, 120.2],
+    ["M9", 319.184, 105.8], ["M9", 319.184, 109.4], ["M9", 319.184, 113.0], ["M9", 319.184, 116.6],
+    ["M9", 319.184, 120.2], ["M9", 329.936, 105.8], ["M9", 329.936, 109.4], ["M9", 329.936, 113.0],
+    ["M9", 329.936, 116.6], ["M9", 329.936, 120.2], ["M9", 18.128, 155.8], ["M9", 18.128, 159.4],
+    ["M9", 18.128, 163.0], ["M9", 18.128, 166.6], ["M9", 18.128, 170.2], ["M9", 28.880, 155.8],
+    ["M9", 28.880, 159.4], ["M9", 28.880, 163.0], ["M9", 28.880, 166.6], ["M9", 28.880, 170.2],
+    ["M9", 71.888, 155.8], ["M9", 71.888, 159.4], ["M9", 71.888, 163.0], ["M9", 71.888, 166.6],
+    ["M9", 71.888, 170.2], ["M9", 125.648, 155.8], ["M9", 125.648, 159.4], ["M9", 125.648, 163.0],
+    ["M9", 125.648, 166.6], ["M9", 125.648, 170.2], ["M9", 168.656, 155.8], ["M9", 168.656, 159.4],
+    ["M9", 168.656, 163.0], ["M9", 168.656, 166.6], ["M9", 168.656, 170.2], ["M9", 179.408, 155.8],
+    ["M9", 179.408, 159.4], ["M9", 179.408, 163.0], ["M9", 179.408, 166.6], ["M9", 179.408, 170.2],
+    ["M9", 222.416, 155.8], ["M9", 222.416, 159.4], ["M9", 222.416, 163.0], ["M9", 222.416, 166.6],
+    ["M9", 222.416, 170.2], ["M9", 276.176, 155.8], ["M9", 276.176, 159.4], ["M9", 276.176, 163.0],
+    ["M9", 276.176, 166.6], ["M9", 276.176, 170.2], ["M9", 319.184, 155.8], ["M9", 319.184, 159.4],
+    ["M9", 319.184, 163.0], ["M9", 319.184, 166.6], ["M9", 319.184, 170.2], ["M9", 329.936, 155.8],
+    ["M9", 329.936, 159.4], ["M9", 329.936, 163.0], ["M9", 329.936, 166.6], ["M9", 329.936, 170.2],
+    ["M9", 18.128, 205.8], ["M9", 18.128, 209.4], ["M9", 18.128, 213.0], ["M9", 18.128, 216.6],
+    ["M9", 18.128, 220.2], ["M9", 28.880, 205.8], ["M9", 28.880, 209.4], ["M9", 28.880, 213.0],
+    ["M9", 28.880, 216.6], ["M9", 28.880, 220.2], ["M9", 71.888, 205.8], ["M9", 71.888, 209.4],
+    ["M9", 71.888, 213.0], ["M9", 71.888, 216.6], ["M9", 71.888, 220.2], ["M9", 125.648, 205.8],
+    ["M9", 125.648, 209.4], ["M9", 125.648, 213.0], ["M9", 125.648, 216.6], ["M9", 125.648, 220.2],
+    ["M9", 168.656, 205.8], ["M9", 168.656, 209.4], ["M9", 168.656, 213.0], ["M9", 168.656, 216.6],
+    ["M9", 168.656, 220.2], ["M9", 179.408, 205.8], ["M9", 179.408, 209.4], ["M9", 179.408, 213.0],
+    ["M9", 179.408, 216.6], ["M9", 179.408, 220.2], ["M9", 222.416, 205.8], ["M9", 222.416, 209.4],
+    ["M9", 222.416, 213.0], ["M9", 222.416, 216.6], ["M9", 222.416, 220.2], ["M9", 276.176, 205.8],
+    ["M9", 276.176, 209.4], ["M9", 276.176, 213.0], ["M9", 276.176, 216.6], ["M9", 276.176, 220.2],
+    ["M9", 319.184, 205.8], ["M9", 319.184, 209.4], ["M9", 319.184, 213.0], ["M9", 319.184, 216.6],
+    ["M9", 319.184, 220.2], ["M9", 329.936, 205.8], ["M9", 329.936, 209.4], ["M9", 329.936, 213.0],
+    ["M9", 329.936, 216.6], ["M9", 329.936, 220.2], ["M9", 18.128, 255.8], ["M9", 18.128, 259.4],
+    ["M9", 18.128, 263.0], ["M9", 18.128, 266.6], ["M9", 18.128, 270.2], ["M9", 28.880, 255.8],
+    ["M9", 28.880, 259.4], ["M9", 28.880, 263.0], ["M9", 28.880, 266.6], ["M9", 28.880, 270.2],
+    ["M9", 71.888, 255.8], ["M9", 71.888, 259.4], ["M9", 71.888, 263.0], ["M9", 71.888, 266.6],
+    ["M9", 71.888, 270.2], ["M9", 125.648, 255.8], ["M9", 125.648, 259.4], ["M9", 125.648, 263.0],
+    ["M9", 125.648, 266.6], ["M9", 125.648, 270.2], ["M9", 168.656, 255.8], ["M9", 168.656, 259.4],
+    ["M9", 168.656, 263.0], ["M9", 168.656, 266.6], ["M9", 168.656, 270.2], ["M9", 179.408, 255.8],
+    ["M9", 179.408, 259.4], ["M9", 179.408, 263.0], ["M9", 179.408, 266.6], ["M9", 179.408, 270.2],
+    ["M9", 222.416, 255.8], ["M9", 222.416, 259.4], ["M9", 222.416, 263.0], ["M9", 222.416, 266.6],
+    ["M9", 222.416, 270.2], ["M9", 276.176, 255.8], ["M9", 276.176, 259.4], ["M9", 276.176, 263.0],
+    ["M9", 276.176, 266.6], ["M9", 276.176, 270.2], ["M9", 319.184, 255.8], ["M9", 319.184, 259.4],
+    ["M9", 319.184, 263.0], ["M9", 319.184, 266.6], ["M9", 319.184, 270.2], ["M9", 329.936, 255.8],
+    ["M9", 329.936, 259.4], ["M9", 329.936, 263.0], ["M9", 329.936, 266.6], ["M9", 329.936, 270.2],
 ]
 sources.VSS = [
-    ["M9", 23.504, 42.8], ["M9", 23.504, 46.4], ["M9", 23.504, 50.0], ["M9", 23.504, 53.6],
-    ["M9", 23.504, 57.2], ["M9", 77.264, 42.8], ["M9", 77.264, 46.4], ["M9", 77.264, 50.0],
-    ["M9", 77.264, 53.6], ["M9", 77.264, 57.2], ["M9", 120.272, 42.8], ["M9", 120.272, 46.4],
-    ["M9", 120.272, 50.0], ["M9", 120.272, 53.6], ["M9", 120.272, 57.2], ["M9", 131.024, 42.8],
-    ["M9", 131.024, 46.4], ["M9", 131.024, 50.0], ["M9", 131.024, 53.6], ["M9", 131.024, 57.2],
-    ["M9", 174.032, 42.8], ["M9", 174.032, 46.4], ["M9", 174.032, 50.0], ["M9", 174.032, 53.6],
-    ["M9", 174.032, 57.2], ["M9", 227.792, 42.8], ["M9", 227.792, 46.4], ["M9", 227.792, 50.0],
-    ["M9", 227.792, 53.6], ["M9", 227.792, 57.2], ["M9", 270.800, 42.8], ["M9", 270.800, 46.4],
-    ["M9", 270.800, 50.0], ["M9", 270.800, 53.6], ["M9", 270.800, 57.2], ["M9", 281.552, 42.8],
-    ["M9", 281.552, 46.4], ["M9", 281.552, 50.0], ["M9", 281.552, 53.6], ["M9", 281.552, 57.2],
-    ["M9", 324.560, 42.8], ["M9", 324.560, 46.4], ["M9", 324.560, 50.0], ["M9", 324.560, 53.6],
-    ["M9", 324.560, 57.2], ["M9", 23.504, 92.8], ["M9", 23.504, 96.4], ["M9", 23.504, 100.0],
-    ["M9", 23.504, 103.6], ["M9", 23.504, 107.2], ["M9", 77.264, 92.8], ["M9", 77.264, 96.4],
-    ["M9", 77.264, 100.0], ["M9", 77.264, 103.6], ["M9", 77.264, 107.2], ["M9", 120.272, 92.8],
-    ["M9", 120.272, 96.4], ["M9", 120.272, 100.0], ["M9", 120.272, 103.6], ["M9", 120.272, 107.2],
-    ["M9", 131.024, 92.8], ["M9", 131.024, 96.4], ["M9", 131.024, 100.0], ["M9", 131.024, 103.6],
-    ["M9", 131.024, 107.2], ["M9", 174.032, 92.8], ["M9", 174.032, 96.4], ["M9", 174.032, 100.0],
-    ["M9", 174.032, 103.6], ["M9", 174.032, 107.2], ["M9", 227.792, 92.8], ["M9", 227.792, 96.4],
-    ["M9", 227.792, 100.0], ["M9", 227.792, 103.6], ["M9", 227.792, 107.2], ["M9", 270.800, 92.8],
-    ["M9", 270.800, 96.4], ["M9", 270.800, 100.0], ["M9", 270.800, 103.6], ["M9", 270.800, 107.2],
-    ["M9", 281.552, 92.8], ["M9", 281.552, 96.4], ["M9", 281.552, 100.0], ["M9", 281.552, 103.6],
-    ["M9", 281.552, 107.2], ["M9", 324.560, 92.8], ["M9", 324.560, 96.4], ["M9", 324.560, 100.0],
-    ["M9", 324.560, 103.6], ["M9", 324.560, 107.2], ["M9", 23.504, 142.8], ["M9", 23.504, 146.4],
-    ["M9", 23.504, 150.0], ["M9", 23.504, 153.6], ["M9", 23.504, 157.2], ["M9", 77.264, 142.8],
-    ["M9", 77.264, 146.4], ["M9", 77.264, 150.0], ["M9", 77.264, 153.6], ["M9", 77.264, 157.2],
-    ["M9", 120.272, 142.8], ["M9", 120.272, 146.4], ["M9", 120.272, 150.0], ["M9", 120.272, 153.6],
-    ["M9", 120.272, 157.2], ["M9", 131.024, 142.8], ["M9", 131.024, 146.4], ["M9", 131.024, 150.0],
-    ["M9", 131.024, 153.6], ["M9", 131.024, 157.2], ["M9", 174.032, 142.8], ["M9", 174.032, 146.4],
-    ["M9", 174.032, 150.0], ["M9", 174.032, 153.6], ["M9", 174.032, 157.2], ["M9", 227.792, 142.8],
-    ["M9", 227.792, 146.4], ["M9", 227.792, 150.0], ["M9", 227.792, 153.6], ["M9", 227.792, 157.2],
-    ["M9", 270.800, 142.8], ["M9", 270.800, 146.4], ["M9", 270.800, 150.0], ["M9", 270.800, 153.6],
-    ["M9", 270.800, 157.2], ["M9", 281.552, 142.8], ["M9", 281.552, 146.4], ["M9", 281.552, 150.0],
-    ["M9", 281.552, 153.6], ["M9", 281.552, 157.2], ["M9", 324.560, 142.8], ["M9", 324.560, 146.4],
-    ["M9", 324.560, 150.0], ["M9", 324.560, 153.6], ["M9", 324.560, 157.2], ["M9", 23.504, 192.8],
-    ["M9", 23.504, 196.4], ["M9", 23.504, 200.0], ["M9", 23.504, 203.6], ["M9", 23.504, 207.2],
-    ["M9", 77.264, 192.8], ["M9", 77.264, 196.4], ["M9", 77.264, 200.0], ["M9", 77.264, 203.6],
-    ["M9", 77.264, 207.2], ["M9", 120.272, 192.8], ["M9", 120.272, 196.4], ["M9", 120.272, 200.0],
-    ["M9", 120.272, 203.6], ["M9", 120.272, 207.2], ["M9", 131.024, 192.8], ["M9", 131.024, 196.4],
-    ["M9", 131.024, 200.0], ["M9", 131.024, 203.6], ["M9", 131.024, 207.2], ["M9", 174.032, 192.8],
-    ["M9", 174.032, 196.4], ["M9", 174.032, 200.0], ["M9", 174.032, 203.6], ["M9", 174.032, 207.2],
-    ["M9", 227.792, 192.8], ["M9", 227.792, 196.4], ["M9", 227.792, 200.0], ["M9", 227.792, 203.6],
-    ["M9", 227.792, 207.2], ["M9", 270.800, 192.8], ["M9", 270.800, 196.4], ["M9", 270.800, 200.0],
-    ["M9", 270.800, 203.6], ["M9", 270.800, 207.2], ["M9", 281.552, 192.8], ["M9", 281.552, 196.4],
-    ["M9", 281.552, 200.0], ["M9", 281.552, 203.6], ["M9", 281.552, 207.2], ["M9", 324.560, 192.8],
-    ["M9", 324.560, 196.4], ["M9", 324.560, 200.0], ["M9", 324.560, 203.6], ["M9", 324.560, 207.2],
-    ["M9", 23.504, 242.8], ["M9", 23.504, 246.4], ["M9", 23.504, 250.0], ["M9", 23.504, 253.6],
-    ["M9", 23.504, 257.2], ["M9", 77.264, 242.8], ["M9", 77.264, 246.4], ["M9", 77.264, 250.0],
-    ["M9", 77.264, 253.6], ["M9", 77.264, 257.2], ["M9", 120.272, 242.8], ["M9", 120.272, 246.4],
-    ["M9", 120.272, 250.0], ["M9", 120.272, 253.6], ["M9", 120.272, 257.2], ["M9", 131.024, 242.8],
-    ["M9", 131.024, 246.4], ["M9", 131.024, 250.0], ["M9", 131.024, 253.6], ["M9", 131.024, 257.2],
-    ["M9", 174.032, 242.8], ["M9", 174.032, 246.4], ["M9", 174.032, 250.0], ["M9", 174.032, 253.6],
-    ["M9", 174.032, 257.2], ["M9", 227.792, 242.8], ["M9", 227.792, 246.4], ["M9", 227.792, 250.0],
-    ["M9", 227.792, 253.6], ["M9", 227.792, 257.2], ["M9", 270.800, 242.8], ["M9", 270.800, 246.4],
-    ["M9", 270.800, 250.0], ["M9", 270.800, 253.6], ["M9", 270.800, 257.2], ["M9", 281.552, 242.8],
-    ["M9", 281.552, 246.4], ["M9", 281.552, 250.0], ["M9", 281.552, 253.6], ["M9", 281.552, 257.2],
-    ["M9", 324.560, 242.8], ["M9", 324.560, 246.4], ["M9", 324.560, 250.0], ["M9", 324.560, 253.6],
-    ["M9", 324.560, 257.2], ["M9", 23.504, 292.8], ["M9", 23.504, 296.4], ["M9", 23.504, 300.0],
-    ["M9", 77.264, 292.8], ["M9", 77.264, 296.4], ["M9", 77.264, 300.0], ["M9", 120.272, 292.8],
-    ["M9", 120.272, 296.4], ["M9", 120.272, 300.0], ["M9", 131.024, 292.8], ["M9", 131.024, 296.4],
-    ["M9", 131.024, 300.0], ["M9", 174.032, 292.8], ["M9", 174.032, 296.4], ["M9", 174.032, 300.0],
-    ["M9", 227.792, 292.8], ["M9", 227.792, 296.4], ["M9", 227.792, 300.0], ["M9", 270.800, 292.8],
-    ["M9", 270.800, 296.4], ["M9", 270.800, 300.0], ["M9", 281.552, 292.8], ["M9", 281.552, 296.4],
-    ["M9", 281.552, 300.0], ["M9", 324.560, 292.8], ["M9", 324.560, 296.4], ["M9", 324.560, 300.0],
+    ["M9", 23.504, 30.8], ["M9", 23.504, 34.4], ["M9", 23.504, 38.0], ["M9", 23.504, 41.6],
+    ["M9", 23.504, 45.2], ["M9", 66.512, 30.8], ["M9", 66.512, 34.4], ["M9", 66.512, 38.0],
+    ["M9", 66.512, 41.6], ["M9", 66.512, 45.2], ["M9", 77.264, 30.8], ["M9", 77.264, 34.4],
+    ["M9", 77.264, 38.0], ["M9", 77.264, 41.6], ["M9", 77.264, 45.2], ["M9", 120.272, 30.8],
+    ["M9", 120.272, 34.4], ["M9", 120.272, 38.0], ["M9", 120.272, 41.6], ["M9", 120.272, 45.2],
+    ["M9", 174.032, 30.8], ["M9", 174.032, 34.4], ["M9", 174.032, 38.0], ["M9", 174.032, 41.6],
+    ["M9", 174.032, 45.2], ["M9", 217.040, 30.8], ["M9", 217.040, 34.4], ["M9", 217.040, 38.0],
+    ["M9", 217.040, 41.6], ["M9", 217.040, 45.2], ["M9", 227.792, 30.8], ["M9", 227.792, 34.4],
+    ["M9", 227.792, 38.0], ["M9", 227.792, 41.6], ["M9", 227.792, 45.2], ["M9", 270.800, 30.8],
+    ["M9", 270.800, 34.4], ["M9", 270.800, 38.0], ["M9", 270.800, 41.6], ["M9", 270.800, 45.2],
+    ["M9", 324.560, 30.8], ["M9", 324.560, 34.4], ["M9", 324.560, 38.0], ["M9", 324.560, 41.6],
+    ["M9", 324.560, 45.2], ["M9", 23.504, 80.8], ["M9", 23.504, 84.4], ["M9", 23.504, 88.0],
+    ["M9", 23.504, 91.6], ["M9", 23.504, 95.2], ["M9", 66.512, 80.8], ["M9", 66.512, 84.4],
+    ["M9", 66.512, 88.0], ["M9", 66.512, 91.6], ["M9", 66.512, 95.2], ["M9", 77.264, 80.8],
+    ["M9", 77.264, 84.4], ["M9", 77.264, 88.0], ["M9", 77.264, 91.6], ["M9", 77.264, 95.2],
+    ["M9", 120.272, 80.8], ["M9", 120.272, 84.4], ["M9", 120.272, 88.0], ["M9", 120.272, 91.6],
+    ["M9", 120.272, 95.2], ["M9", 174.032, 80.8], ["M9", 174.032, 84.4], ["M9", 174.032, 88.0],
+    ["M9", 174.032, 91.6], ["M9", 174.032, 95.2], ["M9", 217.040, 80.8], ["M9", 217.040, 84.4],
+    ["M9", 217.040, 88.0], ["M9", 217.040, 91.6], ["M9", 217.040, 95.2], ["M9", 227.792, 80.8],
+    ["M9", 227.792, 84.4], ["M9", 227.792, 88.0], ["M9", 227.792, 91.6], ["M9", 227.792, 95.2],
+    ["M9", 270.800, 80.8], ["M9", 270.800, 84.4], ["M9", 270.800, 88.0], ["M9", 270.800, 91.6],
+    ["M9", 270.800, 95.2], ["M9", 324.560, 80.8], ["M9", 324.560, 84.4], ["M9", 324.560, 88.0],
+    ["M9", 324.560, 91.6], ["M9", 324.560, 95.2], ["M9", 23.504, 130.8], ["M9", 23.504, 134.4],
+    ["M9", 23.504, 138.0], ["M9", 23.504, 141.6], ["M9", 23.504, 145.2], ["M9", 66.512, 130.8],
+    ["M9", 66.512, 134.4], ["M9", 66.512, 138.0], ["M9", 66.512, 141.6], ["M9", 66.512, 145.2],
+    ["M9", 77.264, 130.8], ["M9", 77.264, 134.4], ["M9", 77.264, 138.0], ["M9", 77.264, 141.6],
+    ["M9", 77.264, 145.2], ["M9", 120.272, 130.8], ["M9", 120.272, 134.4], ["M9", 120.272, 138.0],
+    ["M9", 120.272, 141.6], ["M9", 120.272, 145.2], ["M9", 174.032, 130.8], ["M9", 174.032, 134.4],
+    ["M9", 174.032, 138.0], ["M9", 174.032, 141.6], ["M9", 174.032, 145.2], ["M9", 217.040, 130.8],
+    ["M9", 217.040, 134.4], ["M9", 217.040, 138.0], ["M9", 217.040, 141.6], ["M9", 217.040, 145.2],
+    ["M9", 227.792, 130.8], ["M9", 227.792, 134.4], ["M9", 227.792, 138.0], ["M9", 227.792, 141.6],
+    ["M9", 227.792, 145.2], ["M9", 270.800, 130.8], ["M9", 270.800, 134.4], ["M9", 270.800, 138.0],
+    ["M9", 270.800, 141.6], ["M9", 270.800, 145.2], ["M9", 324.560, 130.8], ["M9", 324.560, 134.4],
+    ["M9", 324.560, 138.0], ["M9", 324.560, 141.6], ["M9", 324.560, 145.2], ["M9", 23.504, 180.8],
+    ["M9", 23.504, 184.4], ["M9", 23.504, 188.0], ["M9", 23.504, 191.6], ["M9", 23.504, 195.2],
+    ["M9", 66.512, 180.8], ["M9", 66.512, 184.4], ["M9", 66.512, 188.0], ["M9", 66.512, 191.6],
+    ["M9", 66.512, 195.2], ["M9", 77.264, 180.8], ["M9", 77.264, 184.4], ["M9", 77.264, 188.0],
+    ["M9", 77.264, 191.6], ["M9", 77.264, 195.2], ["M9", 120.272, 180.8], ["M9", 120.272, 184.4],
+    ["M9", 120.272, 188.0], ["M9", 120.272, 191.6], ["M9", 120.272, 195.2], ["M9", 174.032, 180.8],
+    ["M9", 174.032, 184.4], ["M9", 174.032, 188.0], ["M9", 174.032, 191.6], ["M9", 174.032, 195.2],
+    ["M9", 217.040, 180.8], ["M9", 217.040, 184.4], ["M9", 217.040, 188.0], ["M9", 217.040, 191.6],
+    ["M9", 217.040, 195.2], ["M9", 227.792, 180.8], ["M9", 227.792, 184.4], ["M9", 227.792, 188.0],
+    ["M9", 227.792, 191.6], ["M9", 227.792, 195.2], ["M9", 270.800, 180.8], ["M9", 270.800, 184.4],
+    ["M9", 270.800, 188.0], ["M9", 270.800, 191.6], ["M9", 270.800, 195.2], ["M9", 324.560, 180.8],
+    ["M9", 324.560, 184.4], ["M9", 324.560, 188.0], ["M9", 324.560, 191.6], ["M9", 324.560, 195.2],
+    ["M9", 23.504, 230.8], ["M9", 23.504, 234.4], ["M9", 23.504, 238.0], ["M9", 23.504, 241.6],
+    ["M9", 23.504, 245.2], ["M9", 66.512, 230.8], ["M9", 66.512, 234.4], ["M9", 66.512, 238.0],
+    ["M9", 66.512, 241.6], ["M9", 66.512, 245.2], ["M9", 77.264, 230.8], ["M9", 77.264, 234.4],
+    ["M9", 77.264, 238.0], ["M9", 77.264, 241.6], ["M9", 77.264, 245.2], ["M9", 120.272, 230.8],
+    ["M9", 120.272, 234.4], ["M9", 120.272, 238.0], ["M9", 120.272, 241.6], ["M9", 120.272, 245.2],
+    ["M9", 174.032, 230.8], ["M9", 174.032, 234.4], ["M9", 174.032, 238.0], ["M9", 174.032, 241.6],
+    ["M9", 174.032, 245.2], ["M9", 217.040, 230.8], ["M9", 217.040, 234.4], ["M9", 217.040, 238.0],
+    ["M9", 217.040, 241.6], ["M9", 217.040, 245.2], ["M9", 227.792, 230.8], ["M9", 227.792, 234.4],
+    ["M9", 227.792, 238.0], ["M9", 227.792, 241.6], ["M9", 227.792, 245.2], ["M9", 270.800, 230.8],
+    ["M9", 270.800, 234.4], ["M9", 270.800, 238.0], ["M9", 270.800, 241.6], ["M9", 270.800, 245.2],
+    ["M9", 324.560, 230.8], ["M9", 324.560, 234.4], ["M9", 324.560, 238.0], ["M9", 324.560, 241.6],
+    ["M9", 324.560, 245.2], ["M9", 23.504, 280.8], ["M9", 23.504, 284.4], ["M9", 23.504, 288.0],
+    ["M9", 66.512, 280.8], ["M9", 66.512, 284.4], ["M9", 66.512, 288.0], ["M9", 77.264, 280.8],
+    ["M9", 77.264, 284.4], ["M9", 77.264, 288.0], ["M9", 120.272, 280.8], ["M9", 120.272, 284.4],
+    ["M9", 120.272, 288.0], ["M9", 174.032, 280.8], ["M9", 174.032, 284.4], ["M9", 174.032, 288.0],
+    ["M9", 217.040, 280.8], ["M9", 217.040, 284.4], ["M9", 217.040, 288.0], ["M9", 227.792, 280.8],
+    ["M9", 227.792, 284.4], ["M9", 227.792, 288.0], ["M9", 270.800, 280.8], ["M9", 270.800, 284.4],
+    ["M9", 270.800, 288.0], ["M9", 324.560, 280.8], ["M9", 324.560, 284.4], ["M9", 324.560, 288.0],
 ]

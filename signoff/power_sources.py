@@ -1,16 +1,24 @@
 #!/usr/bin/env python3
 """Prints the feed points of mrx_top's grid for signoff/mrx_top.toml."""
 
-# A bump every 50 um on each rail, the VSS array 25 um above the VDD one. Each is a 16 um pad that lands on every M9
-# strap of its rail under it, so it becomes points every 3.6 um along those straps.
+# A bump every 50 um on each rail, the VSS rows 25 um above the VDD rows, the whole pattern centred on the die. Each
+# bump is a 16 um pad that lands on every M9 strap of its rail under it, so it becomes points every 3.6 um along
+# those straps.
 
+DIE = (345.984, 301.056)            # the die of the floorplan stage's report
 PERIOD = 10.752                     # M9 strap pitch of each rail
 FIRST = {"VDD": 7.376, "VSS": 2.0}  # centre of each rail's first M9 strap
-BUMP_X = [25.0 + 50.0 * i for i in range(7)]
-BUMP_Y = {"VDD": [25.0 + 50.0 * j for j in range(6)], "VSS": [50.0 + 50.0 * j for j in range(6)]}
+PITCH = 50.0
+COLUMNS = 7
+ROWS = 6
+LEFT = (DIE[0] - (COLUMNS - 1) * PITCH) / 2
+BOTTOM = (DIE[1] - (ROWS - 0.5) * PITCH) / 2
+BUMP_X = [LEFT + PITCH * i for i in range(COLUMNS)]
+BUMP_Y = {"VDD": [BOTTOM + PITCH * j for j in range(ROWS)],
+          "VSS": [BOTTOM + PITCH / 2 + PITCH * j for j in range(ROWS)]}
 PAD_HALF = 8.0
 STEPS = [-7.2, -3.6, 0.0, 3.6, 7.2]
-SPAN = (10.0, 300.0)                # heights that every strap covers
+SPAN = (10.0, DIE[1] - 10.0)        # heights that every strap covers
 
 
 def straps(net, x):

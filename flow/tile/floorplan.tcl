@@ -21,60 +21,26 @@ foreach inst [$block getInsts] {
 }
 
 # Outline and rows
-# The side is the one frozen at RTL freeze, 65.088 um, which the top's array, channels and pins are built on. It was
-# then the smallest multiple of the step whose rows held the cells at 52%. Rows start 1.08 um in, a multiple of the
-# site width, the row height and the M1 pitch, so that cell pins stay on the M1 and M2 tracks.
-set side 65.088
+# The side is the smallest multiple of the 0.192 um step whose rows hold the cells at 52% or less, so every tile
+# pin and reserved track lands on the top's grid. Rows start 1.08 um in, a multiple of the site width, the row
+# height and the M1 pitch, so that cell pins stay on the M1 and M2 tracks.
 set utilization 0.52
 set core_margin 1.080
 set site_width 0.054
 set row_height 0.270
-set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
-set sites [expr {int(($side - 2 * $core_margin) / $site_width)}]
+for {set steps 200} {1} {incr steps} {
+    set side [expr {$steps * $grid_step}]
+    set rows [expr {int(($side - 2 * $core_margin) / $row_height)}]
+    set sites [expr {int(($side - 2 * $core_margin) / $site_width)}]
+    set row_area [expr {$rows * $row_height * $sites * $site_width}]
+    if {$cell_area <= $utilization * $row_area} break
+}
 set side [format %.3f $side]
 set core_top [expr {$core_margin + $rows * $row_height}]
 set core_right [expr {$core_margin + $sites * $site_width}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $side $side] \
     -core_area [list $core_margin $core_margin $core_right $core_top]
-
-# Rows at the centre
-# A netlist that has shrunk since the freeze leaves the centre of the tile without rows, in a square on whole rows
-# and sites, as far as the rest still holds its cells at 52%, so that it starts at the same density. The rows along
-# the edges stay whole for the boundary registers and the feedthrough buffers beside the pins, and the supply
-# straps cross the square to the rails around it.
-set row_area 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy]}]
-}
-set row_area [expr {$row_area / double($dbu * $dbu)}]
-if {$row_area * $utilization < $cell_area} {
-    error "the cells ($cell_area um2) do not fit the rows of the frozen outline at 52%"
-}
-set hole [expr {int(sqrt(($row_area - $cell_area / $utilization)) / 0.540) * 0.540}]
-if {$hole > 0} {
-    set hole_low [expr {round(($side - $hole) / 2 / 0.540) * 0.540}]
-    set hole_high [expr {$hole_low + $hole}]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set bottom [expr {[$box yMin] / double($dbu)}]
-        if {$bottom < $hole_low - 0.001 || $bottom >= $hole_high - 0.001} continue
-        set site [$row getSite]
-        set site_dbu [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set left [$box xMin]
-        set right [$box xMax]
-        set cut_left [expr {round($hole_low * $dbu)}]
-        set cut_right [expr {round($hole_high * $dbu)}]
-        odb::dbRow_destroy $row
-        odb::dbRow_create $block ${name}_west $site $left [$box yMin] $orient HORIZONTAL \
-            [expr {($cut_left - $left) / $site_dbu}] $site_dbu
-        odb::dbRow_create $block ${name}_east $site $cut_right [$box yMin] $orient HORIZONTAL \
-            [expr {($right - $cut_right) / $site_dbu}] $site_dbu
-    }
-}
 
 # Tracks
 # The same offsets from the tile's corner as the top uses from its own, so tracks run on across the channels.
@@ -112,9 +78,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [format "side_um %.3f" $side]
 puts $report [format "core_um %.3f x %.3f" [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-puts $report [format "centre_without_rows_um %.3f" $hole]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
-puts $report [format "utilization_pct %.1f" [expr {100 * $cell_area / ($row_area - $hole * $hole)}]]
+puts $report [format "utilization_pct %.1f" [expr {100 * $cell_area / $row_area}]]
 close $report
 
 write_db $::env(RESULTS)/2_floorplan.odb
