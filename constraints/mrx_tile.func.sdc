@@ -32,7 +32,8 @@ set relay_out [get_ports relay_out*]
 # Loads
 # Tile-to-tile: one channel under 10 um at about 0.19 fF/um, and the port buffer of the pin across it.
 set_load 3 [concat $exchange_out $thru_out [get_ports scan_out*]]
-# Ties: the strap pins beside them and, in columns 2 and 3, the 33 spare relay inputs in the middle of the face.
+# Ties: the strap pins beside them and, in columns 2 and 3, the 33 spare relay inputs near the north and south edges
+# (25 fF on the tie_lo net of lane 2 in the routed top of run R38).
 set_load 40 [get_ports {tie_hi tie_lo}]
 # Top-face outputs: up to about 200 um of M6 and M7 at 0.176 fF/um and the region register or relay, with the
 # wire's resistance counted as the same again, so that the buffers drive the distributed wire within the slew limit.

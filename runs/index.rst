@@ -401,6 +401,69 @@ area in um2. A dash means the stage does not give that figure.
      - 0 (sign-off); 4 router markers before the top's ECO stage, 0 after
      - 2,313.6 tile, 3,624.7 top
      - `Release 1.3 <release_1_3.rst>`_
+   * - R34
+     - 590b3d3 + outline
+     - all
+     - tile derived from release 1.3's netlist (62.784 um, 51.97% at the
+       start), top to its global route on the smaller array: overflow on
+       M6 where the reserved tracks cross the vertical channels
+     - +1.4 tile (sign-off), +41.1 top (global route)
+     - 0
+     - +5.7 tile (sign-off)
+     - 463
+     - \-
+     - 2,315.9 tile, 3,133.5 top
+     - `Top routing on the fitted outline <top_outline.rst>`_
+   * - R35
+     - R34 + pins
+     - all
+     - relays, configuration and status pins in bands along the tile's
+       north and south edges; global route worse, relays taken back
+     - +36.9 top (global route)
+     - 0
+     - \-
+     - 572
+     - \-
+     - 3,174.2 top
+     - `Top routing on the fitted outline <top_outline.rst>`_
+   * - R36
+     - R34 + reserve
+     - all
+     - no M6 reserve over the tile rows, release 1.3's pins: overflow at the
+       horizontal channels' west mouths
+     - +42.2 top (global route)
+     - 0
+     - \-
+     - 17
+     - \-
+     - \-
+     - `Top routing on the fitted outline <top_outline.rst>`_
+   * - R37
+     - R36 + pins
+     - all
+     - configuration and status pins near the north edge: 14 edges over at
+       the mouths, 1 with the reserve areas kept 2 um apart
+     - +50.8 top (global route)
+     - 0
+     - \-
+     - 14, then 1
+     - \-
+     - 3,121.4 top
+     - `Top routing on the fitted outline <top_outline.rst>`_
+   * - R38
+     - R37 + pins
+     - all
+     - configuration north, status south: no overflow; detailed route and
+       ECO to GDS; sign-off's checks but drc, function and mutants: one pin
+       over the slew limit (lane 9's ``relay_in[30]``, 337.6 ps), hold +1.7
+       ps at the top
+     - +0.7 tile, +39.4 top (sign-off)
+     - 0
+     - +3.4 tile, +1.7 top (sign-off)
+     - 0
+     - 6 router markers, 0 after the ECO stage
+     - 2,296.8 tile, 3,192.2 top
+     - `Top routing on the fitted outline <top_outline.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the mutants which no

@@ -240,21 +240,35 @@ foreach {side_names x step} [list \
 set middle [expr {$side / 2}]
 place_face nclk $middle [expr {$middle - 0.064}] 1
 
-# Strap, ties, reset and scan enable in a row below the centre, configuration and status west of it
+# Strap, ties, reset and scan enable in a row below the centre
 set row {pos[3] pos[2] tie_hi tie_lo pos[1] pos[0] reset_n scan_en}
 place_face $row [lrepeat [llength $row] [expr {$middle - 1.5}]] [expr {$middle - 0.5}] 1
+
+# Configuration and status near the north and south edges
+# Their top wires to the farther columns cross the vertical channels beside the tile row, where only the reserved M6
+# tracks pass. At the centre of the face they doubled the wires there. Near the edges they can take the channels,
+# the configuration inputs the one to the north and the read data and partner_missing the one to the south.
 set control {cfg_write}
-foreach {bus width} {cfg_tile 4 cfg_ctx 2 cfg_data 12 cfg_read_data 12} {
+foreach {bus width} {cfg_tile 4 cfg_ctx 2 cfg_data 12} {
     for {set bit 0} {$bit < $width} {incr bit} {
         lappend control ${bus}\[$bit\]
     }
 }
-lappend control partner_missing
+set status {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend status cfg_read_data\[$bit\]
+}
+lappend status partner_missing
 set heights {}
 foreach name $control {
-    lappend heights [expr {$middle - 4.0 + 8.0 * [llength $heights] / [llength $control]}]
+    lappend heights [expr {$side - 9.0 + 8.0 * [llength $heights] / [llength $control]}]
 }
 place_face $control $heights [expr {0.30 * $side}] 1
+set heights {}
+foreach name $status {
+    lappend heights [expr {1.0 + 8.0 * [llength $heights] / [llength $status]}]
+}
+place_face $status $heights [expr {0.30 * $side}] 1
 
 # Relays in the middle of the face
 # Each relay's input and output take columns two apart in the middle third of the face, at the height of the bit
@@ -278,8 +292,12 @@ for {set bit 0} {$bit < 68} {incr bit} {
 for {set bit 0} {$bit < 66} {incr bit} {
     lappend relay_heights [bit_height $bit]
 }
-for {set bit 0} {$bit < 33} {incr bit} {
-    lappend relay_heights [expr {$middle - 8.0 + 16.0 * $bit / 33}]
+# The configuration relays lie near the north edge and the status relays near the south edge, as their pins do.
+for {set bit 0} {$bit < 20} {incr bit} {
+    lappend relay_heights [expr {$side - 17.0 + 16.0 * $bit / 20}]
+}
+for {set bit 0} {$bit < 13} {incr bit} {
+    lappend relay_heights [expr {1.0 + 16.0 * $bit / 13}]
 }
 set stacked {}
 proc stack_clear {index y} {

@@ -27,6 +27,41 @@ constrain_to_tree
 set reports $::env(REPORTS)
 source flow/top/channel_cuts.tcl
 set_global_routing_layer_adjustment M2-M7 0.15
+
+# Over the tile rows M6 holds only the reserved tracks, each between two of the tile's own tracks, which the abstract
+# blocks. A gcell there holds two or three of them, so the 15% rounds to a whole track, a third of the capacity, and
+# the router called a row full with a track in three still free. These wires run straight across the row and the
+# channels beside it, with their jogs on M7, so the rows keep no share back on M6. The horizontal channels and
+# margins keep 15% across the die, and so do the regions and gaps beside the rows. The bands stay 2 um apart, since a
+# gcell on the edge of two bands loses its share twice.
+set_global_routing_layer_adjustment M6 0
+set die [$block getDieArea]
+set tile_rows {}
+set tile_columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend tile_rows [list [$box yMin] [$box yMax]]
+    lappend tile_columns [list [$box xMin] [$box xMax]]
+}
+set tile_rows [lsort -unique -integer -index 0 $tile_rows]
+set tile_columns [lsort -unique -integer -index 0 $tile_columns]
+set inset [expr {round(1.0 * $dbu)}]
+set array_left [expr {[lindex $tile_columns 0 0] - $inset}]
+set array_right [expr {[lindex $tile_columns end 1] + $inset}]
+set bands {}
+set low [$die yMin]
+foreach row $tile_rows {
+    lassign $row bottom top
+    lappend bands [list [$die xMin] $low [$die xMax] [expr {$bottom - $inset}]]
+    lappend bands [list [$die xMin] [expr {$bottom + $inset}] $array_left [expr {$top - $inset}]]
+    lappend bands [list $array_right [expr {$bottom + $inset}] [$die xMax] [expr {$top - $inset}]]
+    set low [expr {$top + $inset}]
+}
+lappend bands [list [$die xMin] $low [$die xMax] [$die yMax]]
+foreach band $bands {
+    set_global_routing_region_adjustment [lmap value $band {expr {$value / double($dbu)}}] -layer M6 -adjustment 0.15
+}
 route_globally -congestion_iterations 100 -allow_congestion -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage $reports/global_route_before_repair.txt

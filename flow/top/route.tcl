@@ -12,13 +12,12 @@ foreach hooks {LAYOUT_HOOKS TOP_LAYOUT_HOOKS} {
 source flow/top/reports.tcl
 
 # Entry check
-# The global route's overflow counts against its capacity less the 15% kept for the detailed router. Overflow into
-# that reserve is allowed where the edges still have free tracks, overflow beyond the tracks is not. Setup may miss
-# by up to 2% of the period here. Hold misses are left to the ECO stage.
+# The global route's overflow counts against its capacity less the share kept for the detailed router, and none is
+# allowed. Setup may miss by up to 2% of the period here. Hold misses are left to the ECO stage.
 set reports $::env(REPORTS)
 set figures [read_figures $reports/global_route.txt]
-if {[dict get $figures overflow_beyond_tracks] > 0} {
-    error "the global route needs [dict get $figures overflow_beyond_tracks] more tracks than there are"
+if {[dict get $figures overflow] > 0} {
+    error "the global route overflows by [dict get $figures overflow] tracks"
 }
 set least_slack [expr {-0.02 * [get_property [get_clocks nclk] period]}]
 if {[dict get $figures setup_wns_slow_ps] < $least_slack} {

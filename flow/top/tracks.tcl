@@ -189,6 +189,110 @@ for {set row 0} {$row < 4} {incr row} {
         [dict get $counts short] - [dict get $relays M2] [expr {100.0 * [dict get $used M2] / $m2_channel}]]
     puts $report "     worst cut at x = $cut_um um, $total wires, $relay_total of them relayed pieces"
 }
+
+# Reserved tracks beside the vertical channels
+# A wire that crosses a vertical channel beside a tile row does so on a reserved M6 track, or in a horizontal channel
+# or margin, where buses may change layer. The router keeps a wire on the reserved tracks near the height of its
+# tile pin unless they are full, since the channel costs it a long M7 drop at each end. The table gives the wires
+# across each cut by the height of that pin, in bands of 8 um from the row's south edge, per reserved track in the
+# band. Above 1.0 a band must send some of its wires to a channel, and the farther the band from a channel, the
+# less readily the router does so.
+set band [expr {8 * $dbu}]
+set bands [expr {int(ceil(double($tile_height) / $band))}]
+puts $report ""
+puts $report [format "%-4s %-8s %7s  %s" row cut wires "wires per reserved track, by band"]
+for {set row 0} {$row < 4} {incr row} {
+    set first [[dict get $tiles [expr {4 * $row}]] getBBox]
+    set bottom [$first yMin]
+    set top [$first yMax]
+    foreach cut $cuts {
+        set counts {}
+        set total 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            set xs {}
+            set height ""
+            set edge_net 0
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {![[[$iterm getInst] getMaster] isBlock]} continue
+                if {[regexp {_(west|east|north|south)_|^scan_} [[$iterm getMTerm] getName]]} {
+                    set edge_net 1
+                }
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$height eq "" && $y >= $bottom && $y <= $top} {
+                    set height [expr {$y - $bottom}]
+                }
+            }
+            if {$edge_net || $height eq "" || [llength $xs] < 2} continue
+            if {[tcl::mathfunc::min {*}$xs] >= $cut || [tcl::mathfunc::max {*}$xs] <= $cut} continue
+            dict incr counts [expr {min($bands - 1, $height / $band)}]
+            incr total
+        }
+        set ratios {}
+        for {set index 0} {$index < $bands} {incr index} {
+            set low [expr {$bottom + $index * $band}]
+            set tracks [tracks_in M6 $low [expr {min($top, $low + $band)}] $bottom]
+            set wires [expr {[dict exists $counts $index] ? [dict get $counts $index] : 0}]
+            lappend ratios [format %.1f [expr {double($wires) / $tracks}]]
+        }
+        puts $report [format "%-4d %-8.1f %7d  %s" $row [expr {$cut / double($dbu)}] $total [join $ratios "  "]]
+    }
+}
+
+# Horizontal channels
+# Wires that cross the middle of a horizontal channel or margin, by their pins, against the vertical tracks of M3,
+# M5 and M7 along it. The north-south exchange wires hold their M5 tracks beside each tile and are not counted.
+proc vertical_tracks {layer low high} {
+    global block tech
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set count 0
+    foreach x [$grid getGridX] {
+        if {$x >= $low && $x < $high} {
+            incr count
+        }
+    }
+    return $count
+}
+set die [$block getDieArea]
+puts $report ""
+puts $report [format "%-10s %9s %7s %7s %7s %7s %6s" channel y wires M3 M5 M7 use]
+set levels {}
+for {set row 0} {$row < 3} {incr row} {
+    set below [[dict get $tiles [expr {4 * $row}]] getBBox]
+    lappend levels channel$row [expr {[$below yMax] + $channel / 2}]
+}
+foreach {name level} $levels {
+    set wires 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set ys {}
+        set edge_net 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [regexp {_(north|south)_} [[$iterm getMTerm] getName]]} {
+                set edge_net 1
+            }
+            set box [$iterm getBBox]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {$edge_net || [llength $ys] < 2} continue
+        if {[tcl::mathfunc::min {*}$ys] < $level && [tcl::mathfunc::max {*}$ys] > $level} {
+            incr wires
+        }
+    }
+    set m3 [vertical_tracks M3 [$die xMin] [$die xMax]]
+    set m5 [expr {[vertical_tracks M5 [$die xMin] [$die xMax]] - 4 * 792}]
+    set m7 [vertical_tracks M7 [$die xMin] [$die xMax]]
+    puts $report [format "%-10s %9.1f %7d %7d %7d %7d %5.0f%%" $name [expr {$level / double($dbu)}] $wires $m3 $m5 \
+        $m7 [expr {100.0 * $wires / ($m3 + $m5 + $m7)}]]
+}
 close $report
 
 # The table, and a fault where a layer is over the limit
