@@ -122,6 +122,38 @@ buffer) and +3.4 ps of hold. ``make check-partner-pins`` found all 19,104
 tile-to-tile nets straight across their channel, and ``make check-relays``
 passed with the longest piece at 290.4 um.
 
+Sign-off's slack and electrical checks on R38's top (the other checks but
+drc and the function checks passed too) found one pin over the slew limit,
+lane 9's ``relay_in[30]`` at 337.6 ps against 319.9 ps. The ECO stage had
+sized its driver up two steps, but the wire ran 290 um between pins 144 um
+apart, down a tile row's height into a channel and back, and it stayed slow.
+The hold slack was +1.7 ps at FF, from ``scan_in[1]`` to the first register
+of its chain, under the top's 3 ps margin. The ECO stage now also routes a
+slow wire that the top drives again on M4 to M7, and repairs hold to 4 ps:
+the electrical check passed and hold came to +3.0 ps (``scan_in[7]`` to the
+configuration agent). With 6 ps, which added 5 cells, it passed with +39.4 ps
+of setup and +4.1 ps of hold:
+
+.. list-table:: ECO stage on R38's route, sign-off's slack and electrical checks
+   :header-rows: 1
+
+   * - ECO
+     - Worst slew at SS
+     - Setup at SS
+     - Hold at FF
+   * - as in release 1.3
+     - 337.6 ps, 1 pin over
+     - +39.4 ps
+     - +1.7 ps
+   * - slow top-driven wires routed again, hold to 4 ps
+     - within 319.9 ps
+     - +39.4 ps
+     - +3.0 ps
+   * - hold to 6 ps
+     - within 319.9 ps
+     - +39.4 ps
+     - +4.1 ps
+
 The detailed route stage now refuses a global route with any overflow, not
 only overflow beyond the tracks. On R36's global route it stopped at once::
 

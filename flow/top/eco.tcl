@@ -33,8 +33,9 @@ repair_design
 # Slow wires into and out of tiles
 # Repair leaves every net on a tile pin unbuffered, and sizes its driver for the wire that placement estimated. Where
 # the router took a detour, often along M2 in a channel, the wire can end near the slew limit. A net whose slew
-# at a pin exceeds 285 ps here gets a driver two sizes larger where the top drives it, and is routed again on M4
-# to M7 where a tile drives it.
+# at a pin exceeds 285 ps here is routed again on M4 to M7, and gets a driver two sizes larger where the top drives
+# it. In run R38 a larger driver alone left lane 9's relay_in[30] at 337.6 ps in sign-off: its wire ran 290 um for
+# 144 um between its pins, down into a channel and up again.
 proc larger_cell {master steps} {
     if {![regexp {^(.*?x)([p0-9]+)(f?)_(ASAP7_75t_\w+)$} $master -> stem size suffix flavour]} {
         return ""
@@ -78,19 +79,21 @@ foreach net [$block getNets] {
     }
     if {$worst <= $slow_limit} continue
     set inst [$driver getInst]
+    lappend slow_rerouted [$net getName]
     if {[[$inst getMaster] isBlock]} {
-        lappend slow_rerouted [$net getName]
         puts "slow wire [$net getName]: [format %.1f $worst] ps from a tile pin, routed again on M4 to M7"
         continue
     }
     set larger [larger_cell [[$inst getMaster] getName] 2]
     if {$larger eq "" || [$inst isDoNotTouch]} {
-        puts "slow wire [$net getName]: [format %.1f $worst] ps, and its driver [$inst getName] cannot grow"
+        puts "slow wire [$net getName]: [format %.1f $worst] ps, routed again on M4 to M7, and its driver\
+            [$inst getName] cannot grow"
         continue
     }
     replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $larger
     lappend slow_driven [$net getName]
-    puts "slow wire [$net getName]: [format %.1f $worst] ps, driver [$inst getName] now $larger"
+    puts "slow wire [$net getName]: [format %.1f $worst] ps, routed again on M4 to M7, driver [$inst getName] now\
+        $larger"
 }
 if {[llength $slow_rerouted] && [info commands layout_net_layers] ne ""} {
     layout_net_layers M4-M7 $slow_rerouted
@@ -107,9 +110,11 @@ foreach name $slow_rerouted {
     $net setDoNotTouch 1
 }
 
+# Hold is repaired to 6 ps on these parasitics. With none, the input ports' first registers ended at +1.7 ps in
+# sign-off (run R38), under the top's 3 ps of hold margin, and with 4 ps at +3.0 ps.
 repair_timing -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin 0 -hold_missed_only
+repair_timing -hold -hold_margin 6 -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
@@ -121,7 +126,7 @@ foreach name $slow_rerouted {
 }
 set changed [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts "ECO: $changed cells more than the routed database, [llength $slow_driven] drivers of slow wires made\
-    larger, [llength $slow_rerouted] slow wires from tiles routed again"
+    larger, [llength $slow_rerouted] slow wires routed again"
 # The same time limit as the route stage's, for the same reason.
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1 \
     -droute_time_limit 1200
