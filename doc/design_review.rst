@@ -560,3 +560,82 @@ it. The README says which of these checks pass and which are still open.
      - The plan records the measured saving and the bias; the effect in mW
        was not measured by position.
      - Run R28; the reviewer's toggle count by lane.
+   * - 52
+     - Release 1.4's outline: the global route's zero overflow (run R38) did
+       not show that the top routes at the smaller pitch, since the rows keep
+       no M6 reserve, and a trial of a 62.208 um tile in release 1.3 (run R27)
+       had left about 250 router markers.
+     - high
+     - The detailed route runs only on a global route with no overflow, and
+       the run record gives its markers.
+     - Run R38: 6 V6 markers after the detailed route, none after three ECO
+       marker rounds; sign-off's routing check and ``make
+       check-partner-pins`` on the release run.
+   * - 53
+     - The tile's VSS grid loses a strap column and a row of M6 pairs to the
+       smaller outline (11 by 11 against VDD's 12 by 12), and its last VSS
+       strap stands 3.9 um from the core's east edge, where release 1.3 already
+       dropped 0.88%.
+     - high
+     - None in the grid: the drop is measured. Without the rowless centre the
+       tile's VSS drop fell to 0.67% and VDD to 0.55% (run R38's tile).
+     - Sign-off's ir check at ``mrx_tile``.
+   * - 54
+     - The integration notes still gave release 1.3's outline, step, pin
+       positions and bumps.
+     - high
+     - The notes are rewritten for release 1.4 from the release run.
+     - Document review; ``make handoff`` carries the new LEF.
+   * - 55
+     - The floorplan derives the side from the netlist on every build, while
+       the bump pattern, the integration notes and the die goals name one
+       outline, so a smaller netlist would shrink the die without notice.
+     - medium
+     - The die goals hold the outline from above. The plan says that a
+       netlist which moves the side makes a new outline, with the bumps,
+       goals and notes redone.
+     - ``make check-floorplan-tile`` prints the side; sign-off's goals check.
+   * - 56
+     - The configuration pins moved to the north edge, up to 55 um from the
+       context registers, could cost the tile's configuration and mode
+       paths their slack.
+     - medium
+     - None: the tile's worst setup path is a top-face bus input through its
+       hold buffer, not a configuration path.
+     - Sign-off's slack check at ``mrx_tile`` (run R38: +0.7 ps setup, +3.4
+       ps hold).
+   * - 57
+     - The margins that rows 0 and 3 use as channels also carry the clock
+       spine at double width and spacing and the repeaters of the nets
+       between the regions, so the track table credits them too much.
+     - medium
+     - The plan says so. The status wires of row 0 and the configuration
+       wires of row 3 are few (13 and 20 a tile).
+     - Sign-off's clocks and routing checks.
+   * - 58
+     - The 33 spare relay inputs of columns 2 and 3 moved to the edges, so
+       the tie_lo wire that reaches them grows, and the tile's 40 fF load on
+       its tie outputs may no longer hold.
+     - low
+     - The routed top puts 25 fF on lane 2's tie_lo net (run R38), under the
+       40 fF that the tile's constraints give.
+     - Sign-off's electrical check at ``mrx_top``.
+   * - 59
+     - The bottom VDD row and the top VSS row of bumps keep 3 of their 5 rows
+       of feed points, since the pattern is taller than the M9 straps' span.
+     - low
+     - The plan says so; the top's drop is measured with those points.
+     - Sign-off's ir check at ``mrx_top`` (run R38: 1.39% VDD, 1.20% VSS).
+   * - 60
+     - Runs R34 to R38 had no record.
+     - medium
+     - The run record *Top routing on the fitted outline* and the table of
+       runs give them.
+     - Document review.
+   * - 61
+     - Text faults: the Bus relays heading was lost, the table's region
+       widths are rounded, the old outline's start was 48.1% and not 47.7%,
+       and the new horizontal-channel table was not described.
+     - low
+     - Corrected.
+     - Document review.
