@@ -10,21 +10,20 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-This is release 1.3, the layout of run R32 (commit 2ca2188). It is a base
-release with release 1.2's function: ``STATUS`` bit 17 is built from the
-sources like every other register, and the tiles draw less power over
-sustained traffic (see Revisions and Power). R32 is ``make signoff`` from a
-clean checkout of that commit into an empty build folder. The tile gave
-SIGNOFF PASS. The top gave SIGNOFF OPEN on one goal, its power over the
-traffic window (274.1 mW against release 1.3's target of 273.5 mW), with
-every other check passing, so release 1.3's top is not signed off on that
-goal. Every own check passed. Run R33 repeated R32 on the same commit with
-the same figures, and the hand-off views come from it.
-
-The outline, pins, mesh and bump pattern are those of releases 1.1 and 1.2:
-the top's pins and die in run R32 are the same as in run R23, so the tables
-below that name run R23 hold for release 1.3. The README keeps the current
-status.
+This is release 1.4, the layout of run R40 (commit d7f6f37). It is a
+base release with release 1.3's function, RTL, clocks and port budgets on a
+smaller outline: the tile is fitted to its netlist at 52% starting
+utilization, 62.784 um square instead of 65.088 um, and the die shrinks with
+the array to 345.984 by 301.056 um (see Outline and orientation). Every pin
+band, the mesh and the bump pattern moved with it, so the tables below are
+release 1.4's. R40 is ``make signoff`` from a clean checkout of that commit
+into an empty build folder, with sign-off's release bars: both levels gave
+SIGNOFF PASS and every own check passed. The hand-off views come from it.
+Tables that name run R40 were measured on its layout. Those that name an
+earlier run (port slack, input loads, the scan enable tree) were
+not measured again; what they show is set by the constraints and the flow,
+which release 1.4 did not change, and sign-off's checks of run R40 hold the
+same limits. The README keeps the current status.
 
 Revisions
 =========
@@ -53,6 +52,12 @@ Revisions
        partner that copies them, spare setup slack at the top given to
        power); the tile's rows leave a square at its centre free; new cells
        in both levels
+   * - 1.4
+     - d7f6f37, R40
+     - Base release on a smaller outline: a 62.784 um tile fitted to the
+       netlist, a 345.984 by 301.056 um die, new pin heights, mesh span and
+       bump pattern; the tile's configuration and status pins near its north
+       and south edges; release 1.3's power target met
 
 Register map
 ------------
@@ -95,18 +100,18 @@ crossings of the last two like the other holding and read-data registers.
 Outline and orientation
 =======================
 
-.. list-table:: Outline, run R23
+.. list-table:: Outline, release 1.4 (run R39)
    :header-rows: 1
 
    * - Item
      - Value
    * - Outline
-     - 355.200 by 310.272 um (110,208.6 um2), origin at the lower left
+     - 345.984 by 301.056 um (104,160.6 um2), origin at the lower left
    * - Orientation
      - R0 only, west edge to the clusters
    * - Tile array
-     - 16 tiles of 65.088 um in R0 on a 75.072 um step, channels of 9.984 um,
-       from (34.944, 9.984) to (325.248, 300.288) um
+     - 16 tiles of 62.784 um in R0 on a 72.768 um step, channels of 9.984 um,
+       from (34.944, 9.984) to (316.032, 291.072) um
    * - West region
      - 24.960 um wide, then a gap of 9.984 um to the array
    * - East region
@@ -151,6 +156,9 @@ now within the 320 ps limit of the Liberty models at every pin:
    * - R23
      - 0
      - 282 ps, at ``cfg_data[0]`` of ``lanes[8]``
+   * - R40 (release 1.4)
+     - 0
+     - 274 ps, at ``relay_in[32]`` of ``lanes[9]``
 
 The tile-to-tile nets of the exchanges and the scan chains have no cell of
 the top either. Each is one straight wire across its channel, on the track
@@ -160,7 +168,7 @@ The project's own checks hold the final layout to both rules, and time the
 array flat against the tile's Liberty models, with which the chip team times
 the macro:
 
-.. list-table:: Checks of the array, run R23
+.. list-table:: Checks of the array, run R40
    :header-rows: 1
 
    * - Check
@@ -172,20 +180,21 @@ the macro:
    * - Relayed pieces, one driver and one load with no cell of the top over
        the array (``make check-relays``)
      - 4,816 of 4,816 pieces, 24 of them ending on several pins of region
-       cells, the longest 291.6 um, and the 264 spare relays tied
+       cells, the longest 259.1 um, and the 264 spare relays tied
    * - Flat timing of the array, both modes at SS and FF (``make check-flat``)
-     - setup +18.5 ps at SS, hold +5.5 ps at FF
+     - setup +19.0 ps at SS, hold +6.5 ps at FF
    * - Tile Liberty models against flat timing, every tile-to-tile path,
        within 10 ps (``make check-liberty``)
      - 0 of 30,352 slacks over 10 ps at SS and at FF, the largest
-       difference 8.5 ps (hold at SS)
+       difference 6.4 ps (hold at SS)
 
 Pins
 ====
 
 Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
 M4 track (a pitch of 0.096 um). The heights below are pin centres in run
-R23.
+R40. Release 1.4's smaller tile step moved every pin band; the order of the
+pins is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +207,7 @@ R23.
      - ``clu_reduce_*`` and ``clu_mcast_*`` of lanes 4r to 4r+3, then
        ``scan_in[8r]`` to ``scan_in[8r+7]``
      - west
-     - 16.716 to 68.076 for row 0, 75.072 higher for each row
+     - 15.564 to 66.924 for row 0, 72.768 higher for each row
    * - Bank lanes, row r
      - ``bank_mcast_*`` and ``bank_reduce_*`` of lanes 4r to 4r+3, then
        ``scan_out[8r]`` to ``scan_out[8r+7]``
@@ -209,13 +218,13 @@ R23.
        ``nrst_n``, ``scan_en``, ``scan_in[32]``, ``scan_out[32]``,
        ``ring_out_*``, from south to north
      - west
-     - 149.292 to 160.428
+     - 144.684 to 155.820
 
 Each band is centred on its tile row. Within a band the lanes run from south
 to north in lane order, and each lane takes 132 pins (12.672 um): valid, last
 and data bits 0 to 63 of its input bus, then the same of its output bus. For
-example, ``clu_reduce_valid[0]`` is at 16.716 um, ``clu_mcast_data[63]`` at
-29.292 um and ``clu_reduce_valid[1]`` at 29.388 um. The wiring to cluster i
+example, ``clu_reduce_valid[0]`` is at 15.564 um, ``clu_mcast_data[63]`` at
+28.140 um and ``clu_reduce_valid[1]`` at 28.236 um. The wiring to cluster i
 and bank i therefore needs no crossing.
 
 The ring domain's scan output, ``scan_out[32]``, sits on the west edge next
@@ -231,15 +240,15 @@ channel of the array:
    * - Pin
      - Height (um)
    * - ``rclk``
-     - 154.860
+     - 150.252
    * - ``rrst_n``
-     - 154.956
+     - 150.348
    * - ``nclk``
-     - 155.052
+     - 150.444
    * - ``nrst_n``
-     - 155.148
+     - 150.540
    * - ``scan_en``
-     - 155.244
+     - 150.636
 
 The supply pins are described under Power.
 
@@ -263,7 +272,7 @@ and columns 2 and 3. Each tile clock pin has its own driver. The registers
 that take input-port data hang on register roots of their own, which the tree
 aims 53 ps ahead of the other registers for their hold (see Port budgets).
 
-.. list-table:: Clock arrival and skew, run R23
+.. list-table:: Clock arrival and skew, run R40
    :header-rows: 1
 
    * - Figure
@@ -272,43 +281,43 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - FF
      - Source
    * - Mean ``nclk`` arrival at the top's registers, from the pin
-     - 464.9 ps
-     - 372.4 ps
-     - 324.1 ps
+     - 465.1 ps
+     - 373.3 ps
+     - 325.0 ps
      - sign-off's clocks check
    * - The same mean in the layout tool's timing
-     - 465.0 ps
+     - 465.2 ps
      -
-     - 324.1 ps
+     - 325.0 ps
      - the flow's final report
    * - Port registers from the sign-off mean, worst (limit 46.9 ps)
-     - 30.6 ps
-     - 22.5 ps
-     - 18.5 ps
+     - 37.1 ps
+     - 29.2 ps
+     - 25.7 ps
      - sign-off's clocks check
    * - Tile clock pins
-     - 380.8 to 409.5 ps
+     - 366.2 to 392.0 ps
      -
-     - 275.6 to 297.4 ps
+     - 267.1 to 291.0 ps
      - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
-     - 550.0 ps
+     - 545.3 ps
      -
-     - 389.3 ps
+     - 387.2 ps
      - ``make check-targets``
-   * - Skew over all 48,388 ``nclk`` registers (limit 100 ps)
-     - 79.7 ps
+   * - Skew over all 40,710 ``nclk`` registers (limit 100 ps)
+     - 81.6 ps
      -
-     - 58.9 ps
+     - 64.0 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
-     - 96.8 ps
-     - 72.2 ps
-     - 59.2 ps
+     - 83.6 ps
+     - 61.8 ps
+     - 50.2 ps
      - sign-off's clocks check
    * - Clock slew at any register (limit 60 ps)
      -
-     - 24.2 ps
+     - 25.1 ps
      -
      - sign-off's clocks check
 
@@ -506,7 +515,7 @@ one strap every 10.752 um, with ``VDD`` and ``VSS`` 5.376 um apart. The
 abstract gives every M8 and M9 strap as a pin of its rail, and the chip feeds
 the macro on the M9 straps.
 
-.. list-table:: Mesh straps, run R23
+.. list-table:: Mesh straps, release 1.4 (run R39)
    :header-rows: 1
 
    * - Rail
@@ -515,26 +524,29 @@ the macro on the M9 straps.
      - Span (um)
    * - ``VDD``
      - M9
-     - x = 7.376 + 10.752k, k from 0 to 32
-     - y from 6.576 to 309.232
+     - x = 7.376 + 10.752k, k from 0 to 31
+     - y from 6.576 to 298.480
    * - ``VSS``
      - M9
-     - x = 2.000 + 10.752k, k from 0 to 32
-     - y from 1.200 to 303.856
+     - x = 2.000 + 10.752k, k from 0 to 31
+     - y from 1.200 to 293.104
    * - ``VDD``
      - M8
-     - y = 7.376 + 10.752k, k from 0 to 28
-     - x from 0 to 353.488
+     - y = 7.376 + 10.752k, k from 0 to 27
+     - x from 0 to 342.736
    * - ``VSS``
      - M8
-     - y = 2.000 + 10.752k, k from 0 to 28
-     - x from 0 to 350.800
+     - y = 2.000 + 10.752k, k from 0 to 27
+     - x from 0 to 345.424
 
 The macro's static drop rests on a bump of each rail every 50 um in both
-directions. Each bump is a 16 um pad that lands on every M9 strap of its rail
-under it. The analysis takes these as ideal sources, at points every 3.6 um
-along each strap over the pad (300 points on ``VDD`` and 252 on ``VSS``, at
-heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
+directions, the pattern centred on the die. Each bump is a 16 um pad that
+lands on every M9 strap of its rail under it. The analysis takes these as
+ideal sources, at points every 3.6 um along each strap over the pad (280
+points on ``VDD`` at heights of 13.0 to 270.2 um and 252 on ``VSS`` at 30.8
+to 288.0 um). The straps end about 10 um inside the die, so the lowest
+``VDD`` row and the highest ``VSS`` row of bumps feed through three of a
+pad's five rows of points. ``signoff/power_sources.py`` prints them into the
 ``[power]`` table of ``signoff/mrx_top.toml``.
 
 .. list-table:: Bumps assumed by the analysis
@@ -544,21 +556,21 @@ heights of 17.8 to 300.0 um). ``signoff/power_sources.py`` prints them into the
      - Bump centres (um)
      - Bumps
    * - ``VDD``
-     - x = 25 + 50i, y = 25 + 50j (i from 0 to 6, j from 0 to 5)
+     - x = 22.992 + 50i, y = 13.028 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
    * - ``VSS``
-     - x = 25 + 50i, y = 50 + 50j (i from 0 to 6, j from 0 to 5)
+     - x = 22.992 + 50i, y = 38.028 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-.. list-table:: Power at TT over the workload's traffic window, sign-off run R32
+.. list-table:: Power at TT over the workload's traffic window, sign-off run R40
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 274.1 mW
+     - 272.1 mW
    * - One tile
-     - 15.45 mW
+     - 15.39 mW
    * - Current per rail at 0.7 V
      - about 392 mA
 
@@ -567,15 +579,15 @@ The window is the 600 cycles of the testbench run ``workload`` (2,236.3 to
 cycle: an all-reduce over the 16 lanes on the reduction path and a broadcast
 from a root bank on the multicast path, at the signed-off period. Sign-off
 counts each tile with the power of the tile's own run, so the 16 tiles make
-247.2 mW of the whole and the top's own cells 26.9 mW. Release 1.2 drew
-303.9 mW over the same window (299.7 mW over the whole run, as its notes
-gave).
+246.3 mW of the whole and the top's own cells 25.8 mW. Release 1.3 drew
+274.1 mW over the same window, and release 1.2 303.9 mW (299.7 mW over the
+whole run, as its notes gave).
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
 tile pins, and each tile 1% from its pins to its cells.
 
-.. list-table:: Static drop per rail over the traffic window, sign-off run R32
+.. list-table:: Static drop per rail over the traffic window, sign-off run R40
    :header-rows: 1
 
    * - Level
@@ -584,16 +596,16 @@ tile pins, and each tile 1% from its pins to its cells.
      - ``VSS``
    * - Top
      - 2%
-     - 1.51% (10.5 mV)
-     - 1.67% (11.7 mV)
+     - 1.47% (10.3 mV)
+     - 1.41% (9.9 mV)
    * - Tile
      - 1%
-     - 0.75% (5.3 mV)
-     - 0.88% (6.2 mV)
+     - 0.55% (3.9 mV)
+     - 0.67% (4.7 mV)
    * - Total
      - 3%
-     - 2.26%
-     - 2.55%
+     - 2.02%
+     - 2.08%
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -656,7 +668,7 @@ ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
 output, so each flop inverts the data that passes it, and a chain with an odd
 count inverts its stream.
 
-.. list-table:: Chain lengths in flops, run R32
+.. list-table:: Chain lengths in flops, runs R32 and R40 (the same)
    :header-rows: 1
 
    * - Chains
@@ -688,8 +700,8 @@ show its own scan input, delayed by the chain's length and inverted once per
 flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
 and ``make check-four-state-final`` resets both final netlists from unknown
 flops and requires every valid, last and status output to be known in every
-cycle after the reset. On the layout of run R32 all three pass, with the
-chain lengths above (40,807 flops in the top's chains, 2,239 in the tile's).
+cycle after the reset. On the layouts of runs R32 and R40 all three pass,
+with the chain lengths above (40,807 flops in the top's chains, 2,239 in the tile's).
 
 Hand-off views
 ==============
@@ -701,11 +713,12 @@ source, and names the run and the commit that the layout was built from. It
 also lists every file of the checkout that differs from that commit, such as
 a run record added after the run, so a hand-off gathered later shows what
 changed since the layout. ``make signoff`` does not gather the hand-off.
-Release 1.3's hand-off was gathered from the release commit in run R33's
-build folder after its sign-off (``make handoff RUN=R33``); its manifest
-names run R33 and commit 2ca2188, and lists ``runs/signoff.csv``,
-to which sign-off added the run's figures, as changed since. Releases 1.1 and
-1.2 are gathered from their own commits, as the README says.
+Release 1.4's hand-off was gathered from the release commit in run R40's
+build folder after its sign-off (``make handoff RUN=R40``); its manifest
+names run R40 and commit d7f6f37. The release commit already holds the
+sign-off record, which run R39 wrote, and R40 only compared its figures
+with it. Releases 1.1 to 1.3 are gathered from their own commits, as the
+README says.
 
 .. list-table::
    :header-rows: 1
@@ -776,10 +789,10 @@ unobservable. The plan's section Spare cells lists the cells and how a change
 uses them.
 
 The tile's four groups sit at the middles of the quarters of its registers.
-The top has a column of six groups in each port region and the ``status``
-group in the west region.
+The top has a column of groups in each port region, seven in the west and
+six in the east in release 1.4, and the ``status`` group in the west region.
 
-.. list-table:: Spare cells in the final layouts, run R23
+.. list-table:: Spare cells in the final layouts, run R40
    :header-rows: 1
 
    * - Level
@@ -792,14 +805,14 @@ group in the west region.
      - 4
      - 84
      - 10.26 um2
-     - 0.42%
-     - 21.2 um
+     - 0.45%
+     - 20.5 um
    * - Top
-     - 13
-     - 273
-     - 33.36 um2
-     - 0.87%
-     - 26.6 um
+     - 14
+     - 294
+     - 35.93 um2
+     - 1.13%
+     - 25.4 um
 
 Known limits
 ============

@@ -984,6 +984,13 @@ together with the top, and at least +10 ps of setup and +3 ps of hold at the
 top. No change of this plan spends slack for power on purpose; the release
 record gives the margins before and after.
 
+Release 1.4 keeps the same margins at SS and FF: at least 0 ps of setup and
+hold in the tile and in the flat timing of the array, and at least +10 ps of
+setup and +3 ps of hold at the top. Its new outline moved every cell, so the
+worst paths land within a few tenths of a ps to a few ps of release 1.3's
+(+1.0 and +2.9 ps in the tile, +41.8 and +4.3 ps at the top); the release
+record gives both and the path behind each.
+
 Spare cells
 -----------
 
@@ -1046,9 +1053,14 @@ The groups are created by the placement stage of each level, after global
 placement, repair and the constraint check (the tied clock pins would read as
 unclocked registers there), stacked at their centres for detailed placement
 to spread. The tile has four groups, one at the middle of each quarter of its
-registers. Each port region has a column of six groups over the height of its
-registers. A thirteenth group (``status``) sits in the west region at the
-median of the ``STATUS`` bits and the sequencer's registers. The
+registers. Each port region has a column of groups over the height of its
+registers, as many as keep every register within 27 um of a group's centre
+before legalization: six in each region up to release 1.3, and in release
+1.4 seven in the west region, whose registers' origins span 23.4 by 292.1 um
+at placement (23.2 by 289.2 um in release 1.3), so that six groups would
+leave corners 27.02 um from their centres. One more group (``status``) sits
+in the west region at the median of the ``STATUS`` bits and the sequencer's
+registers. The
 partner-missing bits of ``STATUS`` lie beside the tile rows that they serve,
 but the marker-error bit and the first lanes' bits gather with the sequencer,
 where a new status condition would arise, and the group lands beside them.
@@ -1468,7 +1480,9 @@ at this first synthesis, rounded: 28,000 cells a tile (about 14,000 counted)
 and 21,000 at the top, for about 10,500 (9,653 at the first synthesis,
 10,328 in sign-off's count of the RTL as frozen). Sign-off allows 1.5 times the
 planned size. The outline frozen with the RTL (a 65.088 um square tile, a
-355.2 by 310.272 um die) is held as a goal on the die area.
+355.2 by 310.272 um die) is held as a goal on the die area in the locked
+limits, and release 1.4's smaller outline (a 62.784 um tile, a 345.984 by
+301.056 um die, see Floorplan) as a goal of each sign-off configuration.
 
 The adders came out at about 1,000 cells each. With scan flops the tile's
 cells cover 2,042.5 um2, so at 52% of its rows (51.6% as built, on the rows
@@ -1509,4 +1523,6 @@ software to learn of a layer change without reading ``CTX`` on every poll.
 Release 1.3, a base release, brings it into ``rtl/`` (commit 67adbd9), and
 adds the two power changes of Power, whose reason is release 1.3's power
 target and the breakdown of run R26. Releases 1.0, 1.1 and 1.2 are rebuilt
-from their own commits.
+from their own commits. Release 1.4 changes no RTL: it moves the tile's
+configuration and status pins and fits the outline, which the floorplan
+derives from the netlist.

@@ -464,6 +464,45 @@ area in um2. A dash means the stage does not give that figure.
      - 6 router markers, 0 after the ECO stage
      - 2,296.8 tile, 3,192.2 top
      - `Top routing on the fitted outline <top_outline.rst>`_
+   * - R39
+     - 174be48
+     - all
+     - ``make signoff`` from a clean checkout with ``--record``, 72 min: tile
+       and top SIGNOFF PASS, every own check passing; wrote
+       ``runs/signoff.csv`` for the release run, which may not write it
+     - +0.7 tile, +39.4 top (sign-off)
+     - 0
+     - +3.4 tile, +4.1 top (sign-off)
+     - 0
+     - 0 (sign-off, 217 of 1,085 windows); 6 router markers, 0 after the ECO
+       stage
+     - 2,296.8 tile, 3,192.5 top
+     - `Release 1.4 <release_1_4.rst>`_
+   * - R40
+     - d7f6f37
+     - all
+     - ``make signoff`` from a clean checkout with ``--release``, release
+       1.4: tile and top SIGNOFF PASS with the release bars, every figure equal to R39's record, every own check passing, 79 min; hand-off gathered (``make handoff RUN=R40``)
+     - +0.7 tile, +39.4 top (sign-off)
+     - 0
+     - +3.4 tile, +4.1 top (sign-off)
+     - 0
+     - 0 (sign-off, 217 of 1,085 windows); 6 router markers, 0 after the ECO stage
+     - 2,296.8 tile, 3,192.5 top
+     - `Release 1.4 <release_1_4.rst>`_
+   * - R41
+     - d7f6f37
+     - top
+     - sign-off's drc alone with ``--seed 2`` and ``--seed 3`` on R39's
+       layouts (rebuilt in the working checkout, the same final DEF):
+       no violation in either draw; with R40's, 482 of 1,085 windows drawn (44.4%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 217 windows each
+     - \-
+     - `Release 1.4 <release_1_4.rst>`_
 
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the mutants which no

@@ -6,9 +6,10 @@ Release 1.4 sizes the tile from release 1.3's netlist (62.784 um square, 72.768
 um step), and the top's array and die shrink with it. Runs R34 to R38 took the
 top to its global route on that outline, read where the route overflowed, and
 changed the plan until the global route had no overflow, before any detailed
-route of the top. Each run rebuilt the tile and the top from synthesis with
-``THREADS=8`` on a working tree based on commit 590b3d3. The changes that were
-kept are in the commits of release 1.4.
+route of the top. They ran with ``THREADS=6`` or ``8`` on working trees based
+on commit 590b3d3, each from the stage that its change touched (the tile's
+pins from synthesis on, the global route's reserve from the tree on). The
+changes that were kept are in the commits of release 1.4.
 
 R34: the outline alone
 ======================
