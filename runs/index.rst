@@ -493,9 +493,9 @@ area in um2. A dash means the stage does not give that figure.
    * - R41
      - d7f6f37
      - top
-     - sign-off's drc alone with ``--seed 2`` and ``--seed 3`` on R39's
+     - sign-off's drc alone with ``--seed 2``, ``3`` and ``4`` on R39's
        layouts (rebuilt in the working checkout, the same final DEF):
-       no violation in either draw; with R40's, 482 of 1,085 windows drawn (44.4%)
+       no violation in any draw; with R40's, 558 of 1,085 windows drawn (51.4%)
      - \-
      - \-
      - \-

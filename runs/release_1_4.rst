@@ -244,7 +244,7 @@ Sign-off's drc check runs the kit's deck on a fifth of the die's windows of
 at most 10 um, drawn anew with ``--seed``: 217 of the 1,085 windows of
 release 1.4's die (release 1.3: 231 of 1,152 in run R33), and 36 of the
 tile's 49. The release run's draw is the default one, the same as R39's. Run
-R41 ran sign-off's drc check alone with ``--seed 2`` and ``--seed 3`` (each
+R41 ran sign-off's drc check alone with ``--seed 2``, ``3`` and ``4`` (each
 with its own ``--out``) on the layouts of the working checkout, whose final
 DEFs equal R39's and R40's. ``flow/common/drc_windows.py`` counts the windows
 that each draw checked from the window files that it leaves::
@@ -252,12 +252,15 @@ that each draw checked from the window files that it leaves::
     R40 (default draw): 217 files, 217 windows, 217 new, 217 of 1085 drawn so far (20.0%)
     R41, --seed 2: 217 files, 217 windows, 152 new, 369 of 1085 drawn so far (34.0%)
     R41, --seed 3: 217 files, 217 windows, 113 new, 482 of 1085 drawn so far (44.4%)
-    windows drawn: 482 of 1085 (44.4%), 35 by 31 windows on a 345.984 by 301.056 um die
+    R41, --seed 4: 217 files, 217 windows, 76 new, 558 of 1085 drawn so far (51.4%)
+    windows drawn: 558 of 1085 (51.4%), 35 by 31 windows on a 345.984 by 301.056 um die
 
 Every draw found no violation outside the rules that stock blocks break too
 (those markers are not judged, as sign-off's note says), so no marker needed
-a fix. The three draws cover 482 of the die's 1,085 windows (44.4%),
-against the 85% that release 1.4 set itself, which stays open. A draw takes about 6 CPU-hours of the deck
-(some 100 s a window), later draws find fewer new windows, and some ten
-draws in all would pass 85%.
+a fix. The four draws cover 558 of the die's 1,085 windows (51.4%),
+against the 85% that release 1.4 set itself, which stays open. A draw takes
+about 6 CPU-hours of the deck (some 100 s a window), and the draws overlap
+more than independent ones would: the fourth found 76 new windows of 217,
+where a draw independent of the first three would find about 120. Many
+more draws are needed to pass 85%.
 
