@@ -305,6 +305,53 @@ check-mode-read-bad:
 	    { echo "FAIL bad input: no verdict of the bench in $(MODE_READ)/mutant/run.log"; exit 1; }
 	@echo "The bench failed on the mutant as it should."
 
+# Ring node around resets
+# check-ring-reset runs tb/mrx_ring_reset_tb.sv on the RTL in the simulator. check-ring-reset-bad runs it on two
+# copies of the RTL, one with the ring node's old refusal order and one with the configuration agent's old re-arm,
+# each on its own, and passes only when the bench fails on both with its own verdict.
+.PHONY: check-ring-reset check-ring-reset-bad
+
+RING_RESET := $(BUILD)/ring_reset
+RING_RESET_RTL := $(sort $(TILE_RTL) $(TOP_RTL))
+RING_RESET_BENCH := tb/mrx_tb_pkg.sv tb/mrx_ring_reset_tb.sv
+RING_RESET_ARGS := +seed=1 +trials=300 +period_ns=0.937
+RING_RESET_REFUSAL := $(RING_RESET)/refusal/rtl/mrx_ring_node.v
+RING_RESET_REARM := $(RING_RESET)/rearm/rtl/mrx_config_agent.v
+
+# $(call ring_reset_files,FOLDER,RTL): the file list of one run
+ring_reset_files = mkdir -p $(1) && printf '%s\n' $(2) $(MODE_READ_CELLS) $(RING_RESET_BENCH) +incdir+tb > $(1)/files.f
+
+# $(call ring_reset_mutant,NAME): runs the bench on the copy in RING_RESET/NAME and expects its failure verdict
+define ring_reset_mutant
+@$(call ring_reset_files,$(RING_RESET)/$(1),$(addprefix $(RING_RESET)/$(1)/,$(RING_RESET_RTL)))
+@$(call expect_failure, \
+    $(call simulate_bench,$(RING_RESET)/$(1)/files.f,mrx_ring_reset_tb,$(RING_RESET)/$(1)/run.log,$(RING_RESET_ARGS)), \
+    $(RING_RESET)/$(1).txt,BENCH FAIL)
+@grep -q '^BENCH FAIL: [0-9]* failed checks' $(RING_RESET)/$(1)/run.log || \
+    { echo "FAIL bad input: no verdict of the bench in $(RING_RESET)/$(1)/run.log"; exit 1; }
+endef
+
+check-ring-reset:
+	@$(call ring_reset_files,$(RING_RESET)/design,$(RING_RESET_RTL))
+	$(call simulate_bench,$(RING_RESET)/design/files.f,mrx_ring_reset_tb,$(RING_RESET)/design/run.log,$(RING_RESET_ARGS))
+
+check-ring-reset-bad:
+	rm -rf $(RING_RESET)/refusal $(RING_RESET)/rearm
+	mkdir -p $(RING_RESET)/refusal/rtl $(RING_RESET)/rearm/rtl
+	cp $(RING_RESET_RTL) $(RING_RESET)/refusal/rtl/
+	cp $(RING_RESET_RTL) $(RING_RESET)/rearm/rtl/
+	sed -i "s/((state != IDLE) | (nclk_ready & mapped))/(outstanding | (nclk_ready \& mapped))/" $(RING_RESET_REFUSAL)
+	@grep -qF "refusal_op = (outstanding | (nclk_ready & mapped))" $(RING_RESET_REFUSAL) || \
+	    { echo "FAIL bad input: the refusal line of $(RING_RESET_REFUSAL) was not edited"; exit 1; }
+	sed -i "s/(rearm_count == 4'd15) & !request_sync/!request_sync/" $(RING_RESET_REARM)
+	@grep -A1 -F "else if (!request_sync)" $(RING_RESET_REARM) | grep -qF "armed <= 1'b1;" || \
+	    { echo "FAIL bad input: the re-arm line of $(RING_RESET_REARM) was not edited"; exit 1; }
+	@echo "Bad input 1: busy for any outstanding transfer ahead of the nclk reset and the address"
+	$(call ring_reset_mutant,refusal)
+	@echo "Bad input 2: the agent re-armed as soon as it sees the request low after its reset"
+	$(call ring_reset_mutant,rearm)
+	@echo "The bench failed on both mutants as it should."
+
 # Function checks of sign-off, and the top's early run
 # Both levels run the same bench (the tile where it stands in the top); each must end with no failed item.
 .PHONY: ci-top-function ci-tile-function top-early

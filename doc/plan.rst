@@ -180,11 +180,17 @@ left high across an ``nclk`` reset is never carried out late.
 
 The agent reports two levels to the node, each through a two-flop
 synchronizer. ``armed`` is low from the agent's reset until it has seen the
-request low, and the node reads ``nclk`` as in reset while it is low, as well
-as while the ``nclk`` reset synchronizer's output is low. A reset too short
-for the node's synchronizer therefore still shows: the agent stays unarmed
-while the request is high, so the node sees it, drops the request and
-answers the access with an error. ``active`` is high from the start of an
+request low, and it waits at least 15 cycles after the reset for that. The
+node reads ``nclk`` as in reset while ``armed`` is low, as well as while the
+``nclk`` reset synchronizer's output is low. A reset too short for the
+node's synchronizer therefore still shows: the agent stays unarmed for
+longer than three ``rclk`` periods, so the node sees it, drops a request
+that is high and answers the access with an error. The wait also covers the
+node's view of the reset synchronizer, which can lag its output by three
+``rclk`` periods (12 ns). ``armed`` rises 18 ``nclk`` cycles (16.9 ns) after
+that output at the earliest, so a request that the node takes while it
+still sees the reset, and then answers with an error, reaches an agent that
+is not armed and is never carried out. ``active`` is high from the start of an
 access until a cycle after the acknowledge has fallen, and the node takes no
 new request while it is high. Without it, a ring reset in mid-access with
 ``nclk`` stopped would let the agent acknowledge the next request with the

@@ -75,6 +75,34 @@ files = [
 inc = ["tb"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# Ring node around resets
+# The order of the node's refusals after rrst_n and nrst_n, with nclk stopped, running and never started, and writes
+# met by short nrst_n pulses read back once the ring has settled. The mutant check simulates a flattened design, so
+# the bench leaves out its force on the agent's acknowledge flop here and relies on the pins alone.
+[[extra_bench]]
+top = "mrx_ring_reset_tb"
+files = [
+  "rtl/mrx_clock_gate.v",
+  "rtl/mrx_sync.v",
+  "rtl/mrx_reset_sync.v",
+  "rtl/mrx_fp32_add.v",
+  "rtl/mrx_reduce_stage.v",
+  "rtl/mrx_mcast_stage.v",
+  "rtl/mrx_tile_config.v",
+  "rtl/mrx_tile.v",
+  "rtl/mrx_cluster_ports.v",
+  "rtl/mrx_bank_ports.v",
+  "rtl/mrx_sequencer.v",
+  "rtl/mrx_ring_node.v",
+  "rtl/mrx_config_agent.v",
+  "rtl/mrx_top.v",
+  "tb/mrx_tb_pkg.sv",
+  "tb/mrx_ring_reset_tb.sv",
+]
+inc = ["tb"]
+defines = ["MRX_TB_PORTS_ONLY"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, "mrx_tile/scan_in*" = 0 }
