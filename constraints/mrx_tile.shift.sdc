@@ -88,8 +88,9 @@ set_output_delay {*}$outside -min -22 $thru_out
 # Scan chain links
 # scan_out faces the next tile's scan_in across one channel, between clock regions at the middle of a row.
 set_input_delay {*}$outside -max 709 [get_ports scan_in*]
-# Hold: the links split the minimum delay as the near exchange does, -40 out and -5 in.
-set_input_delay {*}$outside -min -5 [get_ports scan_in*]
+# Hold: -40 out, and -15 in = 40 - (30 pin skew between regions + 15 between boundary registers + 10 derate),
+#   since the link from lane 1 to 2 (5 to 6, 9 to 10, 13 to 14) in each row crosses between the clock regions.
+set_input_delay {*}$outside -min -15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 709 [get_ports scan_out*]
 set_output_delay {*}$outside -min -40 [get_ports scan_out*]
 

@@ -1237,9 +1237,14 @@ two tiles.
    * - exchange and scan outputs
      - 40, the sender holds its output at least this long
      - the sender's share of the 80 ps
-   * - near-exchange and scan inputs
+   * - near-exchange inputs
      - -5, the earliest change the receiver must take
      - 40 - (20 pin skew + 15 between boundary registers + 10 derate)
+   * - scan inputs
+     - -15
+     - 40 - (30 pin skew between regions + 15 + 10), since one link in each
+       row (lane 1 to 2, 5 to 6, 9 to 10, 13 to 14) crosses between the
+       clock regions
    * - far-exchange inputs
      - 15
      - 40 - (30 pin skew between regions + 15 + 10) + 30 through the

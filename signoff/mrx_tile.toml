@@ -92,7 +92,7 @@ load_ff = 3
 # Scan chain links
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.005, 0.709]
+input_ns = [-0.015, 0.709]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
