@@ -113,9 +113,28 @@ foreach name $slow_rerouted {
 # Hold is repaired to 6 ps on these parasitics. With none, the input ports' first registers ended at +1.7 ps in
 # sign-off (run R38), under the top's 3 ps of hold margin, and with 4 ps at +3.0 ps.
 repair_timing -setup
+
+# Input ports against the fast corner's own reference register
+# With both corners loaded, the port budgets count from the one register that lies nearest the mean arrival at both,
+# while sign-off takes each corner's own. In run R42 the fast corner's register arrived 4.9 ps before the shared one,
+# and the scan inputs' first registers ended at +2.1 ps of hold in sign-off after 7.0 ps here. Hold repair therefore
+# times the nclk inputs' minimum delays from the fast corner's register, and the SDC is read again afterwards.
+set fast_sinks [dict get [::clock_arrival::sinks nclk] fast]
+set fast_mean [::clock_arrival::mean $fast_sinks]
+set fast_reference ""
+dict for {pin time} $fast_sinks {
+    if {$fast_reference eq "" || abs($time - $fast_mean) < $fast_gap} {
+        set fast_reference $pin
+        set fast_gap [expr {abs($time - $fast_mean)}]
+    }
+}
+puts "hold repair: nclk inputs from [get_full_name $fast_reference], [format %.1f $fast_gap] ps from the fast mean"
+set_input_delay -clock nclk -reference_pin $fast_reference -min 0 \
+    [get_ports [list clu_reduce_* bank_mcast_* {*}$::nclk_scan_in]]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 6 -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
+constrain_to_tree
 detailed_placement
 global_route -end_incremental
 foreach name $slow_rerouted {
