@@ -64,7 +64,8 @@ Register map
 
 The registers are those of the Mirfak-MRX interface document, Register map,
 as release 1.2 left them: ``STATUS`` (0x002) is 18 bits wide, and bit 17 is
-set by every layer marker that moves ``CTX`` and cleared by a write of 1,
+set by every layer marker that acts, even when ``NEXT[CTX]`` equals ``CTX``,
+and cleared by a write of 1,
 like the other status bits. Release 1.3 changes no register. Release 1.1
 reads bit 17 as 0 and ignores it on write, and the block has no register
 that names its release, so software that polls bit 17 must know from the

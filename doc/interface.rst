@@ -297,7 +297,7 @@ the stage reads its mode (see Contexts).
    * - Path
      - Stage s reads its mode in cycle
    * - Reduction
-     - t + 2 + 4s
+     - t + 2 + 4s (t + 2 + 5s with one adder)
    * - Multicast
      - t + 2 + s
 
@@ -372,7 +372,8 @@ cycle with valid low is an empty slot.
      - word address
    * - 31:0
      - data
-     - write data, or read data in a response OK to a read
+     - write data, or read data in a response OK to a read; ignored in a read
+       request
 
 Forwarding
   Every packet that the node does not take appears unchanged on
@@ -415,33 +416,65 @@ Timeout
   answers every request for it busy until then. A write that timed out is
   therefore carried out once ``nclk`` runs, unless a reset of ``nclk`` comes
   first, and its late completion sends no second response. While ``nclk``
-  stays stopped, every later request is answered busy.
+  stays stopped, every later request is answered busy. Once ``nclk`` runs
+  again, a request in the cycle that ends at ``rclk`` edge 12 after its first
+  edge, or in any later cycle, is no longer answered busy. In RTL simulation
+  the bound was edge 8 after a register write and edge 9 after a ``MODE``
+  write. The four synchronizers that the handshake crosses can each add a
+  cycle of their clock to that.
 
 ``nclk`` in reset
-  The node reads ``nclk`` as in reset once its two-flop ``rclk``
-  synchronizer, or the agent's ``armed`` level, shows ``nrst_n`` low, and
-  until the ``nclk`` side has seen the transfer idle after its reset. A
-  request that arrives in the two or three ``rclk`` cycles before the node
+  The node reads ``nclk`` as in reset while its two-flop ``rclk``
+  synchronizer shows ``nrst_n`` low, and while the agent's ``armed`` level,
+  through a synchronizer of its own, is low. ``armed`` is low from the
+  agent's reset until the agent has seen the request low, and never rises
+  before ``nclk`` edge 20 after ``nrst_n`` rises. The node therefore sees
+  every ``nrst_n`` pulse, even one too short for its synchronizer. ``armed``
+  can also be low when ``rclk`` starts only after ``rrst_n`` has risen,
+  because the node's request flop keeps its power-up value until ``rclk``
+  runs, and a request in the cycle that ends at ``rclk`` edge 3 can then be
+  answered error.
+
+  A request that arrives in the two or three ``rclk`` cycles before the node
   sees the reset is taken as in case 5, and its response error comes in the
-  first empty slot after the node sees the reset. An ``nrst_n``
-  pulse of any length that meets an outstanding, unacknowledged access is
-  therefore seen by the node, which answers that access with a response error
-  (or, after its timeout response, sends nothing more) and abandons it. A
-  write so abandoned is lost: the reset returns every register to its reset
-  value. An access that ``nclk`` acknowledged before the reset is answered OK,
-  and the reset then clears what it wrote.
+  first empty slot after the node sees the reset. An ``nrst_n`` pulse of any
+  length that meets an outstanding, unacknowledged access is therefore seen
+  by the node, which answers that access with a response error (or, after its
+  timeout response, sends nothing more) and abandons it. An access answered
+  error is never carried out after the reset, so a write so abandoned is
+  lost: the reset returns every register to its reset value. An access that
+  ``nclk`` acknowledged before the reset is answered OK, and the reset then
+  clears what it wrote.
+
+  With ``nclk`` running, a request on ``ring_in`` in the cycle that ends at
+  ``rclk`` edge 4 after the later of ``nclk`` edge 21 after ``nrst_n`` rises
+  and the response to an access that the reset met, or in any later cycle,
+  is not answered error for the reset. One in the cycle that ends at edge 3
+  may be, as the synchronizers decide. The 15 cycles that ``armed`` waits
+  make this window 15 ``nclk`` cycles (14.1 ns) longer than the reset
+  pipeline alone would. They let the node's synchronizer clear before the
+  agent can take a request, so that a request which the node still answers
+  error is never carried out.
 
 ``rrst_n`` during an access
   A reset of the node abandons its access without a response (see Resets).
   The ``nclk`` side finishes that access if it has started it, and the node
-  answers requests busy until it has.
+  answers requests busy until it has (case 4). With ``nclk`` running, a
+  request in the cycle that ends at ``rclk`` edge 6 after ``rrst_n`` rises,
+  or in any later cycle, is no longer answered busy for it. Slots from edge 4
+  on are handled, so a short pulse that meets a ``MODE`` write just after its
+  request was taken can still give busy at edge 4 and, in the late
+  synchronizer case, at edge 5 (RTL simulation took the request at edge 5 at
+  the latest). With ``nclk`` stopped, case 4 lasts until the bound given
+  under Timeout, counted from the first edge of ``nclk``.
 
 Access latency
   With ``nclk`` running at its 937 ps period and an otherwise empty ring, the
   response to a started access is on ``ring_out`` 4 to 8 ``rclk`` cycles
   after its request was on ``ring_in``. A request for this node that is on
-  ``ring_in`` 6 or more cycles after the previous response was on
-  ``ring_out`` never gets a busy response.
+  ``ring_in`` 6 or more cycles after the response to the previous started
+  access was on ``ring_out``, with ``nclk`` running at its 937 ps period
+  throughout, never gets a busy response.
 
 Register map
 ============
@@ -501,7 +534,8 @@ Access rules and collisions
 ===========================
 
 The ring keeps one access outstanding, so two ring accesses never meet at a
-register. A write *lands* in cycle W when the register first holds the written
+register. A write lands, and a read samples its register, in one ``nclk``
+cycle between the node taking the request and sending its response. A write *lands* in cycle W when the register first holds the written
 value in cycle W, which is to say the write acts on the clock edge that starts
 cycle W. A marker in cycle t acts on the edge that starts cycle t+1, and a
 marker error of cycle t shows in ``STATUS`` from cycle t+1, as does the
@@ -550,7 +584,9 @@ Resets
   After ``nrst_n`` rises, a flit on the cluster or bank input pins in the
   cycle that ends at edge 6 of ``nclk``, or in any later cycle, is accepted.
   A flit in the cycle that ends at edge 5 may be accepted, and earlier flits
-  are ignored. The first valid output appears no earlier than the latencies
+  are ignored. Both paths and the sequencer leave reset in the same cycle,
+  so the flits of the cycle that ends at edge 5 are accepted at every port or
+  at none, and a marker in that cycle acts exactly when they are. The first valid output appears no earlier than the latencies
   above allow.
 
 ``rrst_n`` alone

@@ -388,6 +388,48 @@ shorts.
      - 643
      - M6 (own tracks)
 
+The tile is verified on its own in both adder variants (see Size
+parameter), so its pins behave as follows, with cycles counted on ``nclk``.
+
+.. list-table:: Tile pin timing
+   :header-rows: 1
+
+   * - Pins
+     - Two adders per stage
+     - One adder per stage
+   * - ``pos``
+     - lane number, 4 x row + column
+     - same
+   * - exchange flit (66 wires)
+     - data 63:0, valid 64, last 65
+     - same
+   * - stage s's reduction sender, for a flit on ``reduce_in`` in cycle t
+     - holds it in t + 1 + 4s
+     - t + 1 + 5s
+   * - ``reduce_out``
+     - t + 17
+     - t + 21
+   * - stage s's multicast sender, for a flit on ``mcast_in`` in cycle t
+     - holds it in t + 1 + s
+     - same
+   * - ``mcast_out``
+     - t + 5
+     - same
+   * - configuration write on the bus in cycle t
+     - the mode register holds it from t + 2
+     - same
+   * - ``cfg_read_data``, with ``cfg_tile`` and ``cfg_ctx`` steady from
+       cycle t
+     - the addressed context from t + 2, or from t + 3 if the bus writes it
+       in cycle t
+     - same
+   * - ``partner_missing``, for a stage that exchanges in cycle x
+     - high in x + 2, one cycle per event
+     - same
+   * - ``reset_n`` (synchronous), high first in cycle k
+     - flits taken from cycle k + 1
+     - same
+
 Each exchange group carries four flits (own and partner's, on both paths) of
 66 wires (data, valid, last). Every tile is the same macro in the same
 orientation (R0), so each pin faces the one pin it meets in the next tile.
