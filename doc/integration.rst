@@ -10,20 +10,18 @@ clusters connect on the west edge and the banks on the east edge. These notes
 give what the chip team needs to place, connect, power, clock and test it.
 The Mirfak-MRX interface document gives what the ports do.
 
-This is release 1.4, the layout of run R40 (commit d7f6f37). It is a
-base release with release 1.3's function, RTL, clocks and port budgets on a
-smaller outline: the tile is fitted to its netlist at 52% starting
-utilization, 62.784 um square instead of 65.088 um, and the die shrinks with
-the array to 345.984 by 301.056 um (see Outline and orientation). Every pin
-band, the mesh and the bump pattern moved with it, so the tables below are
-release 1.4's. R40 is ``make signoff`` from a clean checkout of that commit
-into an empty build folder, with sign-off's release bars: both levels gave
-SIGNOFF PASS and every own check passed. The hand-off views come from it.
-Tables that name run R40 were measured on its layout. Those that name an
-earlier run (port slack, input loads, the scan enable tree) were
-not measured again; what they show is set by the constraints and the flow,
-which release 1.4 did not change, and sign-off's checks of run R40 hold the
-same limits. The README keeps the current status.
+This is release 1.5, the layout of run R45 (commit 9faf41e). It
+keeps release 1.4's outline, pins, mesh and bump pattern, and changes the
+ring node's answers after resets (see Register map) and the tile's hold
+budget on its scan inputs. Both levels were laid out again. R45 is ``make
+signoff`` from a clean checkout of that commit into an empty build folder,
+with sign-off's release bars: both levels gave SIGNOFF PASS and every own
+check passed. The hand-off views come from it. Tables that name run R45
+were measured on its layout. Those that name an earlier run (pin heights,
+port slack, input loads, the mesh, the scan enable tree) were not measured
+again; what they show is set by the constraints, the outline and the flow,
+which release 1.5 did not change for them, and sign-off's checks of run R45
+hold the same limits. The README keeps the current status.
 
 Revisions
 =========
@@ -58,6 +56,12 @@ Revisions
        netlist, a 345.984 by 301.056 um die, new pin heights, mesh span and
        bump pattern; the tile's configuration and status pins near its north
        and south edges; release 1.3's power target met
+   * - 1.5
+     - 9faf41e, R45
+     - Base release on release 1.4's outline and pins: the ring node's
+       refusals in the documented order after resets, no write carried out
+       after a response error, a longer error window after ``nrst_n``; the
+       tile's scan inputs held to the budget of a link between clock regions
 
 Register map
 ------------
@@ -71,6 +75,16 @@ reads bit 17 as 0 and ignores it on write, and the block has no register
 that names its release, so software that polls bit 17 must know from the
 chip's documentation that it has release 1.2 or later. The ring node carries
 the bit in the 32-bit data field of a response, as it carries bits 0 to 16.
+
+Release 1.5 changes no register, but three answers of the ring node, as the
+interface document's Register ring section gives them. After ``nrst_n``
+rises the node answers requests error up to ``rclk`` edge 4 after ``nclk``
+edge 21, 15 ``nclk`` cycles (14.1 ns) longer than before, and a write that it
+answers error is never carried out. After an ``rrst_n`` reset or a power-up
+with ``nclk`` stopped, an unmapped address or ``nclk`` in reset is answered
+error before the busy of an access that the ``nclk`` side is still
+finishing. Software that retries a busy answer sees no difference; software
+that polls after a reset of ``nclk`` may need up to four more ring cycles.
 
 In release 1.3 ``status[17]``, ``read_data[17]`` and ``hold_data[17]`` are
 ordinary scan flops under their own names, and the hand-off SDC bounds the
@@ -160,6 +174,9 @@ now within the 320 ps limit of the Liberty models at every pin:
    * - R40 (release 1.4)
      - 0
      - 274 ps, at ``relay_in[32]`` of ``lanes[9]``
+   * - R45 (release 1.5)
+     - 0
+     - 274 ps, at ``relay_in[163]`` of ``lanes[13]``
 
 The tile-to-tile nets of the exchanges and the scan chains have no cell of
 the top either. Each is one straight wire across its channel, on the track
@@ -169,7 +186,7 @@ The project's own checks hold the final layout to both rules, and time the
 array flat against the tile's Liberty models, with which the chip team times
 the macro:
 
-.. list-table:: Checks of the array, run R40
+.. list-table:: Checks of the array, run R45
    :header-rows: 1
 
    * - Check
@@ -181,21 +198,21 @@ the macro:
    * - Relayed pieces, one driver and one load with no cell of the top over
        the array (``make check-relays``)
      - 4,816 of 4,816 pieces, 24 of them ending on several pins of region
-       cells, the longest 259.1 um, and the 264 spare relays tied
+       cells, the longest 278.3 um, and the 264 spare relays tied
    * - Flat timing of the array, both modes at SS and FF (``make check-flat``)
-     - setup +19.0 ps at SS, hold +6.5 ps at FF
+     - setup +14.8 ps at SS, hold +6.1 ps at FF
    * - Tile Liberty models against flat timing, every tile-to-tile path,
        within 10 ps (``make check-liberty``)
      - 0 of 30,352 slacks over 10 ps at SS and at FF, the largest
-       difference 6.4 ps (hold at SS)
+       difference 5.0 ps (hold at SS)
 
 Pins
 ====
 
 Every signal pin is on M4 at the die edge, 0.192 by 0.024 um, on every second
 M4 track (a pitch of 0.096 um). The heights below are pin centres in run
-R40. Release 1.4's smaller tile step moved every pin band; the order of the
-pins is unchanged.
+R40, and run R45 places every pin at the same height. Release 1.4's smaller
+tile step moved every pin band; the order of the pins is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +290,7 @@ and columns 2 and 3. Each tile clock pin has its own driver. The registers
 that take input-port data hang on register roots of their own, which the tree
 aims 53 ps ahead of the other registers for their hold (see Port budgets).
 
-.. list-table:: Clock arrival and skew, run R40
+.. list-table:: Clock arrival and skew, run R45
    :header-rows: 1
 
    * - Figure
@@ -282,43 +299,43 @@ aims 53 ps ahead of the other registers for their hold (see Port budgets).
      - FF
      - Source
    * - Mean ``nclk`` arrival at the top's registers, from the pin
-     - 465.1 ps
-     - 373.3 ps
-     - 325.0 ps
+     - 451.9 ps
+     - 364.1 ps
+     - 318.2 ps
      - sign-off's clocks check
    * - The same mean in the layout tool's timing
-     - 465.2 ps
+     - 451.9 ps
      -
-     - 325.0 ps
+     - 318.3 ps
      - the flow's final report
    * - Port registers from the sign-off mean, worst (limit 46.9 ps)
-     - 37.1 ps
-     - 29.2 ps
-     - 25.7 ps
+     - 44.0 ps
+     - 34.1 ps
+     - 29.5 ps
      - sign-off's clocks check
    * - Tile clock pins
-     - 366.2 to 392.0 ps
+     - 353.4 to 381.1 ps
      -
-     - 267.1 to 291.0 ps
+     - 256.4 to 279.5 ps
      - the flow's final report
    * - Largest insertion to any ``nclk`` register (limit 595 ps)
-     - 545.3 ps
+     - 528.6 ps
      -
-     - 387.2 ps
+     - 373.2 ps
      - ``make check-targets``
-   * - Skew over all 40,710 ``nclk`` registers (limit 100 ps)
-     - 81.6 ps
+   * - Skew over all 40,714 ``nclk`` registers (limit 100 ps)
+     - 85.9 ps
      -
-     - 64.0 ps
+     - 61.5 ps
      - ``make check-targets``
    * - Mean ``rclk`` arrival at the ring node's registers
-     - 83.6 ps
-     - 61.8 ps
-     - 50.2 ps
+     - 81.0 ps
+     - 59.9 ps
+     - 49.0 ps
      - sign-off's clocks check
    * - Clock slew at any register (limit 60 ps)
      -
-     - 25.1 ps
+     - 22.9 ps
      -
      - sign-off's clocks check
 
@@ -484,7 +501,8 @@ domain's clock after the pin rises.
        to their reset values, so each cluster i reaches bank i and back. The
        ring node keeps running and answers accesses with an error.
      - A flit in the cycle that ends at ``nclk`` edge 6 is accepted. One in
-       the cycle that ends at edge 5 may be, earlier ones are ignored.
+       the cycle that ends at edge 5 may be, earlier ones are ignored. The
+       ring node answers error until ``rclk`` edge 4 after ``nclk`` edge 21.
    * - ``rrst_n`` alone
      - ``ring_out_valid`` goes low at once, even with ``rclk`` stopped. The
        node drops every packet on ``ring_in``, including those for other
@@ -563,15 +581,15 @@ pad's five rows of points. ``signoff/power_sources.py`` prints them into the
      - x = 22.992 + 50i, y = 38.028 + 50j (i from 0 to 6, j from 0 to 5)
      - 42
 
-.. list-table:: Power at TT over the workload's traffic window, sign-off run R40
+.. list-table:: Power at TT over the workload's traffic window, sign-off run R45
    :header-rows: 1
 
    * - Figure
      - Value
    * - Whole macro
-     - 272.1 mW
+     - 271.9 mW
    * - One tile
-     - 15.39 mW
+     - 15.38 mW
    * - Current per rail at 0.7 V
      - about 392 mA
 
@@ -580,15 +598,15 @@ The window is the 600 cycles of the testbench run ``workload`` (2,236.3 to
 cycle: an all-reduce over the 16 lanes on the reduction path and a broadcast
 from a root bank on the multicast path, at the signed-off period. Sign-off
 counts each tile with the power of the tile's own run, so the 16 tiles make
-246.3 mW of the whole and the top's own cells 25.8 mW. Release 1.3 drew
-274.1 mW over the same window, and release 1.2 303.9 mW (299.7 mW over the
+246.0 mW of the whole and the top's own cells 25.8 mW. Release 1.4 drew
+272.1 mW over the same window, release 1.3 274.1 mW, and release 1.2 303.9 mW (299.7 mW over the
 whole run, as its notes gave).
 
 The 3% static drop of the specification is spent inside the macro, because
 the drops of the two levels add. The top may drop 2% from the bumps to the
 tile pins, and each tile 1% from its pins to its cells.
 
-.. list-table:: Static drop per rail over the traffic window, sign-off run R40
+.. list-table:: Static drop per rail over the traffic window, sign-off run R45
    :header-rows: 1
 
    * - Level
@@ -597,16 +615,16 @@ tile pins, and each tile 1% from its pins to its cells.
      - ``VSS``
    * - Top
      - 2%
-     - 1.47% (10.3 mV)
-     - 1.41% (9.9 mV)
+     - 1.66% (11.6 mV)
+     - 1.50% (10.5 mV)
    * - Tile
      - 1%
      - 0.55% (3.9 mV)
      - 0.67% (4.7 mV)
    * - Total
      - 3%
-     - 2.02%
-     - 2.08%
+     - 2.21%
+     - 2.17%
 
 The total adds the worst cell of each level, which lie in different places, so
 it is an upper bound. Any drop in the package, the bumps and the chip's grid
@@ -669,13 +687,13 @@ ring node alone to ``scan_out[32]``. Every scan flop is an SDFH with only a QN
 output, so each flop inverts the data that passes it, and a chain with an odd
 count inverts its stream.
 
-.. list-table:: Chain lengths in flops, runs R32 and R40 (the same)
+.. list-table:: Chain lengths in flops, run R45
    :header-rows: 1
 
    * - Chains
      - Lengths, in chain order
    * - 0 to 7
-     - 1,272, 1,274, 1,272, 1,273, 1,268, 1,273, 1,273, 1,272
+     - 1,273, 1,274, 1,272, 1,274, 1,269, 1,273, 1,273, 1,273
    * - 8 to 15
      - 1,276, 1,277, 1,276, 1,277, 1,272, 1,276, 1,277, 1,276
    * - 16 to 23
@@ -687,8 +705,8 @@ count inverts its stream.
 
 Each tile puts 280 flops on each of its chains, 279 on its chain 4, and the
 top adds 150 to 157 to each ``nclk`` chain, among them ``status[17]``,
-``read_data[17]`` and, on chain 32, ``hold_data[17]``. The chains hold 40,807
-flops. The only flops left off are the four of the two reset synchronizers and
+``read_data[17]``, the configuration agent's four re-arm count flops and, on
+chain 32, ``hold_data[17]``. The chains hold 40,811 flops. The only flops left off are the four of the two reset synchronizers and
 the spare flops (see Spare cells). A full load of the longest chain takes
 1,277 shift cycles (12.8 us).
 
@@ -701,8 +719,8 @@ show its own scan input, delayed by the chain's length and inverted once per
 flop. ``make check-scan-tile-final`` does the same for the tile's 8 chains,
 and ``make check-four-state-final`` resets both final netlists from unknown
 flops and requires every valid, last and status output to be known in every
-cycle after the reset. On the layouts of runs R32 and R40 all three pass,
-with the chain lengths above (40,807 flops in the top's chains, 2,239 in the tile's).
+cycle after the reset. On the layout of run R45 all three pass, with the
+chain lengths above (40,811 flops in the top's chains, 2,239 in the tile's).
 
 Hand-off views
 ==============
@@ -714,11 +732,11 @@ source, and names the run and the commit that the layout was built from. It
 also lists every file of the checkout that differs from that commit, such as
 a run record added after the run, so a hand-off gathered later shows what
 changed since the layout. ``make signoff`` does not gather the hand-off.
-Release 1.4's hand-off was gathered from the release commit in run R40's
-build folder after its sign-off (``make handoff RUN=R40``); its manifest
-names run R40 and commit d7f6f37. The release commit already holds the
-sign-off record, which run R39 wrote, and R40 only compared its figures
-with it. Releases 1.1 to 1.3 are gathered from their own commits, as the
+Release 1.5's hand-off was gathered from the release commit in run R45's
+build folder after its sign-off (``make handoff RUN=R45``); its manifest
+names run R45 and commit 9faf41e. The release commit already holds
+the sign-off record, which run R44 wrote, and R45 only compared its figures
+with it. Releases 1.1 to 1.4 are gathered from their own commits, as the
 README says.
 
 .. list-table::
@@ -790,10 +808,10 @@ unobservable. The plan's section Spare cells lists the cells and how a change
 uses them.
 
 The tile's four groups sit at the middles of the quarters of its registers.
-The top has a column of groups in each port region, seven in the west and
-six in the east in release 1.4, and the ``status`` group in the west region.
+The top has a column of groups in each port region, six in the west and six
+in the east in release 1.5, and the ``status`` group in the west region.
 
-.. list-table:: Spare cells in the final layouts, run R40
+.. list-table:: Spare cells in the final layouts, run R45
    :header-rows: 1
 
    * - Level
@@ -809,11 +827,11 @@ six in the east in release 1.4, and the ``status`` group in the west region.
      - 0.45%
      - 20.5 um
    * - Top
-     - 14
-     - 294
-     - 35.93 um2
-     - 1.13%
-     - 25.4 um
+     - 13
+     - 273
+     - 33.36 um2
+     - 1.03%
+     - 26.6 um
 
 Known limits
 ============

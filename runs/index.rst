@@ -504,6 +504,73 @@ area in um2. A dash means the stage does not give that figure.
      - \-
      - `Release 1.4 <release_1_4.rst>`_
 
+   * - R42
+     - 327d65a to 68f2349, working checkout
+     - all
+     - ``make signoff`` without a record on the new RTL, bench and tile SDCs:
+       tile and top SIGNOFF PASS, every own check passing, but the top's
+       hold at +2.1 ps on ``scan_in[22]``, under the plan's +3 ps
+     - +1.1 tile, +50.6 top (sign-off)
+     - 0
+     - +4.2 tile, +2.1 top (sign-off)
+     - 0
+     - 0 (sign-off, 217 windows); 13 router markers, 0 after the ECO stage
+     - 2,296.7 tile, 3,236.5 top
+     - `Release 1.5 <release_1_5.rst>`_
+   * - R43
+     - b04725a, working checkout
+     - top
+     - the ECO stage again on R42's routed database, hold repair against the
+       fast corner's reference register; sign-off's slack and electrical
+       checks alone
+     - +50.6 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - \-
+     - 3,237.9 top
+     - `Release 1.5 <release_1_5.rst>`_
+   * - R44
+     - 686e595
+     - all
+     - ``make signoff`` with ``--record`` from a clean checkout: tile and
+       top SIGNOFF PASS, every own check passing, 40 min; wrote
+       ``runs/signoff.csv`` for the release run
+     - +1.1 tile, +50.6 top (sign-off)
+     - 0
+     - +4.2 tile, +6.1 top (sign-off)
+     - 0
+     - 0 (sign-off, 217 of 1,085 windows); 13 router markers, 0 after the ECO
+       stage
+     - 2,296.7 tile, 3,237.9 top
+     - `Release 1.5 <release_1_5.rst>`_
+   * - R45
+     - 9faf41e
+     - all
+     - ``make signoff`` from a clean checkout with ``--release``, release
+       1.5: tile and top SIGNOFF PASS with the release bars, every figure equal to R44's record (record 20 of 20 and 21 of 21), every own check passing, the same final DEFs as R44, 43 min; hand-off gathered (``make handoff RUN=R45``)
+     - +1.1 tile, +50.6 top (sign-off)
+     - 0
+     - +4.2 tile, +6.1 top (sign-off)
+     - 0
+     - 0 (sign-off, 217 of 1,085 windows); 13 router markers, 0 after the ECO
+       stage
+     - 2,296.7 tile, 3,237.9 top
+     - `Release 1.5 <release_1_5.rst>`_
+   * - R46
+     - 686e595
+     - top
+     - sign-off's drc alone with ``--seed`` 2 and up on R44's layouts (rebuilt
+       in the working checkout, the same final DEF), each with its own
+       output folder: no violation in any draw; see ``runs/release_1_5.rst`` for the windows covered
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in 217 windows each
+     - \-
+     - `Release 1.5 <release_1_5.rst>`_
+
 Checks that build no layout but decided something have a record of their own:
 `Survivor proofs <survivor_proofs.rst>`_ proves that the mutants which no
 test catches change no port: three up to release 1.2, and in release 1.3 the
