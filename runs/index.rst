@@ -560,9 +560,10 @@ area in um2. A dash means the stage does not give that figure.
    * - R46
      - 686e595
      - top
-     - sign-off's drc alone with ``--seed`` 2 and up on R44's layouts (rebuilt
-       in the working checkout, the same final DEF), each with its own
-       output folder: no violation in any draw; see ``runs/release_1_5.rst`` for the windows covered
+     - sign-off's drc alone with ``--seed`` 2 to 11 and 21 to 24 on R44's
+       layouts (rebuilt in the working checkout, the same final DEF), each
+       with its own output folder: no violation in any draw; with R44's,
+       927 of 1,085 windows drawn (85.4%)
      - \-
      - \-
      - \-

@@ -238,9 +238,24 @@ draws::
     drc15-s3/drc: 217 files, 217 windows, 115 new, 483 of 1085 drawn so far (44.5%)
     drc15-s4/drc: 217 files, 217 windows, 79 new, 562 of 1085 drawn so far (51.8%)
     drc15-s5/drc: 217 files, 217 windows, 67 new, 629 of 1085 drawn so far (58.0%)
+    drc15-s6/drc: 217 files, 217 windows, 62 new, 691 of 1085 drawn so far (63.7%)
+    drc15-s7/drc: 217 files, 217 windows, 35 new, 726 of 1085 drawn so far (66.9%)
+    drc15-s8/drc: 217 files, 217 windows, 32 new, 758 of 1085 drawn so far (69.9%)
+    drc15-s9/drc: 217 files, 217 windows, 35 new, 793 of 1085 drawn so far (73.1%)
+    drc15-s10/drc: 217 files, 217 windows, 23 new, 816 of 1085 drawn so far (75.2%)
+    drc15-s11/drc: 217 files, 217 windows, 25 new, 841 of 1085 drawn so far (77.5%)
+    drc15-s21/drc: 217 files, 217 windows, 30 new, 871 of 1085 drawn so far (80.3%)
+    drc15-s22/drc: 217 files, 217 windows, 27 new, 898 of 1085 drawn so far (82.8%)
+    drc15-s23/drc: 217 files, 217 windows, 14 new, 912 of 1085 drawn so far (84.1%)
+    drc15-s24/drc: 217 files, 217 windows, 15 new, 927 of 1085 drawn so far (85.4%)
+    windows drawn: 927 of 1085 (85.4%), 35 by 31 windows on a 345.984 by 301.056 um die
 
-Every draw passed with no violation. The 85% that release 1.4 set is not
-reached yet.
+Every one of the 15 draws passed with no violation, so 927 of the 1,085
+windows (85.4%) are checked, against the 85% set at release 1.4. The other
+158 windows were never drawn. The draws overlap more than independent ones
+would: the last ones added 14 and 15 windows each. Draws with seeds 25 to 27
+were stopped before they ended, once the share was reached, and are not
+counted; seeds 12 to 20 were not run.
 
 Not checked
 ===========
